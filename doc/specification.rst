@@ -1,0 +1,560 @@
+zapateado_dec specification
+===========================
+
+zapateado_dec is a hard macro for IHP SG13G2. It takes the 1-bit streams of
+128 second-order sigma-delta modulators at 512 kHz, decimates each by 128 to
+4 kS/s, removes EOG and motion artifacts from every channel with a
+per-channel RLS canceller, and sends 24-bit samples to the host on
+AXI4-Stream. The main clock ``clk`` runs at 102.4 MHz (period 9.765625 ns),
+200 times the modulator rate. Configuration is over APB on ``pclk``
+(25 MHz), which is asynchronous to ``clk``. Two macros serve a 256-channel
+cap; each carries a chip id in its output words.
+
+This document is the plan of the block: data flow, schedule, memory maps,
+arithmetic, configuration, clocking, floorplan and power grid. The ports and
+registers, with the outcome of every collision between requests, are in
+*zapateado_dec interface*. The reference model (``model/``) implements this
+document bit-exactly and cycle-exactly at the ports.
+
+Conventions
+-----------
+
+All values are two's complement integers. Two operators are used throughout.
+
+``rnd(v, s)``
+   Division by 2^s, rounded to nearest with ties away from zero:
+   ``(v + 2^(s-1) - [v < 0]) >> s``, where ``>>`` is an arithmetic shift
+   (floor) and ``[v < 0]`` is 1 for a negative ``v``.
+
+``satN(v)``
+   ``v`` clamped to the range of an N-bit signed number,
+   -2^(N-1) to 2^(N-1) - 1.
+
+Every sum is formed exactly and rounded once. Clock edges of ``clk`` are
+numbered. An input is *sampled* at an edge when its value in the cycle
+before that edge is taken by a register at that edge. Cycle ``n`` is the
+time from edge ``n`` to edge ``n + 1``. A registered output *rises at edge
+n* when it is 1 in cycle ``n``.
+
+Frame passes
+------------
+
+A *vector* is the 128 modulator bits of one 512 kHz period, delivered in
+four 32-bit beats. Beat ``b`` carries channels 32b to 32b + 31 on
+``fe_bits[0]`` to ``fe_bits[31]``. A bit of 1 stands for +1 and a bit of 0
+for -1.
+
+Each complete vector starts a *frame pass*, which does one vector's work in
+200 cycles. Passes are numbered ``f`` from 0, the first pass after memory
+initialization, and ``f`` is kept modulo 2048. The pass number also gives
+the write position of every delay line, so no per-channel pointer is stored.
+
+Beat acceptance
+~~~~~~~~~~~~~~~
+
+A beat is sampled at every edge with ``fe_bits_valid`` = 1 once
+initialization has ended. The block expects beat 0, 1, 2 and 3 in order.
+An expected beat is stored in the assembly buffer. An unexpected beat is a
+*beat error*: STATUS.BEAT_ERR is set, BEAT_ERRORS counts it and the partial
+vector is discarded. If the unexpected beat has index 0 it starts a new
+vector, otherwise the block waits for the next beat 0.
+
+Pass start
+~~~~~~~~~~
+
+Let beat 3 of a vector be sampled at edge ``E`` and let the previous pass
+have started at edge ``S_prev``. The new pass starts at edge
+``S = max(E + 1, S_prev + 200)``. A vector that has to wait
+(``E + 1 < S_prev + 200``) is *early*: it sets STATUS.EARLY_VEC and waits in
+the vector buffer. A vector completed while another one waits is dropped
+and sets STATUS.VEC_DROP. The first pass after initialization starts at
+``E + 1``.
+
+Pass cycle ``t`` of a pass is cycle ``S + t``, t = 0 to 199. A pass that
+finds no new vector at t = 199 leaves the block idle until the next one.
+
+Decimation schedule
+~~~~~~~~~~~~~~~~~~~
+
+The decimation phases of the channels are staggered so that every pass does
+the same work. In pass ``f`` the integrator sweep starts at channel
+``s = f mod 128`` and visits s, s + 1, ... s + 127 (mod 128). A channel at
+sweep offset ``o = (c - s) mod 128`` produces:
+
+============================  ==============  ==================
+Stage                         When            Channels per pass
+============================  ==============  ==================
+comb output (÷16)             o mod 16 = 0    8
+HB1 output (÷2)               o mod 32 = 0    4
+HB2 output (÷2)               o mod 64 = 0    2
+FIR output (÷2)               o = 0           1 (channel s)
+============================  ==============  ==================
+
+Channel ``s`` therefore gets its FIR output ``d`` in every pass, and the
+channels leave in order 0 to 127, one per pass, 25,600 cycles a frame.
+
+Schedule constants
+~~~~~~~~~~~~~~~~~~
+
+All are counted from the pass start edge ``S`` (pass cycles) or from the
+slot start ``S + K_fir`` (slot cycles ``u``). The canceller's slot for
+channel ``s`` runs from slot cycle 0 to 199 on its own counter, so a late
+vector delays the next slot but never cuts the current one short.
+
+=================  ========  ===============================================
+Constant           Value     Meaning
+=================  ========  ===============================================
+T_PASS             200       cycles per pass at the nominal vector rate
+K_fir              128       pass cycle in which ``d`` of channel s is
+                             held in the FIR output register
+L                  4         edges from ``d`` to the sample on the port:
+                             ``m_axis_tvalid`` rises at edge S + 132 for a
+                             sample presented with the queue empty
+K_queue            131       edge (S + 131) at which the sample enters the
+                             output queue
+K_boundary         1         slot cycle of slot 127 at which staged
+                             settings are applied (frame boundary)
+Z_BLACKOUT         120..133  pass cycles in which ``fe_imp_ready`` is low
+                             (slot cycles -8 to 5)
+WZ_PREDICT         2..5      slot cycles of the canceller's WZ reads for
+                             channel s + 1 (weights 0..2, impedance word)
+WZ_TAPS            7         slot cycle of the masked tap write for s + 1
+WZ_UPDATE          190..192  slot cycles of the weight writes for s
+T_INIT             1026      edges after the first edge at which ``rst_n``
+                             is sampled high until initialization ends
+=================  ========  ===============================================
+
+The decimator's own work (CIC sweep, HB1, HB2 and FIR multiply-accumulates,
+delay-line reads and writes) is free to use any cycles of the pass as long
+as ``d`` is registered at pass cycle 128 and every write of pass ``f``
+completes before pass ``f + 1`` reads the same word. The rtl's schedule for
+that work is described in the comments of ``hb_fir_engine``. With a
+single-port DL0, 52 of the 200 cycles are taken by its writes and about 40
+by its reads.
+
+Decimation arithmetic
+---------------------
+
+CIC decimator
+~~~~~~~~~~~~~
+
+A third-order comb, differential delay 1, decimation 16, with 14-bit
+modular state (every addition wraps at 14 bits). For every channel in every
+pass, with ``v`` = +1 or -1:
+
+::
+
+   I1 = I1 + v
+   I2 = I2 + I1
+   I3 = I3 + I2
+
+When o mod 16 = 0, after the integrator update of that pass:
+
+::
+
+   c1 = I3 - D1      D1 = I3
+   c2 = c1 - D2      D2 = c1
+   y0 = c2 - D3      D3 = c2
+
+``y0`` read as a 14-bit signed number is the CIC output, range ±4096
+(gain 16^3).
+
+Half-band and FIR stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage's input sequence for one channel is its predecessor's output
+sequence; ``x[n]`` is the newest input (the one produced in this pass) and
+``x[n - k]`` the one produced ``k`` inputs earlier, 0 before the first.
+
+HB1, 7 taps, at 32 kS/s::
+
+   h1 = [-1, 0, 9, 16, 9, 0, -1]
+   y1 = sat21( sum_{k=0..6} h1[k] * y0[n-k] * 4 )
+
+HB2, 15 taps, at 16 kS/s::
+
+   h2 = [-222, 0, 1292, 0, -4674, 0, 19988, 32768,
+         19988, 0, -4674, 0, 1292, 0, -222]
+   y2 = sat21( rnd( sum_{k=0..14} h2[k] * y1[n-k], 16 ) )
+
+FIR, 28 taps, at 8 kS/s in, 4 kS/s out, correcting the CIC droop to within
+0.1 dB up to 1 kHz::
+
+   h3 = [172, 542, 578, -369, -1674, -1255, 1739, 4164, 1257, -6242,
+         -9039, 2684, 26659, 46684, 46684, 26659, 2684, -9039, -6242,
+         1257, 4164, 1739, -1255, -1674, -369, 578, 542, 172]
+   d  = sat24( rnd( sum_{k=0..27} h3[k] * y2[n-k], 14 ) )
+
+Full scale at the modulator gives y0 = ±4096, y1 and y2 about ±2^19 and
+``d`` about ±2^22, one bit of headroom at every stage. HB1's sum is exact
+and cannot saturate. The coefficients were designed in
+``model/filters.py``, which also prints the response.
+
+Delay lines
+~~~~~~~~~~~
+
+Each stage keeps its inputs in a circular delay line with a power-of-two
+length. An input produced in pass ``f`` is written at position:
+
+==========  =======  ===================  ==================================
+Line        Length   Position             Holds
+==========  =======  ===================  ==================================
+HB1         8        (f >> 4) mod 8       y0, the CIC outputs
+HB2         16       (f >> 5) mod 16      y1
+FIR even    16       (f >> 7) mod 16      y2 produced when o = 0
+FIR odd     16       (f >> 7) mod 16      y2 produced when o = 64
+==========  =======  ===================  ==================================
+
+The FIR output in the pass where o = 0 uses the newest y2 (even line) and
+the y2 from 64 passes earlier (odd line, written at position
+``((f - 64) >> 7) mod 16``) as ``x[n]`` and ``x[n - 1]``, with older taps
+at decreasing positions. Samples are stored as 21-bit fields; y0 is stored
+sign-extended.
+
+Canceller
+---------
+
+Each channel ``c`` has a regressor ``x = (x0 .. x5)`` of six 24-bit values,
+weights ``w`` (six 24-bit values) and a symmetric 6 x 6 matrix ``P`` of
+32-bit entries, of which the 21 entries with i <= j are stored.
+
+==========  ======  ==========  =============================================
+Value       Width   Fraction    Note
+==========  ======  ==========  =============================================
+d, e, ŷ     24      23          sample units, full scale ±1
+x0..x2      24      23          EOG regressors g0..g2
+x3..x5      24      23          impedance taps z0..z2, each a 16-bit word
+                                shifted left by 8
+w           24      20          range ±8
+P           32      16          δ = 2^29 (8192.0), P_MAX = 2^30 (16384.0)
+π           32      16
+γ           32      16          λ = 2^16 - 2^(16-m)
+r           24      22          1/γ
+k           24      18
+==========  ======  ==========  =============================================
+
+Regressors
+~~~~~~~~~~
+
+``g0``, ``g1`` and ``g2`` are the newest FIR outputs ``d`` of the three
+channels named in EOG_SEL, as held in the active regressor registers when
+channel ``c`` is predicted. Each regressor register takes ``d`` at the edge
+that registers ``d`` for its channel (pass cycle 128). A selection equal to
+an earlier one in the register (SEL1 = SEL0, or SEL2 = SEL0 or SEL1) gives
+the regressor 0, so no input is regressed twice.
+
+``z0`` is the newest impedance word that ``u_imp`` has written for channel
+``c`` (field ``newest`` of its WZ word 3), and ``z1``, ``z2`` are the values
+of ``newest`` at the channel's two previous predictions (fields ``tap1`` and
+``tap2``). Steady impedance therefore gives z0 = z1 = z2.
+
+Prediction
+~~~~~~~~~~
+
+Channel ``c`` is predicted in the slot of channel ``c - 1``, once ``d`` of
+that channel has updated the regressor registers. At slot cycles 2 to 5 the
+canceller reads channel ``c``'s weights and impedance word, at slot cycle 7
+it writes ``tap1 = newest`` and ``tap2 = tap1`` under the bit mask, and
+then forms::
+
+   ŷ = sat24( rnd( sum_i w[i] * x[i], 20 ) )
+
+``ŷ`` is forced to 0 when the channel is *bypassed* or *restarted* (below).
+With the prediction, the channel takes its *carried settings*: the bypass
+and restart flags, ``m`` and the chip id, all from the frame settings in
+force at that moment, and its ``x`` and ``w``. They stay with the channel
+until its update, so one channel's prediction and update never mix
+settings.
+
+A channel is bypassed while the canceller is disabled (CTRL.ENABLE = 0) and
+while it is one of the channels named in the active EOG selection.
+
+Output
+~~~~~~
+
+In channel ``c``'s own slot, ``d`` arrives at slot cycle 0 and::
+
+   e = sat24( d - ŷ )
+
+``e`` is the cleaned sample. Because ŷ is ready before ``d`` arrives, the
+error path is a subtraction, a saturation, the queue and the output
+register, L = 4 edges on every channel and setting.
+
+Update
+~~~~~~
+
+The update of channel ``c`` runs in its own slot, after the output, and
+writes ``w`` back at slot cycles 190 to 192. A bypassed channel is not
+updated and nothing of it is written except its impedance taps. A
+restarted channel starts its update from P = δI and w = 0, whatever the
+memories hold. Otherwise, with ``P`` as read and ``w`` as carried:
+
+1. *Check.* If any diagonal entry ``P[i][i]`` is 0 or negative, go to
+   step 8.
+2. ``π[i] = sat32( rnd( sum_j P[i][j] * x[j], 23 ) )`` for i = 0..5, with
+   ``P[i][j] = P[j][i]`` for i > j.
+3. ``q = sum_i x[i] * π[i]`` (exact). If ``q < 0``, go to step 8.
+4. ``γ = sat32( λ + rnd(q, 23) )``, so γ >= λ.
+5. ``r = floor( (2^39 + γ) / (2γ) )``, which is 2^38 / γ rounded to
+   nearest (ties up). r lies in 128 .. 4,473,924. The rtl computes it with
+   a restoring divider, one quotient bit a cycle.
+6. ``k[i] = sat24( rnd( r * π[i], 20 ) )`` and
+   ``w[i] = sat24( w[i] + rnd( k[i] * e, 21 ) )``.
+7. For every stored entry, i <= j::
+
+      t        = sat32( P[i][j] - rnd( k[i] * π[j], 18 ) )
+      P[i][j]  = sat32( t + rnd( t * C, 24 ) )
+
+   where ``C`` is ``C_full[m]`` if both ``P[i][i]`` and ``P[j][j]`` (as
+   read) are below P_MAX, ``C_half[m]`` if exactly one is, and 0 if
+   neither is. Then write ``P`` and ``w`` back. End.
+8. *P reset.* Write ``P = δI``, leave ``w`` unchanged, set STATUS.P_RESET
+   and count the event in P_RESETS.
+
+The scaling divides entry (i, j) by ``sqrt(λ)`` for each of its two
+indices whose diagonal is below P_MAX. Entries of directions that the
+regressors do not excite (steady impedance makes x orthogonal to
+(0, 0, 0, 1, -1, 0)) stop growing at P_MAX, while the EOG entries keep
+their forgetting factor. Scaling by a diagonal matrix on both sides keeps
+``P`` positive definite. Step 8 catches the case where rounding has made
+``P`` indefinite, so the gain never takes the wrong sign.
+
+``C_full[m] = round(2^24 / (2^m - 1))`` and
+``C_half[m] = round(2^24 * (1/sqrt(1 - 2^-m) - 1))``:
+
+====  =========  =========  =========
+m     λ          C_full     C_half
+====  =========  =========  =========
+4     61440      1118481    550218
+5     63488      541201     268453
+6     64512      266305     132628
+7     65024      132104     65923
+8     65280      65793      32864
+9     65408      32832      16408
+10    65472      16400      8198
+11    65504      8196       4098
+12    65520      4097       2048
+13    65528      2048       1024
+14    65532      1024       512
+15    65534      512        256
+====  =========  =========  =========
+
+Products and lanes
+~~~~~~~~~~~~~~~~~~
+
+A slot takes 102 products of at most 32 by 24 bits: 6 for the prediction,
+36 for π, 6 for q, 6 for k, 6 for w and 42 for the P update. The
+``MUL_LANES`` parameter (1 to 3) sets the number of multiplier lanes, each
+pipelined in two stages. The update's dependency chain (P read, π, q, γ,
+r, k, w and P, write-back) fits in the slot at every lane count, and the
+results do not depend on the lane count. With two lanes the chain takes
+about 110 cycles. Registers that fan out across the canceller (r, the
+channel and the memory addresses) are cloned, one copy per lane or macro,
+and kept by synthesis. Canceller registers are named by pipeline stage
+(``s1_``, ``s2_`` ...), so the table of worst paths per stage can be taken
+from the routed database.
+
+Configuration and frame boundary
+--------------------------------
+
+APB writes land in *staged* registers (CTRL, EOG_SEL, LAMBDA_M). The frame
+boundary is the prediction of channel 0: at slot cycle 1 of the slot of
+channel 127 the block applies the staged values to its *frame settings*,
+in this order:
+
+1. If a new EOG selection has been followed for a whole frame (the
+   following selection differs from the active one and was taken at the
+   previous boundary), it becomes active: the second regressor set is
+   copied into the active one and every channel restarts in this frame.
+2. If the staged EOG_SEL differs from the following selection, the second
+   regressor set starts following the staged one.
+3. If no selection is pending (following equals active), the staged
+   ENABLE, LAMBDA_M, CHIP_ID and any restart request are applied. A
+   restart request, or ENABLE changing from 0 to 1, restarts every channel
+   in this frame. While a selection is pending these settings wait, so a
+   restart written with a new EOG_SEL takes effect with the switch.
+
+The second regressor set follows its selection exactly like the active
+set, so after one whole frame it holds every selected channel's newest
+output and the switch never uses stale or zero regressors. A write that
+the clk side completes at the boundary edge or later counts for the next
+boundary.
+
+A restart gives every channel predicted in that frame ŷ = 0, and makes its
+update start from P = δI and w = 0. A channel that stops being bypassed
+always starts from a restart, because both ways out of bypass (ENABLE
+rising and an EOG switch) restart every channel.
+
+Legal values
+~~~~~~~~~~~~
+
+``m`` is legal from 4 to 15 (λ from 0.9375 to 0.99997). A write of 0 to 3
+stores 4 and sets STATUS.CFG_ERR. An EOG_SEL write with two equal channel
+numbers is accepted, sets STATUS.SEL_DUP, and gives the duplicate regressor
+0 as above.
+
+Memories
+--------
+
+The wrappers tie A_DLY (and B_DLY) to 1 and the BIST inputs to 0, and hold
+every memory enable low while ``scan_en`` is 1, so a scan shift leaves the
+contents unchanged. Every address is channel x words + word. Read data is
+available in the cycle after the read edge and goes straight into a
+capture register.
+
+==============  =================================  ========================
+Instance        Macro                              Use
+==============  =================================  ========================
+u_cic_mem0/1    RM_IHPSG13_2P_256x32_c2_bm_bist    CIC state, 64-bit words
+u_dl_mem0       RM_IHPSG13_1P_1024x64_c2_bm_bist   HB1 and HB2 delay lines
+u_dl_mem1       RM_IHPSG13_1P_1024x64_c2_bm_bist   FIR even branch
+u_dl_mem2       RM_IHPSG13_1P_1024x64_c2_bm_bist   FIR odd branch
+u_p_mem0/1      RM_IHPSG13_1P_1024x64_c2_bm_bist   P, 128-bit words
+u_wz_mem        RM_IHPSG13_1P_512x64_c2_bm_bist    weights and impedance
+==============  =================================  ========================
+
+CIC state
+~~~~~~~~~
+
+A 64-bit word is split over the pair: bits 31:0 in u_cic_mem0 and bits
+63:32 in u_cic_mem1, at the same address.
+
+=========  ==================================================
+Address    Bits 13:0, 27:14, 41:28 (63:42 are 0)
+=========  ==================================================
+c          I1, I2, I3
+128 + c    D1, D2, D3
+=========  ==================================================
+
+Delay lines
+~~~~~~~~~~~
+
+Three 21-bit slots share a 64-bit word: slot ``q`` lies in word ``q / 3``,
+bits ``21 (q mod 3) + 20`` down to ``21 (q mod 3)``; bit 63 is 0. Every
+sample is written under the bit mask of its own field.
+
+==========  =========  =======================================
+Macro       Address    Slots
+==========  =========  =======================================
+u_dl_mem0   8c + k     0..7 HB1 position p at slot p,
+                       8..23 HB2 position p at slot 8 + p
+u_dl_mem1   8c + k     FIR even position p at slot p (k 0..5)
+u_dl_mem2   8c + k     FIR odd position p at slot p (k 0..5)
+==========  =========  =======================================
+
+P
+~
+
+The stored entries are numbered row by row, (0,0), (0,1) ... (0,5),
+(1,1) ... (5,5), as 0 to 20. Word ``k`` (0 to 5) of channel ``c``, at
+address ``8c + k`` of both macros, holds entries 4k and 4k + 1 in
+u_p_mem0 (bits 31:0 and 63:32) and 4k + 2 and 4k + 3 in u_p_mem1. Entries
+21 to 23 and words 6 and 7 are unused and 0.
+
+WZ
+~~
+
+==============  ====================================================
+Address         Bits
+==============  ====================================================
+4c + 0          w0 in 23:0, w1 in 47:24
+4c + 1          w2, w3
+4c + 2          w4, w5
+4c + 3          newest in 15:0, tap1 in 31:16, tap2 in 47:32
+==============  ====================================================
+
+``u_imp`` writes only bits 15:0 of word 3, and the canceller only bits
+47:16 of word 3 and whole weight words, each under the bit mask, so neither
+overwrites the other.
+
+Initial contents
+~~~~~~~~~~~~~~~~
+
+After every ``rst_n``, ``mem_init`` writes all eight macros in parallel,
+one address a cycle, 1024 cycles: every word 0, except P, whose diagonal
+entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 2^29. Initialization ends
+at edge T_INIT = 1026 after the first edge at which ``rst_n`` is sampled
+high: two edges for the reset synchronizer, 1024 for the memories.
+
+Impedance words
+---------------
+
+``u_imp`` accepts a word at every edge where ``fe_imp_valid`` and
+``fe_imp_ready`` are 1, into a 4-entry FIFO. In every cycle in which the
+FIFO is not empty and the canceller does not hold the WZ port (slot cycles
+2 to 5, 7 and 190 to 192), the oldest word is written into its channel's
+``newest`` field at the end of that cycle.
+
+``fe_imp_ready`` is a register. It is 1 in a cycle when initialization has
+ended, the cycle is not in pass cycles 120 to 133, and at most 2 FIFO
+entries are taken after the edge that starts the cycle. It is therefore
+low whenever only one entry or none is free, and a word accepted at the
+edge where it falls always fits.
+
+The cutoff follows from this. The read of channel ``c``'s impedance word
+is at slot cycle 5 of channel ``c - 1`` (pass cycle 133). A word accepted at
+or before edge S + 120 of that pass is always written by then, because at
+most four words wait and at least nine free cycles follow; it counts for
+channel ``c``'s next prediction. A word accepted later counts a frame
+later. A newer word for the same channel replaces an older one.
+
+Output queue
+------------
+
+At edge S + 131 the sample enters a 4-word queue. The output register
+(``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``) loads the oldest
+queue word at every edge where the queue is not empty and the register is
+empty or ``m_axis_tready`` is 1; ``m_axis_tready`` drives that load
+directly. A sample presented with the queue empty therefore appears at
+edge S + 132. A sample that finds four words in the queue, none of which
+leaves at that edge, is dropped, counted in SAMPLE_DROPS and flagged in
+STATUS.SAMPLE_DROP. A sample that is queued but not loaded at edge S + 132
+sets STATUS.SAMPLE_HELD; it keeps its order.
+
+``m_axis_tdata`` is {chip id, channel[6:0], e[23:0]}, and ``m_axis_tlast``
+marks channel 127.
+
+Clocks, resets and modes
+------------------------
+
+=======  =======  ============  =====================================
+Clock    Port     Period        Domain
+=======  =======  ============  =====================================
+clk      clk      9.765625 ns   everything but the APB slave
+pclk     pclk     40 ns         u_apb's pclk side
+=======  =======  ============  =====================================
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through a ``reset_sync`` (two
+flip-flops). The two resets are independent. While the clk domain is in
+reset or initializing, ``fe_imp_ready`` and ``m_axis_tvalid`` are low and
+beats are ignored.
+
+A ready flag, cleared by ``rst_n`` and set when initialization ends,
+crosses to pclk through a ``sync_2ff``. While it is low, ``u_apb``
+withdraws any open request and ends every access with PSLVERR, without
+effect. The APB handshake to clk is four-phase on a level request
+(``req`` from pclk, ``ack`` from clk, each through a ``sync_2ff``). The
+holding registers for address, write data and direction take no reset and
+change only while both ``req`` and ``ack`` are low, so a ``presetn`` in
+mid-handshake either completes the write in full with the held values or
+leaves it out. The clk side acts on a rising ``req`` only after it has
+seen ``req`` low since its own reset ended, so a request that was open
+when ``rst_n`` fell is never carried out late.
+
+Modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
+are 1 and both clock ports run at 20 MHz (50 ns). ``test_mode`` bypasses
+the reset synchronizers so the resets are controlled from the pins. Full
+scan has 8 chains, balanced within one flip-flop and stitched by placement;
+the pclk flip-flops form one segment behind a lockup latch
+(sg13g2_dllrq_1). Clock gates (``clock_gate``, a wrapper of
+sg13g2_slgcp_1) are instantiated for every register group with an enable,
+with ``scan_en`` on their test input.
+
+Level
+-----
+
+The design is one flat level, ``zapateado_dec``, whose limits are the
+specification's in ``signoff/zapateado_dec.limits.toml``. Flat timing
+across a hierarchy does not apply, because there is no hardened block
+inside.
