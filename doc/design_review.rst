@@ -1,0 +1,77 @@
+zapateado_dec design review
+===========================
+
+The plan was reviewed twice before the rtl was written, each time from the
+requirements and the plan alone. The first review (R1 to R14) worked
+ordinary operation, limits and mode changes, and the budgets. The second
+(S1 to S5) worked the canceller's arithmetic over long runs and the
+impedance cutoff. Every finding below held for the plan as it stood, and
+the specification now contains its fix. The last column names the bench
+run (``+test=NAME``) or model check that shows the case.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R1            The delay lines had no write position. A         serious     The pass number is kept modulo 2048 and every        bench ``sine``, against
+              channel's FIR branch gets one sample every                   line is circular with a power-of-two length; its     the model
+              128 passes, always at the same 7-bit pass                    position comes from the pass number's upper bits.
+              number, so each sample overwrote the last.
+R2            Steady impedance makes x orthogonal to           serious     The 1/λ scaling stops in a direction once its        model check (a); bench
+              (0,0,0,1,-1,0). P grows by 1/λ each update                   diagonal reaches P_MAX; entries saturate at 32       ``pmax`` at m = 4
+              along it until it overflows and γ turns                      bits; γ can never fall below λ (see S2).
+              negative.
+R3            Settings applied at slot 0, but channel 0 is     serious     The frame boundary is channel 0's prediction, and    bench ``midframe``
+              predicted in slot 127, so its prediction and                 every channel carries its settings from
+              update used different settings.                              prediction to update.
+R4            A new EOG selection had no recent outputs of     serious     A second regressor set follows the staged            bench ``midframe``
+              its channels, so channels ahead of them                      selection for a whole frame before the switch.
+              regressed on stale values.
+R5            presetn in mid-handshake could clear the held    serious     Four-phase level handshake; the holding registers    bench ``resets``
+              address and data while the clk side still saw                take no reset and change only while request and
+              the request, writing 0 to address 0.                         acknowledge are both low.
+R6            rst_n alone left PREADY low for the whole        moderate    A ready flag crosses to pclk; while it is low the    bench ``resets``
+              reset, because nothing told the pclk side.                   APB slave ends every transfer with PSLVERR.
+R7            A registered m_axis_tready showed a taken word   serious     tready drives the output register's load directly;   bench ``stalls``
+              a second cycle, so the host took it twice. A                 a full queue drops the newest sample, counts it
+              full queue had no rule.                                      and flags STATUS.
+R8            Latency under backpressure varies, and a bench   moderate    L is defined for samples presented with the queue    every bench run
+              that printed it only when constant hid this.                 empty; every run prints it and fails if it varies.
+R9            The canceller's tap write-back could overwrite   moderate    Each writer uses the bit mask on its own fields.     bench ``impedance``
+              an impedance word written between its read and
+              its write.
+R10           Three 1024x64 macros with 20 um halos need       serious     Neighbours 10 um apart, halos on pin sides only;     floorplan check in CI
+              2,433 um, wider than the core that 0.5 mm² of                u_wz_mem moved into the band's east end; south
+              cells gives; the south strip had no pin                      pins west of the P strip; a fallback for a
+              channel.                                                     narrower core.
+R11           The core was to be sized before the lane count   moderate    Trial synthesis at 1, 2 and 3 lanes comes first.     run record of the trial
+              was chosen; one lane moves utilization by                                                                         syntheses
+              about 1.2 points.
+R12           Hold into the SRAM inputs is 1.05 ns at the      moderate    SRAM clock pins tapped ahead of the register tree;   placed and routed timing
+              slow corner for DIN and BM, about 825 pins.                  delay cells counted otherwise.                       at both corners
+R13           The locked cell bar of 60,000 lets synthesis     moderate    None: the bar is a ceiling at twice the estimate     cell count in every run
+              hold up to 90,000 cells.                                     because settings alone move the count by half. The   record
+                                                                           size target stays 30,000 cells through MUL_LANES.
+R14           u_dl_mem0 takes 12 writes a pass, not 8.         minor       Corrected to 52 of 200 cycles.                       schedule table
+S1            With steady impedance one diagonal reaches       serious     Entry (i, j) is scaled by s_i s_j, where s_i is      model check (a); bench
+              P_MAX and the plan's rule stops the 1/λ                      λ^-1/2 while P_ii is below P_MAX and 1 otherwise.    ``pmax``
+              scaling for all 21 entries. The EOG gain then                The EOG entries keep forgetting and P stays
+              falls as 1/n, and after minutes a change of                  positive definite.
+              coupling takes minutes to relearn.
+S2            Rounding can make P indefinite (stored 0, 1, 2   serious     If any diagonal is 0 or negative, or xᵀPx is         model self-test; unit
+              for exact 0.4, 0.8, 2.4). A blink then gives                 negative, the update writes P = δI, keeps w, sets    check of the canceller
+              xᵀπ < 0, γ is floored, P11 runs to negative                  STATUS.P_RESET and counts the event.
+              saturation and the gain changes sign until a
+              restart.
+S3            While a channel outputs d (canceller disabled,   serious     No update while a channel is bypassed. Both ways     bench ``midframe``;
+              or an EOG channel), w += ke still runs with                  out of bypass (ENABLE rising, an EOG switch)         model
+              e = d, and w drifts (w0 near 7.8 for 0.5 after               restart every channel.
+              4 s).
+S4            A restart written with a new EOG_SEL took        serious     The EOG switch itself restarts every channel, and    bench ``midframe``
+              effect a frame before the switch, so the first               every setting staged while a selection is pending
+              frame trained on the old EOG channels (output                waits for the switch boundary.
+              -38,000 for about 2,000).
+S5            No single acceptance cycle decided a word's      moderate    fe_imp_ready is low in pass cycles 120 to 133 of     bench ``impedance``
+              frame: with older words queued, a word                       every pass, the FIFO drains in the free WZ cycles
+              accepted at the planned cutoff reached memory                before it, and the canceller reads the word at slot
+              after the canceller's read.                                  cycle 5. A word accepted by edge S + 120 counts.
+============  ===============================================  ==========  ===================================================  ==========================
