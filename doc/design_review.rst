@@ -5,7 +5,8 @@ The plan was reviewed twice before the rtl was written, each time from the
 requirements and the plan alone. The first review (R1 to R14) worked
 ordinary operation, limits and mode changes, and the budgets. The second
 (S1 to S5) worked the canceller's arithmetic over long runs and the
-impedance cutoff. Every finding below held for the plan as it stood, and
+impedance cutoff. M1 and M2 were found later by the reference model's long
+checks. Every finding below held for the plan as it stood, and
 the specification now contains its fix. The last column names the bench
 run (``+test=NAME``) or model check that shows the case.
 
@@ -74,4 +75,12 @@ S5            No single acceptance cycle decided a word's      moderate    fe_im
               frame: with older words queued, a word                       every pass, the FIFO drains in the free WZ cycles
               accepted at the planned cutoff reached memory                before it, and the canceller reads the word at slot
               after the canceller's read.                                  cycle 5. A word accepted by edge S + 120 counts.
+M1            At m = 4 the canceller's memory is 16 samples,   serious     The legal range of m starts at 6; smaller writes     model check (a); bench
+              shorter than an EOG artifact, so P becomes                   store 6 and set CFG_ERR. δ is raised to 7 x 2^27,    ``midframe``
+              nearly singular and rounding made xᵀPx negative              just below P_MAX, so the P_MAX run stays short.
+              in one update in ten (model, 6000 updates).
+M2            With z0, z1, z2 as regressors an impedance       serious     The regressor holds the level z0 and the steps       model check (d)
+              step left the unexcited directions off the                   z0 - z1 and z1 - z2, so steady impedance leaves
+              axes of P; cross terms kept the half scaling                 exactly two axes unexcited and the per-index limit
+              and the weights drifted to ±8 in 90 frames.                  stops only those.
 ============  ===============================================  ==========  ===================================================  ==========================

@@ -91,7 +91,7 @@ Offset    Name           Type  Fields (reset value)
 0x004     CTRL           RW    0 ENABLE (0); 1 RESTART, write 1 to request, reads 1
                                until applied (0); 2 CHIP_ID (0)
 0x008     EOG_SEL        RW    6:0 SEL0 (0); 14:8 SEL1 (1); 22:16 SEL2 (2)
-0x00C     LAMBDA_M       RW    3:0 M, legal 4..15 (10)
+0x00C     LAMBDA_M       RW    3:0 M, legal 6..15 (10)
 0x010     STATUS         W1C   0 BEAT_ERR; 1 EARLY_VEC; 2 VEC_DROP; 3 SAMPLE_DROP;
                                4 SAMPLE_HELD; 5 P_RESET; 6 CFG_ERR; 7 SEL_DUP;
                                16 SEL_PENDING (RO) (all 0)
@@ -133,10 +133,11 @@ APB write to a counter and a counted event in     The counter reads 1 afterwards
 the same cycle
 Two APB writes to one staged register within a    The later value is applied; only one
 frame                                             restart happens.
-EOG_SEL written while a selection is pending      Following restarts with the new value at the
-                                                  next boundary; the switch is a whole frame
-                                                  after that. Writing back the active value
-                                                  cancels the pending switch.
+EOG_SEL written while a selection is pending      A selection already followed for a frame
+                                                  still switches at the next boundary, and the
+                                                  new value is followed from there and switches
+                                                  a frame later. A value written and written
+                                                  back within one frame is never followed.
 Restart or other setting staged while a           Held until the switch boundary and applied
 selection is pending                              with it.
 Vector completed while another waits              The new vector is dropped (STATUS.VEC_DROP).

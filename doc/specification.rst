@@ -128,9 +128,9 @@ The decimator's own work (CIC sweep, HB1, HB2 and FIR multiply-accumulates,
 delay-line reads and writes) is free to use any cycles of the pass as long
 as ``d`` is registered at pass cycle 128 and every write of pass ``f``
 completes before pass ``f + 1`` reads the same word. The rtl's schedule for
-that work is described in the comments of ``hb_fir_engine``. With a
-single-port DL0, 52 of the 200 cycles are taken by its writes and about 40
-by its reads.
+that work is described in the comments of ``hb_fir_engine``. DL0 is
+single-port and takes 12 writes (8 comb outputs, 4 HB1 outputs) and about
+40 reads a pass, about 52 of the 200 cycles.
 
 Decimation arithmetic
 ---------------------
@@ -223,10 +223,11 @@ Value       Width   Fraction    Note
 ==========  ======  ==========  =============================================
 d, e, ŷ     24      23          sample units, full scale ±1
 x0..x2      24      23          EOG regressors g0..g2
-x3..x5      24      23          impedance taps z0..z2, each a 16-bit word
-                                shifted left by 8
+x3          24      23          impedance level z0, shifted left by 8
+x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
+                                shifted left by 7
 w           24      20          range ±8
-P           32      16          δ = 2^29 (8192.0), P_MAX = 2^30 (16384.0)
+P           32      16          δ = 7 x 2^27 (14336.0), P_MAX = 2^30 (16384.0)
 π           32      16
 γ           32      16          λ = 2^16 - 2^(16-m)
 r           24      22          1/γ
@@ -246,7 +247,15 @@ the regressor 0, so no input is regressed twice.
 ``z0`` is the newest impedance word that ``u_imp`` has written for channel
 ``c`` (field ``newest`` of its WZ word 3), and ``z1``, ``z2`` are the values
 of ``newest`` at the channel's two previous predictions (fields ``tap1`` and
-``tap2``). Steady impedance therefore gives z0 = z1 = z2.
+``tap2``). The regressor holds the level and the two steps::
+
+   x3 = z0 * 2^8      x4 = (z0 - z1) * 2^7      x5 = (z1 - z2) * 2^7
+
+Steady impedance therefore gives x4 = x5 = 0, so the directions that
+steady impedance leaves unexcited lie on the axes of P. The per-index limit
+below then stops exactly those directions, and the level keeps its
+forgetting factor. With the three taps as regressors instead, an impedance
+step was followed by weight drift to the 24-bit limit in the model.
 
 Prediction
 ~~~~~~~~~~
@@ -296,7 +305,7 @@ memories hold. Otherwise, with ``P`` as read and ``w`` as carried:
 3. ``q = sum_i x[i] * π[i]`` (exact). If ``q < 0``, go to step 8.
 4. ``γ = sat32( λ + rnd(q, 23) )``, so γ >= λ.
 5. ``r = floor( (2^39 + γ) / (2γ) )``, which is 2^38 / γ rounded to
-   nearest (ties up). r lies in 128 .. 4,473,924. The rtl computes it with
+   nearest (ties up). r lies in 128 .. 4,260,880. The rtl computes it with
    a restoring divider, one quotient bit a cycle.
 6. ``k[i] = sat24( rnd( r * π[i], 20 ) )`` and
    ``w[i] = sat24( w[i] + rnd( k[i] * e, 21 ) )``.
@@ -313,9 +322,10 @@ memories hold. Otherwise, with ``P`` as read and ``w`` as carried:
 
 The scaling divides entry (i, j) by ``sqrt(λ)`` for each of its two
 indices whose diagonal is below P_MAX. Entries of directions that the
-regressors do not excite (steady impedance makes x orthogonal to
-(0, 0, 0, 1, -1, 0)) stop growing at P_MAX, while the EOG entries keep
-their forgetting factor. Scaling by a diagonal matrix on both sides keeps
+regressors do not excite (steady impedance makes x4 = x5 = 0) stop growing
+at P_MAX, while the EOG entries and the impedance level keep their
+forgetting factor. δ lies just below P_MAX, so P never grows much beyond
+its starting value. Scaling by a diagonal matrix on both sides keeps
 ``P`` positive definite. Step 8 catches the case where rounding has made
 ``P`` indefinite, so the gain never takes the wrong sign.
 
@@ -325,8 +335,6 @@ their forgetting factor. Scaling by a diagonal matrix on both sides keeps
 ====  =========  =========  =========
 m     λ          C_full     C_half
 ====  =========  =========  =========
-4     61440      1118481    550218
-5     63488      541201     268453
 6     64512      266305     132628
 7     65024      132104     65923
 8     65280      65793      32864
@@ -388,8 +396,11 @@ rising and an EOG switch) restart every channel.
 Legal values
 ~~~~~~~~~~~~
 
-``m`` is legal from 4 to 15 (λ from 0.9375 to 0.99997). A write of 0 to 3
-stores 4 and sets STATUS.CFG_ERR. An EOG_SEL write with two equal channel
+``m`` is legal from 6 to 15 (λ from 0.984 to 0.99997). A write of 0 to 5
+stores 6 and sets STATUS.CFG_ERR. At m = 4 and 5 the canceller's memory
+(16 and 32 samples) is shorter than the EOG artifacts, P becomes nearly
+singular and rounding triggered the P reset of step 8 in up to one update
+in ten in the model. An EOG_SEL write with two equal channel
 numbers is accepted, sets STATUS.SEL_DUP, and gives the duplicate regressor
 0 as above.
 
@@ -472,7 +483,7 @@ Initial contents
 
 After every ``rst_n``, ``mem_init`` writes all eight macros in parallel,
 one address a cycle, 1024 cycles: every word 0, except P, whose diagonal
-entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 2^29. Initialization ends
+entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 7 x 2^27. Initialization ends
 at edge T_INIT = 1026 after the first edge at which ``rst_n`` is sampled
 high: two edges for the reset synchronizer, 1024 for the memories.
 
@@ -509,7 +520,9 @@ directly. A sample presented with the queue empty therefore appears at
 edge S + 132. A sample that finds four words in the queue, none of which
 leaves at that edge, is dropped, counted in SAMPLE_DROPS and flagged in
 STATUS.SAMPLE_DROP. A sample that is queued but not loaded at edge S + 132
-sets STATUS.SAMPLE_HELD; it keeps its order.
+sets STATUS.SAMPLE_HELD; it keeps its order. While ``m_axis_tvalid`` is 0
+the output register keeps its last word, so ``m_axis_tlast`` stays as it
+was.
 
 ``m_axis_tdata`` is {chip id, channel[6:0], e[23:0]}, and ``m_axis_tlast``
 marks channel 127.
