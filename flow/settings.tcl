@@ -1,0 +1,62 @@
+# Flow settings
+
+# Libraries, from the open flow's copy of the kit where it has one, as sign-off reads them
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set slow_libs    [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs    [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set macro_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set macro_lefs {}
+foreach master $macro_masters {
+    set folder [expr {[file exists $platform_dir/lef/$master.lef] ? $platform_dir : $sram_dir}]
+    lappend macro_lefs $folder/lef/$master.lef
+    lappend slow_libs $folder/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $folder/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_script    $platform_dir/setRC.tcl
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+
+# Floorplan
+set core_utilization  0.56
+set die_aspect        1.5
+set core_margin       10.0
+set site_name         CoreSite
+set strip_gap         10.0
+set macro_halo        20.0
+set north_channel     40.0
+set comb_gap          120.0
+set weights_gap       80.0
+set pin_hor_layer     Metal3
+set pin_ver_layer     Metal2
+set pin_pitch         3.36
+set south_pin_pitch   5.76
+
+# Power grid
+set rail_width        0.44
+set macro_strap_layer Metal5
+set top_strap_layer   TopMetal1
+set top_strap_width   4.0
+set top_strap_pitch   80.0
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+
+# Placement
+set signal_layers     Metal2-Metal5
+set clock_layers      Metal2-Metal5
+set place_density     0.55
+set scan_chains       8
+set scan_cells {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_cell       sg13g2_dllrq_1
+set first_stage_pattern {*stage1_q*}
+set tie_high_cell     sg13g2_tiehi

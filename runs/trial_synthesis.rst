@@ -1,0 +1,50 @@
+Trial synthesis at one, two and three lanes
+===========================================
+
+The canceller's multiplier lane count (``MUL_LANES``) sets most of the cell
+count, so the RTL was synthesized at 1, 2 and 3 lanes before the core was
+sized. Each build ran at the functional constraints with every register kept
+under its RTL name (``make trials``). The counts below leave out the plain
+buffers that synthesis adds for fanout and drive, because placement redoes
+that buffering.
+
+=====  =======  ================  ==========  ===============  =========
+Lanes  Cells    Without buffers   Registers   Area (um2)       Without
+                                                               buffers
+=====  =======  ================  ==========  ===============  =========
+1      20,278   19,280            4,641       377,533          368,459
+2      27,052   25,613            5,095       459,716          446,691
+3      34,192   32,355            5,549       544,592          527,956
+=====  =======  ================  ==========  ===============  =========
+
+Synthesis estimated the 9.77 ns clock as met at every lane count, with 0.02
+to 0.04 ns to spare. Its own log lines are kept in
+``tools/logs/trial_synthesis.txt``.
+
+Core size
+---------
+
+The core is sized for 56% utilization (cells and macros over the core) on a
+1.5:1 die with a 10 um margin, snapped to whole rows and sites. The eight
+memories take 1,662,366 um2.
+
+=====  =================  =============================================
+Lanes  Core (um)          North strip (2,373.44 um)
+=====  =================  =============================================
+1      2342.88 x 1557.36  does not fit, so u_dl_mem0 drops into the band
+2      2389.44 x 1587.60  fits with 16 um to spare
+3      2436.48 x 1617.84  fits with 63 um to spare
+=====  =================  =============================================
+
+Two lanes keep the planned floorplan. The strip still fits down to about
+440,700 um2 of cells, 4% below the two-lane netlist. One lane would need the
+narrower layout with u_dl_mem0 in the band, which the floorplan script
+supports but which has not been placed. Three lanes come nearest the 30,000
+cell estimate by count.
+
+What was not checked
+--------------------
+
+The RTL was still being edited while these builds ran, so the three netlists
+come from snapshots a few minutes apart. Only the two-lane netlist was taken
+through placement.
