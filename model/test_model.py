@@ -153,6 +153,21 @@ def test_p_reset_on_bad_diagonal():
     assert reset and new_p == p_identity() and w == [5] * 6
 
 
+def test_p_reset_on_indefinite_p():
+    # rounding can leave P indefinite with a positive diagonal (stored
+    # 10, 20 and 30 LSB for two regressors); x = (2a, -a) then gives q < 0
+    p = p_identity()
+    p[zm.P_INDEX[0][0]] = 10
+    p[zm.P_INDEX[0][1]] = 20
+    p[zm.P_INDEX[1][1]] = 30
+    a = (1 << 22) - 1
+    x = [2 * a, -a, 0, 0, 0, 0]
+    weights = [7, -3, 0, 0, 0, 0]
+    new_p, w, reset = rls_update(p, weights, x, 5000, 10)
+    assert reset, "indefinite P was updated"
+    assert new_p == p_identity() and w == weights
+
+
 # ports
 def test_latency_and_frame():
     stim = Stimulus()
