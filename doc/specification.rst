@@ -564,6 +564,64 @@ the pclk flip-flops form one segment behind a lockup latch
 sg13g2_slgcp_1) are instantiated for every register group with an enable,
 with ``scan_en`` on their test input.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as wide as it is tall, with the core
+sized for 56% starting utilization (cells and macros over the core) from
+the synthesized netlist. At three lanes the netlist has 544,948 um2 of
+cells and the eight memories take 1,662,366 um2, so the core needs
+2,207,314 / 0.56 = 3,941,632 um2. With a 10 um margin on every side, the
+die height ``H`` solves (1.5 H - 20)(H - 20) = 3,941,632, and the core is
+then rounded up to whole rows (3.78 um) and sites (0.48 um):
+
+==========  ==================  ====================
+Outline     Width x height      Area
+==========  ==================  ====================
+core        2436.96 x 1617.84   3.943 mm2
+die         2457.12 x 1640.52   4.031 mm2, 1.498:1
+==========  ==================  ====================
+
+The delay-line memories form the north strip, flush with the north edge and
+10 um apart, pins facing the logic band. The strip is 3 x 784.48 + 2 x 10
+= 2,373.44 um wide, so it fits a core of 2436.96 um with 63 um to spare.
+The comb-state pair sits at the band's west end facing each other (R0 above
+MX) around the CIC and the front-end pins. The P memories form the south
+strip, flush with the south-east corner (MX, pins up), and the multiplier
+lanes are placed above their seam. ``u_wz_mem`` sits in the band's east end
+80 um above the P strip, pins facing down toward the canceller and P1. The
+output queue, registers and APB slave sit above it at the east edge. Every
+macro has a 20 um hard keep-out on its pin side only, so neighbours in a
+strip can stand 10 um apart.
+
+Pins follow the data flow. The front-end pins are on the west edge in the
+front end's channel order, ``fe_bits[0]`` at the north end and the
+impedance port below the bits. The sample port and APB are on the east
+edge. Clock, resets and test pins are on the south edge west of
+``u_p_mem0``. Signal pins use Metal3 on the west and east edges (3.36 um
+apart) and Metal2 on the south edge. Nothing above Metal5 carries a
+signal.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps run vertically, 4 um wide at
+an 80 um pitch; they are the block's VDD and VSS pins, and the rails drop to
+them through stacked vias. Over every memory, Metal5 straps (2.2 um wide,
+20 um pitch) run across the memory's Metal4 supply pins (VDD!, VDDARRAY!
+and VSS!, with VDDARRAY! on VDD) and join the TopMetal1 straps above, so
+every macro supply pin reaches the grid. TopMetal2 is left to the chip.
+
+Clock trees
+-----------
+
+Both trees are built from the south pins. IHP's fanout limit of 8 holds
+on the clock nets too. The SRAM clock pins are tapped ahead of the register
+tree, about 0.8 ns earlier, which gives the hold margin into the SRAM
+address, data and mask pins (1.05 ns needed at the slow corner) and leaves
+more of the period to the read path. The sign-off measures the skew at the
+port registers.
+
 Level
 -----
 

@@ -48,3 +48,13 @@ What was not checked
 The RTL was still being edited while these builds ran, so the three netlists
 come from snapshots a few minutes apart. Only the two-lane netlist was taken
 through placement.
+
+Choice
+------
+
+Three lanes were chosen, because their count without buffers is nearest
+the 30,000-cell estimate (32,355 against 25,613 for two lanes). The count
+leaves out buffers, as the sign-off size check does. The frozen RTL at
+three lanes synthesizes to 34,060 cells, 32,222 without buffers, with
+544,762 um2 of cells, and the core for 56% is 2436.96 x 1617.84 um
+(``make synth``, ``build/flow/lanes3/synth/counts.txt``).
