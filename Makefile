@@ -19,7 +19,7 @@ CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 STAGES := floorplan scan_swap power_grid global_place scan_stitch place
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow $(STAGES) equiv early check-floorplan signoff-design ci trials clean FORCE
+.PHONY: all synth flow $(STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -86,9 +86,14 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: $(FLOW_DIR)/place.odb
 	openroad -no_init -exit $(CHECK_FLOORPLAN)
 
-# Design and bench of the RTL
+# Design, bench, coverage and mutants of the RTL
 signoff-design:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/design
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/design
+
+# Reference model self-tests, and the committed cases against the model
+model-checks:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
 
 # Trial syntheses at one, two and three lanes
 trials:
@@ -96,7 +101,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := signoff-design flow equiv early check-floorplan
+CI_STEPS := model-checks signoff-design flow equiv early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
