@@ -8,18 +8,18 @@ The testbench ran on the three-lane RTL under the sign-off command::
 
 Every run passed, in 22 s for the eight runs together.
 
-==========  ======  ===============  ==============
-Run         Cycles  latency_cycles   frame_cycles
-==========  ======  ===============  ==============
-workload    82,831  4                25,600
-resets      19,649  4
-stalls      9,231   4
-impedance   118,131 4                25,700
-midframe    214,031 4                25,600
-pmax        361,231 4                25,600
-errors      9,190   4
-sine        406,031 4                25,600
-==========  ======  ===============  ==============
+==========  =======  ===============  ==============
+Run         Cycles   latency_cycles   frame_cycles
+==========  =======  ===============  ==============
+workload    82,831   4                25,600
+resets      19,649   4
+stalls      9,231    4
+impedance   118,131  4                25,700
+midframe    214,031  4                25,600
+pmax        361,231  4                25,600
+errors      9,190    4
+sine        406,031  4                25,600
+==========  =======  ===============  ==============
 
 The impedance run has one frame of 25,700 cycles because a vector in it is
 sent 100 cycles late on purpose.
@@ -28,7 +28,7 @@ First run and fix
 -----------------
 
 The first bench runs in Verilator failed four cases (first mismatch in the
-workload run at cycle 78,167, ``m_axis_tdata`` 0x03fffd50 expected,
+workload    run      at cycle 78,167, ``m_axis_tdata`` 0x03fffd50 expected,
 0x03fffd47 seen), while the same cases passed in the four-state
 simulator. Verilator starts every register at 0, so the reset
 synchronizer's output never fell and registers behind a closed clock gate
