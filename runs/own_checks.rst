@@ -1,0 +1,119 @@
+Own checks
+==========
+
+The own checks cover what the sign-off command does not measure. You run
+them all with ``make own-checks``, which prints one line per check, ends
+with ``N passed, M failed`` and fails when any check fails. A check that
+cannot run counts as failed, for example when its netlist, database or log
+is missing or the simulator or router cannot be started.
+
+============== ==================================================== ===============================
+Target         Rule                                                 Input
+============== ==================================================== ===============================
+scan-sim       Each ``scan_out[i]`` delivers the pattern shifted    ``final.v``, else ``place.v``
+               into ``scan_in[i]`` after exactly the length of
+               chain ``i`` in the netlist, with no unknown bit
+xcheck         ``m_axis_tvalid``, ``m_axis_tlast``,                 the RTL of ``design.json``
+               ``fe_imp_ready``, ``pready``, ``pslverr`` and
+               ``scan_out`` are never X or Z once the resets have
+               acted
+check-outline  Die width over height is 1.5 +- 0.02 and the die is  ``floorplan.odb``
+               wider than tall. Cells and macros fill 56% +- 1
+               point of the core.
+check-latency  Every bench run prints ``FIGURE latency_cycles``     ``build/signoff/design/bench``
+               with the value 4 alone, and the workload run prints
+               ``FIGURE frame_cycles 25600`` once
+stage-table    Every stage prefix of the canceller's RTL (``s0_``   ``final.def`` and
+               to ``s8_``) has timed registers in the layout.       ``final.spef``, else
+               Writes ``build/checks/stage_table.rst``.             ``place.def``
+============== ==================================================== ===============================
+
+``make targets`` runs ``check-outline`` and ``check-latency`` alone. The
+inputs are taken from ``$(FLOW_DIR)`` and can be replaced on the command
+line (``SCAN_NETLIST``, ``XCHECK_FILES``, ``OUTLINE_DB``, ``BENCH_DIR``,
+``STAGE_DEF``). Results go to ``build/checks/``.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` follows each chain from ``scan_in[i]`` through
+buffers, delay cells and the lockup latch to ``scan_out[i]`` and counts its
+flip-flops. It fails when a chain splits, loops, inverts or misses its
+output, when a scan flop is in no chain, or when a netlist statement cannot
+be parsed. The testbench ``scripts/scan_shift_tb.sv`` then runs the netlist
+with the kit's cell and memory models and no timing, from an unknown state,
+with ``test_mode`` and ``scan_en`` high and both clocks at 50 ns in phase.
+It drives a different random pattern into every chain at the falling edge
+and compares every output at the next falling edge.
+
+The simulation has zero delay, so a flop behind a clock gate or a deeper
+clock buffer could in principle take the new value of its neighbour. The
+simulator did not do this: the two-lane placement has 115 gated flops that
+shift from an ungated one, and a netlist written after the clock tree (800
+clock buffers) shifted without error.
+
+Results
+-------
+
+The checks ran on the three-lane layout through detailed placement, with
+the bench logs of a full sign-off bench run. ``make own-checks`` took 7 s.
+
+============== ======= ================================================================
+Check          Result  Figures
+============== ======= ================================================================
+scan-sim       pass    chains of 695, 694, 694, 694, 694, 694, 694 and 694 flops, the
+                       last one behind the lockup latch; 97 or 98 bits compared on
+                       each, none wrong or unknown
+xcheck         pass    7,000 cycles with a ``presetn`` pulse in mid-transfer and an
+                       ``rst_n`` pulse in mid-traffic, 23 samples, 580 impedance words,
+                       7 APB transfers (2 with ``pslverr``), 8,702 output samples with
+                       no unknown control output
+check-outline  pass    die 2457.12 x 1640.52 um (1.4978), core 2436.96 x 1617.84 um,
+                       34,060 cells and 8 macros at 55.99%
+check-latency  pass    latency 4 in all eight runs, frame 25,600 cycles in the
+                       workload run
+stage-table    pass    worst slack from placement between 1.240 ns (``s0_``, a read of
+                       ``u_p_mem1`` into ``s0_p_capture``) and 2.689 ns (``s7_``)
+============== ======= ================================================================
+
+The same scan simulation also passed on a netlist written from the
+detailed-route database, and on the two-lane placement (chains of 638 and
+637 flops).
+
+Bad inputs
+----------
+
+Each check was seen to fail on a bad input kept in ``tests/faults/``, whose
+first line says what it breaks. ``make check-faults`` makes the faulty copy
+in ``build/checks/faults/``, runs the check on it, and passes only when the
+check fails with the expected message.
+
+=============================  =============  ==================================================
+Bad input                      Check          Failure reported
+=============================  =============  ==================================================
+``scan_gate_test_low.fault``   scan-sim       ``SCAN FAIL: chain 7 does not deliver its pattern
+                                              after 694 edges`` (98 bits unknown)
+``xcheck_tlast_reset.fault``   xcheck         ``m_axis_tlast`` unknown from cycle 5, 1,657 of
+                                              8,702 samples
+``outline_square.tcl``         check-outline  ``FAIL ratio 1.0000, target 1.50 +- 0.02``
+``latency_five.fault``         check-latency  ``test=stalls: latency_cycles [5], not 4 alone``
+``stage_names_lost.fault``     stage-table    ``stages without timed registers in the layout:
+                                              s0_, s1_, ... s8_``
+=============================  =============  ==================================================
+
+A ``.fault`` file is a regular expression and its replacement, which
+``scripts/apply_fault.py`` applies to a copy of a text input. The ``.tcl``
+fault edits a copy of the floorplan database. The checks also failed, as
+they must, on a missing netlist, on a bench folder that held the workload
+run alone, on a wrong chain length and with the simulator off the path.
+
+What was not checked
+--------------------
+
+The specification defines no port-register skew beyond the one that
+sign-off measures, so no own check is made for it. The stage table has not
+yet run on a routed database with extracted parasitics, because the final
+stage had not been built, so its figures are from placement. The bench
+folder of ``make signoff-design`` held the workload run alone when these
+checks ran, and ``check-latency`` fails on it until all eight runs are
+there again.

@@ -1,0 +1,147 @@
+# Own checks of zapateado_dec
+
+checks_previous_goal := $(.DEFAULT_GOAL)
+
+include tools/checks.mk
+
+MUL_LANES ?= 3
+FLOW_DIR  ?= build/flow/lanes$(MUL_LANES)
+MACROS    ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+CHECK_DIR     ?= build/checks
+FAULT_DIR     := build/checks/faults
+CHECK_TIMEOUT := timeout 600
+
+# Inputs of the checks, each of which can be given on the command line
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
+XCHECK_FILES ?= $(RTL_FILES)
+OUTLINE_DB   ?= $(FLOW_DIR)/floorplan.odb
+BENCH_DIR    ?= build/signoff/design/bench
+STAGE_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/place.def)
+
+KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table
+.PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table
+
+# run_steps NAME,STEPS: run every step and count the results
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$(1): $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+own-checks:
+	$(call run_steps,own-checks,scan-sim xcheck check-outline check-latency stage-table)
+
+targets:
+	$(call run_steps,targets,check-outline check-latency)
+
+# Scan shift through every chain of the stitched netlist
+scan-sim:
+	@mkdir -p $(CHECK_DIR)/scan
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: FAIL $(SCAN_NETLIST) not yet built"; exit 1; }
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(CHECK_DIR)/scan/lengths.f
+	@echo "scan-sim: shifting a pattern through $(SCAN_NETLIST)"
+	@cd $(CHECK_DIR)/scan && \
+	$(CHECK_TIMEOUT) $(call simulate,scan_shift_tb,$(abspath $(KIT_MODELS) $(SCAN_NETLIST) scripts/scan_shift_tb.sv) -f lengths.f) > simulation.log 2>&1; \
+	status=$$?; \
+	grep -E "^scan:|FAIL|ERROR" simulation.log; \
+	if [ $$status -ne 0 ] || grep -q FAIL simulation.log || ! grep -q "^scan: done" simulation.log; then \
+	    echo "scan-sim: FAIL (exit $$status, log $(CHECK_DIR)/scan/simulation.log)"; exit 1; \
+	fi
+	@echo "scan-sim: PASS"
+
+# Four-state run of the RTL with no unknown control output after reset
+xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@echo "xcheck: simulating the RTL in four states"
+	@cd $(CHECK_DIR)/xcheck && \
+	$(CHECK_TIMEOUT) $(call simulate,xcheck_tb,$(abspath $(KIT_MODELS) $(XCHECK_FILES) scripts/xcheck_tb.sv)) > simulation.log 2>&1; \
+	status=$$?; \
+	grep -E "^xcheck:|FAIL|ERROR" simulation.log; \
+	if [ $$status -ne 0 ] || grep -q FAIL simulation.log || ! grep -q "^xcheck: done" simulation.log; then \
+	    echo "xcheck: FAIL (exit $$status, log $(CHECK_DIR)/xcheck/simulation.log)"; exit 1; \
+	fi
+	@echo "xcheck: PASS"
+
+# Outline ratio and starting utilization of the floorplan
+check-outline:
+	@mkdir -p $(CHECK_DIR)
+	@OUTLINE_DB=$(OUTLINE_DB) $(CHECK_TIMEOUT) $(PNR) scripts/check_outline.tcl > $(CHECK_DIR)/outline.log 2>&1; \
+	status=$$?; \
+	grep -E "^outline:|ERROR" $(CHECK_DIR)/outline.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^outline: PASS" $(CHECK_DIR)/outline.log; then \
+	    echo "check-outline: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# Latency and frame length printed by the bench runs of sign-off
+check-latency:
+	python3 scripts/check_latency.py $(BENCH_DIR)
+
+# Worst path per canceller stage
+stage-table:
+	@mkdir -p $(CHECK_DIR)
+	@FLOW_DIR=$(FLOW_DIR) STAGE_TABLE=$(CHECK_DIR)/stage_table.rst $(if $(STAGE_DEF),STAGE_DEF=$(STAGE_DEF)) \
+	$(CHECK_TIMEOUT) $(PNR) scripts/stage_table.tcl > $(CHECK_DIR)/stage_table.log 2>&1; \
+	status=$$?; \
+	grep -E "^stages:|ERROR" $(CHECK_DIR)/stage_table.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^stages: PASS" $(CHECK_DIR)/stage_table.log; then \
+	    echo "stage-table: FAIL (exit $$status)"; exit 1; \
+	fi
+
+# Each check on its bad input from tests/faults, where it must fail
+check-faults:
+	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table)
+
+# expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
+define expect_failure
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) > $(FAULT_DIR)/$@.log 2>&1; then \
+	    cat $(FAULT_DIR)/$@.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	cat $(FAULT_DIR)/$@.log; \
+	grep -q -E "$(2)" $(FAULT_DIR)/$@.log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed as it must"
+endef
+
+fault-scan-sim:
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/apply_fault.py tests/faults/scan_gate_test_low.fault $(SCAN_NETLIST) $(FAULT_DIR)/netlist.v
+	$(call expect_failure,scan-sim SCAN_NETLIST=$(FAULT_DIR)/netlist.v CHECK_DIR=$(FAULT_DIR),SCAN FAIL: chain)
+
+fault-xcheck:
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/apply_fault.py tests/faults/xcheck_tlast_reset.fault rtl/axis_out.sv $(FAULT_DIR)/axis_out.sv
+	$(call expect_failure,xcheck XCHECK_FILES="$(patsubst rtl/axis_out.sv,$(FAULT_DIR)/axis_out.sv,$(RTL_FILES))" CHECK_DIR=$(FAULT_DIR),tlast x)
+
+fault-outline:
+	@mkdir -p $(FAULT_DIR)
+	FAULT_INPUT=$(OUTLINE_DB) FAULT_SCRIPT=tests/faults/outline_square.tcl FAULT_OUTPUT=$(FAULT_DIR)/floorplan.odb \
+	$(PNR) scripts/apply_db_fault.tcl > $(FAULT_DIR)/apply_outline.log 2>&1 || { tail -5 $(FAULT_DIR)/apply_outline.log; exit 1; }
+	@grep "^fault:" $(FAULT_DIR)/apply_outline.log
+	$(call expect_failure,check-outline OUTLINE_DB=$(FAULT_DIR)/floorplan.odb CHECK_DIR=$(FAULT_DIR),FAIL ratio)
+
+fault-latency:
+	@rm -rf $(FAULT_DIR)/bench
+	@mkdir -p $(FAULT_DIR)/bench
+	cp $(BENCH_DIR)/run.*.log $(FAULT_DIR)/bench/
+	python3 scripts/apply_fault.py tests/faults/latency_five.fault $(FAULT_DIR)/bench/run.test=stalls.log $(FAULT_DIR)/bench/run.test=stalls.log
+	$(call expect_failure,check-latency BENCH_DIR=$(FAULT_DIR)/bench,test=stalls: latency_cycles \[5\])
+
+fault-stage-table:
+	@mkdir -p $(FAULT_DIR)
+	python3 scripts/apply_fault.py tests/faults/stage_names_lost.fault $(STAGE_LAYOUT) $(FAULT_DIR)/layout.def
+	$(call expect_failure,stage-table STAGE_DEF=$(FAULT_DIR)/layout.def CHECK_DIR=$(FAULT_DIR),stages without timed registers)
+
+# Leave the including makefile's default goal as it was.
+.DEFAULT_GOAL := $(checks_previous_goal)
