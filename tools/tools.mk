@@ -31,3 +31,7 @@ EQUIV_DIR = $(realpath $(dir $(FLOW_DIR)))/equiv_$(notdir $(FLOW_DIR))
 define run_equivalence
 	tools/equiv.sh $(DESIGN) $(FLOW_DIR) $(EQUIV_DIR) "$(abspath $(RTL_FILES))" "$(LIB_SLOW) $(MACRO_LIBS_SLOW)"
 endef
+
+# Detailed routing and the ECO stage take more threads
+ROUTE_THREADS ?= 8
+PNR_ROUTE := laypnr -threads $(ROUTE_THREADS) -exit
