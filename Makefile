@@ -6,6 +6,7 @@ MUL_LANES ?= 3
 FLOW_DIR  ?= build/flow/lanes$(MUL_LANES)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 CONFIG    := signoff/$(DESIGN).toml
 
 include tools/tools.mk
@@ -13,13 +14,15 @@ include tools/tools.mk
 export DESIGN_TOP := $(DESIGN)
 export FLOW_DIR
 export FLOW_SDC := $(abspath $(FUNC_SDC))
+export FLOW_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export MUL_LANES
 
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 STAGES := floorplan scan_swap power_grid global_place scan_stitch place
+ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow $(STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff eco $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -37,6 +40,14 @@ $(FLOW_DIR)/stamps/power_grid.sum: STAMP_INPUTS = flow/power_grid.tcl $(COMMON)
 $(FLOW_DIR)/stamps/global_place.sum: STAMP_INPUTS = flow/global_place.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/scan_stitch.sum: STAMP_INPUTS = flow/scan_stitch.tcl $(COMMON)
 $(FLOW_DIR)/stamps/place.sum: STAMP_INPUTS = flow/place.tcl flow/check_stage.tcl $(COMMON)
+$(FLOW_DIR)/stamps/clock_tree.sum: STAMP_INPUTS = flow/clock_tree.tcl $(COMMON)
+$(FLOW_DIR)/stamps/clock_repair.sum: STAMP_INPUTS = flow/clock_repair.tcl flow/check_stage.tcl $(COMMON)
+$(FLOW_DIR)/stamps/shift_hold.sum: STAMP_INPUTS = flow/shift_hold.tcl $(SHIFT_SDC) $(COMMON)
+$(FLOW_DIR)/stamps/global_route.sum: STAMP_INPUTS = flow/global_route.tcl flow/check_stage.tcl $(COMMON)
+$(FLOW_DIR)/stamps/antennas.sum: STAMP_INPUTS = flow/antennas.tcl flow/check_stage.tcl $(COMMON)
+$(FLOW_DIR)/stamps/detail_route.sum: STAMP_INPUTS = flow/detail_route.tcl $(COMMON)
+$(FLOW_DIR)/stamps/fill.sum: STAMP_INPUTS = flow/fill.tcl $(COMMON)
+$(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
 
 # Synthesis; the netlist is replaced only when it changes, so the layout starts again only then
 synth: $(FLOW_DIR)/synth/synth.v
@@ -73,6 +84,77 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb:
 	@echo "stage $*"
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|worst slack|chain lengths|swapped)" $(FLOW_DIR)/$*.log || true
+
+# Clock tree, routing and the final database
+route: final
+clock_tree:   $(FLOW_DIR)/clock_tree.odb
+clock_repair: $(FLOW_DIR)/clock_repair.odb
+shift_hold:   $(FLOW_DIR)/shift_hold.odb
+global_route: $(FLOW_DIR)/global_route.odb
+antennas:     $(FLOW_DIR)/antennas.odb
+detail_route: $(FLOW_DIR)/detail_route.odb
+fill:         $(FLOW_DIR)/fill.odb
+final:        $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/clock_tree.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/stamps/clock_tree.sum
+$(FLOW_DIR)/clock_repair.odb: $(FLOW_DIR)/clock_tree.odb $(FLOW_DIR)/stamps/clock_repair.sum
+$(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/clock_repair.odb $(FLOW_DIR)/stamps/shift_hold.sum
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/shift_hold.odb $(FLOW_DIR)/stamps/global_route.sum
+$(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/stamps/antennas.sum
+$(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/antennas.odb $(FLOW_DIR)/stamps/detail_route.sum
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/stamps/fill.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/stamps/final.sum
+
+$(FLOW_DIR)/detail_route.odb:
+	@echo "stage detail_route"
+	$(PNR_ROUTE) flow/detail_route.tcl $(PNR_LOG)
+	@grep -E "^(router markers|saved stage)" $(FLOW_DIR)/detail_route.log
+
+$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
+	@echo "stage $*"
+	$(PNR) flow/$*.tcl $(PNR_LOG)
+	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
+
+# GDS with the cells' and memories' own layouts
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --config $(FLOW_DIR)/final.stream --def $(FLOW_DIR)/final.def --top $(DESIGN) --out $@.new
+	mv $@.new $@
+
+# Picture of the routed layout, drawn by OpenROAD's own viewer
+picture: doc/layout.png
+doc/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_WIDTH=640 PICTURE_PNG=$@ \
+	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# Hand-off views, each corner's timing model in a session of its own
+VIEWS_DIR := build/views
+VIEW_CORNERS := slow fast
+views: $(VIEWS_DIR)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+$(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
+	mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" $< > $@
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).views.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN).views.sdc) \
+	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.gds $@
+	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+
+# Metal and placement changes on the final database, from the edits in ECO_EDITS
+eco: $(FLOW_DIR)/final.odb
+	@test -n "$(ECO_EDITS)" || (echo "set ECO_EDITS to a Tcl file of edits"; exit 1)
+	ECO_EDITS=$(abspath $(ECO_EDITS)) $(PNR_ROUTE) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
+	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/eco.log
+
+# Whole sign-off from the sources: layout, the sign-off command, then the project's own checks on its bench logs
+signoff: gds
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(FLOW_DIR)/place.odb
@@ -113,3 +195,5 @@ ci:
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+-include scripts/checks.mk

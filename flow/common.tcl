@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set top      $::env(DESIGN_TOP)
 set flow_dir $::env(FLOW_DIR)
 set flow_sdc $::env(FLOW_SDC)
+set shift_sdc $::env(FLOW_SHIFT_SDC)
 
 # The memories' Liberty states the output load limit in farads under a picofarad unit, which no load meets.
 # Read a run-time copy with the limit in picofarads instead.
@@ -76,4 +77,68 @@ proc run_hook {name} {
         puts "hook $name"
         source $::env($variable)
     }
+}
+
+# Clock arrival at a pin, midway between early and late, for the rising edge of its clock
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {[regexp {\^\) r ([-0-9.e]+):([-0-9.e]+)} $text - early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Clock pins of the registers that a tree balances: no macros, no clock gates
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set gate 0
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} { set gate 1 }
+        }
+        if {!$gate} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins scene} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set time [clock_arrival $pin $scene]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    if {!$count} { error "no clock arrival found for the mean" }
+    return [expr {$sum / $count}]
+}
+
+# Worst and total slack at each corner, printed and kept for the run table
+proc report_stage_figures {stage} {
+    set figures [open $::flow_dir/figures_$stage.txt w]
+    foreach scene [sta::scenes] {
+        foreach {side check} {max setup min hold} {
+            set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+            set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            set line [format "%s %s wns %.3f tns %.3f" [$scene name] $check $worst $total]
+            puts "figure $line"
+            puts $figures $line
+        }
+    }
+    set area 0.0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match "sg13g2_fill*" [$master getName]]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        incr cells
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set line [format "cells %d area %.0f" $cells [expr {$area / $dbu / $dbu}]]
+    puts "figure $line"
+    puts $figures $line
+    close $figures
 }

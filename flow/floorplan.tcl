@@ -167,7 +167,7 @@ if {$core_width >= $north_width} {
     lassign $location(u_dl_mem1) x y
     create_blockage -region [list [expr {$x + $width(u_dl_mem1)}] $y [lindex $location(u_dl_mem2) 0] [expr {$y + $height(u_dl_mem1)}]]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0 -row_min_width 15
+cut_rows -halo_width_x $row_halo -halo_width_y 0 -row_min_width 15
 
 # Place pins along one edge from a start point
 proc place_edge_pins {ports layer x y dx dy} {

@@ -12,10 +12,14 @@ set macro_masters {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+set cell_gds     $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map    $platform_dir/sg13g2.map
 set macro_lefs {}
+set macro_gds {}
 foreach master $macro_masters {
     set folder [expr {[file exists $platform_dir/lef/$master.lef] ? $platform_dir : $sram_dir}]
     lappend macro_lefs $folder/lef/$master.lef
+    lappend macro_gds $folder/gds/$master.gds
     lappend slow_libs $folder/lib/${master}_slow_1p08V_125C.lib
     lappend fast_libs $folder/lib/${master}_fast_1p32V_m55C.lib
 }
@@ -31,7 +35,8 @@ set strip_gap         10.0
 set macro_halo        20.0
 set north_channel     40.0
 set comb_gap          120.0
-set weights_gap       80.0
+set weights_gap       120.0
+set row_halo          5.0
 set pin_hor_layer     Metal3
 set pin_ver_layer     Metal2
 set pin_pitch         3.36
@@ -60,3 +65,31 @@ set scan_cells {
 set lockup_cell       sg13g2_dllrq_1
 set first_stage_pattern {*stage1_q*}
 set tie_high_cell     sg13g2_tiehi
+
+# Clock tree
+set clock_root_buffer     sg13g2_buf_16
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout          8
+set clock_max_skew        0.15
+set memory_clock_buffer   sg13g2_buf_8
+set memory_clock_advance  0.8
+set memory_advance_window 0.15
+set tap_trials            24
+set port_skew_limit       0.3
+
+# Repair after the tree
+set setup_margin        0.05
+set hold_margin         0.1
+set shift_hold_margin   0.05
+
+# Routing
+# Signals and clocks route on Metal2 to Metal5 and reach the Metal1 pins by vias. Nothing above Metal5 carries a signal.
+# The adjustments are lighter than 0.65 and 0.5 on Metal2 and Metal3, which left 553 tracks over capacity at the memory channels.
+set route_layers        Metal2-Metal5
+set route_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route_slack_floor   -0.1
+set route_time_limit    3600
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules           $platform_dir/rcx_patterns.rules

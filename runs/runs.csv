@@ -1,8 +1,49 @@
-run,lanes,stage,cells,cell_area_um2,core_width_um,core_height_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,record
-trial_lanes1,1,synthesis,20278,377533,2342.88,1557.36,56.0,,,,,,trial_synthesis.rst
-trial_lanes2,2,synthesis,27052,459716,2389.44,1587.60,55.9,,,,,,trial_synthesis.rst
-trial_lanes3,3,synthesis,34192,544592,2436.48,1617.84,56.0,,,,,,trial_synthesis.rst
-place_lanes2_first,2,placement,,,2389.44,1587.60,,-0.290,-0.290,-0.559,,,first_placement.rst
-place_lanes2_repair,2,placement,,,2389.44,1587.60,,1.208,0.000,-0.558,,,first_placement.rst
-place_lanes2_memory_limit,2,placement,32267,,2389.44,1587.60,58.8,1.347,0.000,-0.556,,,first_placement.rst
-place_lanes2_later_rtl,2,placement,31705,,2389.44,1587.60,58.7,1.453,0.000,-0.554,,,first_placement.rst
+run,lanes,stage,corner,cells,cell_area_um2,core_width_um,core_height_um,utilization_pct,wns_ns,tns_ns,hold_ns,hold_tns_ns,overflow,drc,record
+trial_lanes1,1,synthesis,,20278,377533,2342.88,1557.36,56.0,,,,,,,trial_synthesis.rst
+trial_lanes2,2,synthesis,,27052,459716,2389.44,1587.60,55.9,,,,,,,trial_synthesis.rst
+trial_lanes3,3,synthesis,,34192,544592,2436.48,1617.84,56.0,,,,,,,trial_synthesis.rst
+place_lanes2_first,2,placement,slow,,,2389.44,1587.60,,-0.290,-0.290,-0.559,,,,first_placement.rst
+place_lanes2_repair,2,placement,slow,,,2389.44,1587.60,,1.208,0.000,-0.558,,,,first_placement.rst
+place_lanes2_memory_limit,2,placement,slow,32267,,2389.44,1587.60,58.8,1.347,0.000,-0.556,,,,first_placement.rst
+place_lanes2_later_rtl,2,placement,slow,31705,,2389.44,1587.60,58.7,1.453,0.000,-0.554,,,,first_placement.rst
+place_lanes3,3,placement,slow,,,2436.96,1617.84,59.7,1.358,0.000,-0.566,,,,first_route.rst
+route_first,3,clock_tree,slow,40327,687808,2436.96,1617.84,60.3,0.997,0.000,0.063,0.000,,,first_route.rst
+route_first,3,clock_tree,fast,40327,687808,2436.96,1617.84,60.3,3.568,0.000,-0.010,-0.046,,,first_route.rst
+route_first,3,clock_repair,slow,40470,692275,2436.96,1617.84,60.4,1.758,0.000,0.249,0.000,,,first_route.rst
+route_first,3,clock_repair,fast,40470,692275,2436.96,1617.84,60.4,3.567,0.000,0.100,0.000,,,first_route.rst
+route_first,3,global_route,slow,40496,692671,2436.96,1617.84,60.4,1.803,0.000,0.174,0.000,8,,first_route.rst
+route_first,3,global_route,fast,40496,692671,2436.96,1617.84,60.4,3.587,0.000,0.066,0.000,8,,first_route.rst
+route_first,3,detail_route,,,,2436.96,1617.84,,,,,,8,205,first_route.rst
+route_rows,3,clock_tree,slow,40283,685629,2436.96,1617.84,60.3,1.293,0.000,0.045,0.000,,,first_route.rst
+route_rows,3,clock_tree,fast,40283,685629,2436.96,1617.84,60.3,3.528,0.000,-0.098,-2.020,,,first_route.rst
+route_rows,3,clock_repair,slow,40347,688073,2436.96,1617.84,60.3,1.577,0.000,0.337,0.000,,,first_route.rst
+route_rows,3,clock_repair,fast,40347,688073,2436.96,1617.84,60.3,3.528,0.000,0.100,0.000,,,first_route.rst
+route_rows,3,shift_hold,slow,40486,690243,2436.96,1617.84,60.4,20.901,0.000,0.337,0.000,,,first_route.rst
+route_rows,3,shift_hold,fast,40486,690243,2436.96,1617.84,60.4,22.731,0.000,0.100,0.000,,,first_route.rst
+route_rows,3,global_route,slow,40486,690243,2436.96,1617.84,60.4,1.592,0.000,0.300,0.000,3,,first_route.rst
+route_rows,3,global_route,fast,40486,690243,2436.96,1617.84,60.4,3.607,0.000,0.034,0.000,3,,first_route.rst
+route_rows,3,antennas,slow,40490,690265,2436.96,1617.84,60.4,1.592,0.000,0.300,0.000,3,,first_route.rst
+route_rows,3,antennas,fast,40490,690265,2436.96,1617.84,60.4,3.633,0.000,0.010,0.000,3,,first_route.rst
+route_rows,3,final,slow,40513,690390,2436.96,1617.84,60.4,1.604,0.000,0.299,0.000,3,0,first_route.rst
+route_rows,3,final,fast,40513,690390,2436.96,1617.84,60.4,3.616,0.000,0.089,0.000,3,0,first_route.rst
+route_taps,3,clock_tree,slow,40967,692077,2436.96,1617.84,60.4,1.394,0.000,0.123,0.000,,,first_route.rst
+route_taps,3,clock_tree,fast,40967,692077,2436.96,1617.84,60.4,3.580,0.000,0.013,0.000,,,first_route.rst
+route_taps,3,clock_repair,slow,40796,694189,2436.96,1617.84,60.5,2.005,0.000,0.240,0.000,,,first_route.rst
+route_taps,3,clock_repair,fast,40796,694189,2436.96,1617.84,60.5,3.641,0.000,0.100,0.000,,,first_route.rst
+route_taps,3,shift_hold,slow,40838,694725,2436.96,1617.84,60.5,22.267,0.000,0.313,0.000,,,first_route.rst
+route_taps,3,shift_hold,fast,40838,694725,2436.96,1617.84,60.5,23.528,0.000,0.088,0.000,,,first_route.rst
+route_taps,3,global_route,slow,40838,694725,2436.96,1617.84,60.5,2.028,0.000,0.180,0.000,3,,first_route.rst
+route_taps,3,global_route,fast,40838,694725,2436.96,1617.84,60.5,3.700,0.000,0.065,0.000,3,,first_route.rst
+route_taps,3,antennas,slow,40840,694736,2436.96,1617.84,60.5,2.028,0.000,0.180,0.000,3,,first_route.rst
+route_taps,3,antennas,fast,40840,694736,2436.96,1617.84,60.5,3.715,0.000,0.065,0.000,3,,first_route.rst
+route_taps,3,final,slow,40863,694861,2436.96,1617.84,60.5,2.085,0.000,0.142,0.000,3,0,first_route.rst
+route_taps,3,final,fast,40863,694861,2436.96,1617.84,60.5,3.705,0.000,0.083,0.000,3,0,first_route.rst
+signoff_full1,3,signoff,slow,40513,690390,2436.96,1617.84,59.7,1.408,0.000,0.320,0.000,,333,signoff_full1.rst
+signoff_full1,3,signoff,typical,40513,690390,2436.96,1617.84,59.7,3.123,0.000,0.175,0.000,,333,signoff_full1.rst
+signoff_full1,3,signoff,fast,40513,690390,2436.96,1617.84,59.7,3.634,0.000,0.069,0.000,,333,signoff_full1.rst
+signoff_layout2,3,signoff,slow,40863,694861,2436.96,1617.84,59.8,2.067,0.000,0.173,0.000,,0,signoff_full1.rst
+signoff_layout2,3,signoff,typical,40863,694861,2436.96,1617.84,59.8,3.256,0.000,0.165,0.000,,0,signoff_full1.rst
+signoff_layout2,3,signoff,fast,40863,694861,2436.96,1617.84,59.8,3.718,0.000,0.056,0.000,,0,signoff_full1.rst
+signoff_full,3,signoff,slow,40863,694861,2436.96,1617.84,59.8,2.067,0.000,0.173,0.000,,0,signoff_full1.rst
+signoff_full,3,signoff,typical,40863,694861,2436.96,1617.84,59.8,3.256,0.000,0.165,0.000,,0,signoff_full1.rst
+signoff_full,3,signoff,fast,40863,694861,2436.96,1617.84,59.8,3.718,0.000,0.056,0.000,,0,signoff_full1.rst

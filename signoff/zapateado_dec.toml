@@ -1,10 +1,17 @@
 include = "signoff/zapateado_dec.limits.toml"
 design = "design.json"
 
+# The die is about 4 mm2, so every tool gets twice its usual time
+patience = 2
+
 [files]
 synth = "build/flow/lanes3/synth/synth.v"
 def = "build/flow/lanes3/final.def"
 gds = "build/flow/lanes3/final.gds"
+
+# A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -60,3 +67,13 @@ reason = "held address, direction, write data and read data, stable from the req
 what = "latch"
 names = ["u_scan_lockup"]
 reason = "lockup latch between the last clk flop and the pclk segment of scan chain 7"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "the APB bridge judges a transfer on psel alone, and the byte offset bits 1:0 are ignored (Interface, APB and Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[15]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no writable field of the register map lies on bits 15 or 23 to 31, and fields not listed ignore writes (Interface, Registers)"

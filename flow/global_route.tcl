@@ -1,0 +1,46 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage shift_hold
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $route_layers
+
+# Leave room on the lower layers for the detailed router
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Stop here if any overflow is left, since detailed routing would not converge
+global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt -verbose
+
+# Time on the global routes, with the constraints read again on these parasitics
+estimate_parasitics -global_routing
+read_sdc $flow_sdc
+report_stage_figures global_route_start
+
+# Repair what the routes broke, then route the touched nets again
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+report_checks -path_delay max -group_path_count 10 -format end -digits 3
+report_checks -path_delay min -group_path_count 10 -format end -digits 3
+report_stage_figures global_route
+
+# Go no further while setup misses by more than detailed routing usually wins back
+set worst [expr {[sta::worst_slack_cmd max] * 1e9}]
+if {$worst < $route_slack_floor} {
+    error [format "worst setup slack %.3f ns at global route is below the floor of %.3f ns" $worst $route_slack_floor]
+}
+
+set stage global_route
+source [file join [file dirname [info script]] check_stage.tcl]
+
+save_stage global_route
