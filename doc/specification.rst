@@ -589,10 +589,14 @@ The comb-state pair sits at the band's west end facing each other (R0 above
 MX) around the CIC and the front-end pins. The P memories form the south
 strip, flush with the south-east corner (MX, pins up), and the multiplier
 lanes are placed above their seam. ``u_wz_mem`` sits in the band's east end
-80 um above the P strip, pins facing down toward the canceller and P1. The
+120 um above the P strip, pins facing down toward the canceller and P1; the
+channel carries the pin wires of both macros, and 80 um left router
+markers at its mouth. The
 output queue, registers and APB slave sit above it at the east edge. Every
 macro has a 20 um hard keep-out on its pin side only, so neighbours in a
-strip can stand 10 um apart.
+strip can stand 10 um apart. Rows end 5 um short of every macro, because
+wells that end closer to a memory break the kit's NWell and nBuLay spacing
+rules.
 
 Pins follow the data flow. The front-end pins are on the west edge in the
 front end's channel order, ``fe_bits[0]`` at the north end and the
@@ -616,11 +620,22 @@ Clock trees
 -----------
 
 Both trees are built from the south pins. IHP's fanout limit of 8 holds
-on the clock nets too. The SRAM clock pins are tapped ahead of the register
-tree, about 0.8 ns earlier, which gives the hold margin into the SRAM
-address, data and mask pins (1.05 ns needed at the slow corner) and leaves
-more of the period to the read path. The sign-off measures the skew at the
-port registers.
+on the clock nets too. The SRAM clock pins are taken off clk before the
+tree is built and hung on it afterwards, each through two buffers of its
+own, at the tap whose measured arrival is about 0.8 ns ahead of the
+registers (0.79 to 0.84 ns at the slow corner in the routed block). This
+gives the hold margin into the SRAM address, data and mask pins (1.05 ns
+needed at the slow corner) and leaves more of the period to the read path.
+The sign-off measures the skew at the port registers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f011886 (three multiplier lanes), with the die
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. The routed
+block signed off on that RTL. From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit, and the
+outline stays as it is.
 
 Level
 -----
