@@ -183,7 +183,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks signoff-design flow equiv early check-floorplan
+CI_STEPS := model-checks signoff-design flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
