@@ -111,9 +111,13 @@ What was not checked
 --------------------
 
 The specification defines no port-register skew beyond the one that
-sign-off measures, so no own check is made for it. The stage table has not
-yet run on a routed database with extracted parasitics, because the final
-stage had not been built, so its figures are from placement. The bench
-folder of ``make signoff-design`` held the workload run alone when these
-checks ran, and ``check-latency`` fails on it until all eight runs are
-there again.
+sign-off measures, so no own check is made for it.
+
+Run on the routed block
+-----------------------
+
+``make signoff`` later ran the five checks on the routed block, after the
+whole sign-off passed: the scan shift on the final netlist, the latency
+check on that run's bench logs and the stage table on the final DEF with
+its extracted parasitics (``doc/stage_table.rst``, worst +2.085 ns in
+stage ``s2_``). All five passed.
