@@ -18,7 +18,7 @@ R1            The delay lines had no write position. A         serious     The p
               128 passes, always at the same 7-bit pass                    position comes from the pass number's upper bits.
               number, so each sample overwrote the last.
 R2            Steady impedance makes x orthogonal to           serious     The 1/λ scaling stops in a direction once its        model check (a); bench
-              (0,0,0,1,-1,0). P grows by 1/λ each update                   diagonal reaches P_MAX; entries saturate at 32       ``pmax`` at m = 4
+              (0,0,0,1,-1,0). P grows by 1/λ each update                   diagonal reaches P_MAX; entries saturate at 32       ``pmax`` at m = 6
               along it until it overflows and γ turns                      bits; γ can never fall below λ (see S2).
               negative.
 R3            Settings applied at slot 0, but channel 0 is     serious     The frame boundary is channel 0's prediction, and    bench ``midframe``
