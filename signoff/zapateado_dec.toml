@@ -77,3 +77,12 @@ reason = "the APB bridge judges a transfer on psel alone, and the byte offset bi
 what = "unread_input"
 names = ["pwdata[15]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no writable field of the register map lies on bits 15 or 23 to 31, and fields not listed ignore writes (Interface, Registers)"
+
+# outline frozen with the RTL: 56 % starting utilization at 1.5:1 (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+max = 2457.12
+
+[[goal]]
+figure = "die_height_um"
+max = 1640.52
