@@ -517,7 +517,7 @@ def case_midframe():
 def case_pmax():
     case = Case("pmax", "steady impedance, m = 6, P diagonals reach P_MAX",
                 606)
-    frames = 14
+    frames = 16
     passes = frames * 128 + 8
     last = case.vectors(FIRST_VECTOR, artifact_bits(case, passes))
     case.stim.end = last + 400
@@ -532,6 +532,11 @@ def case_pmax():
     # so the limit shows in the gain of the next updates
     for c in range(0, 128, 2):
         case.word(case.passes[128 * 11] + c, c, 9500 + 40 * c)
+
+    # step them again, so the cross terms that the first step built up
+    # between the EOG and step regressors reach the outputs
+    for c in range(0, 128, 2):
+        case.word(case.passes[128 * 13] + c, c, 9200 + 40 * c)
     case.write(case.at(40, 50), LAMBDA_M, 6)
     case.write(case.at(128 + 60, 50), CTRL, 1)
     case.read(case.at(128 * (frames - 1) + 60, 40), STATUS)
