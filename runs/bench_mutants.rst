@@ -6,7 +6,8 @@ The testbench ran on the three-lane RTL under the sign-off command::
    signoff run signoff/zapateado_dec.toml --only lock,design,bench --out build/signoff/bench1
    signoff run signoff/zapateado_dec.toml --only mutants,coverage --out build/signoff/mut1
 
-Every run passed, in 22 s for the eight runs together.
+Every run passed, in 22 s for the eight runs together (24 s once the pmax run was
+lengthened).
 
 ==========  =======  ===============  ==============
 Run         Cycles   latency_cycles   frame_cycles
@@ -16,7 +17,7 @@ resets      19,649   4
 stalls      9,231    4
 impedance   118,131  4                25,700
 midframe    214,031  4                25,600
-pmax        361,231  4                25,600
+pmax        412,431  4                25,600
 errors      9,190    4
 sine        406,031  4                25,600
 ==========  =======  ===============  ==============
@@ -39,13 +40,16 @@ reset. After the change all eight runs pass in both simulators.
 Coverage and mutants
 --------------------
 
+The figures are those of the runs ``mut1`` and, for the mutants after the
+better test below, ``mut2``.
+
 =====================  ========  ==========
 Item                   Result    Bar
 =====================  ========  ==========
 lines                  99.6 %    90 %
 branches               98.7 %    90 %
 mutants, all           27 of 30  26 of 30
-mutants, control       17 of 20  14 of 20
+mutants, control       18 of 20  14 of 20
 =====================  ========  ==========
 
 The uncovered points are the FIR output's negative saturation
@@ -65,12 +69,18 @@ the canceller's sequencer. Six mutants survived:
   read data in a cycle after a write, so the extra reads change no output.
 - The FIR output's negative saturation value 0x800001 for 0x800000: not
   reached, as above.
-- Three canceller control mutants: a capture-enable term of the P entry
-  registers, a lane write-enable of the entry registers and the P-reset
-  event qualified by ``s0_update``. The first two only change when
-  registers that are loaded again before use take a value; the third only
-  matters for a bypassed channel whose P is bad, which no port sequence
-  gives.
+- Three canceller control mutants: the lane term of a P entry's clock
+  enable (entry 4, P between g0 and the first impedance step), a lane
+  write-enable of entry 14 and the P-reset event qualified by
+  ``s0_update``.
 
-No better test was added for these yet; each is listed here with the
-reason it survived.
+The first of these got a better test. Entry 4 only reaches the outputs
+when the impedance steps twice, because the cross term built up by one
+step is multiplied by a zero step regressor until the next. The pmax run
+now steps the even channels' impedance a second time in frame 13 and runs
+two more frames, and the mutant is caught (``signoff run ... --only
+lock,design,bench,mutants --out build/signoff/mut2``: control mutants 18 of
+20, all 27 of 30). The lane write-enable of entry 14 only adds loads of a
+value that the lane still holds, and the P-reset event only differs for a
+bypassed channel whose P is bad, which no port sequence gives; both are
+still listed without a better test, as are the first three.
