@@ -89,3 +89,8 @@ max = 13
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline at RTL freeze: 1.5:1, core for 56% starting utilization, 10 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 4031000
