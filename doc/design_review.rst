@@ -84,3 +84,21 @@ M2            With z0, z1, z2 as regressors an impedance       serious     The r
               axes of P; cross terms kept the half scaling                 exactly two axes unexcited and the per-index limit
               and the weights drifted to ±8 in 90 frames.                  stops only those.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+Reviews after RTL freeze
+------------------------
+
+The signed-off block (layout, constraints, floorplan, clock plan, flow and
+run records) was read again against the specification after the first
+whole sign-off. Each finding below names the failing case, its fix at the
+cause, and the test or run that shows it.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R15           A transfer is open when pclk stops; rst_n        serious     The clk side acknowledges a request that is still    bench ``resets``
+              pulses and initialization ends while pclk is                 up once it is ready but was never armed, with a
+              stopped. The clk side never arms (it never saw               ``drop`` flag; the pclk side ends the transfer
+              req low while ready) and the pclk side never                 with PSLVERR, prdata unchanged (Interface, Where
+              saw the ready flag fall, so pready never rises.              requests meet).
+============  ===============================================  ==========  ===================================================  ==========================

@@ -160,6 +160,16 @@ Output queue full                                 The newest sample is dropped a
                                                   held values; otherwise it is left out. Never a
                                                   partial or mixed write. The clk domain runs
                                                   on unaffected.
+pclk stopped across an ``rst_n`` pulse with a     When pclk runs again after initialization has
+transfer open (the pclk side never sees the       ended, the transfer ends with PSLVERR and no
+ready flag fall)                                  effect; ``pready`` is 1 by the fourth pclk
+                                                  rising edge after pclk restarts. A write that
+                                                  the clk side carried out before the pulse is
+                                                  lost with the reset. If pclk restarts before
+                                                  initialization has ended, the ready flag's
+                                                  fall ends the transfer with PSLVERR, as fast.
+APB access in the first pclk cycle after pclk     Judged as any other: completes normally once
+restarts, no transfer open                        the clk domain is ready, else PSLVERR.
 APB access in the first pclk cycle after          Waits three pclk cycles for the synchronizers,
 ``presetn`` ends                                  then completes normally.
 APB access in the first pclk cycle after          Ends with PSLVERR, no effect (clk domain still

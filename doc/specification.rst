@@ -553,7 +553,14 @@ change only while both ``req`` and ``ack`` are low, so a ``presetn`` in
 mid-handshake either completes the write in full with the held values or
 leaves it out. The clk side acts on a rising ``req`` only after it has
 seen ``req`` low since its own reset ended, so a request that was open
-when ``rst_n`` fell is never carried out late.
+when ``rst_n`` fell is never carried out late. If such a request is still
+up once initialization has ended (pclk stopped across the ``rst_n`` pulse,
+so the pclk side never saw the ready flag fall), the clk side raises
+``ack`` with a ``drop`` flag set and carries nothing out. ``drop`` changes
+only where ``ack`` rises and is read on the pclk side only while the
+synchronized ``ack`` is high; the pclk side then ends the transfer with
+PSLVERR and leaves ``prdata`` unchanged. Without this the transfer would
+never end (review row R15).
 
 Modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
 are 1 and both clock ports run at 20 MHz (50 ns). ``test_mode`` bypasses

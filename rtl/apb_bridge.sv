@@ -38,6 +38,7 @@ module apb_bridge (
     logic [31:0] hold_wdata;
     logic        hold_write;
     logic [31:0] read_data;
+    logic        drop;
 
     // Synchronize each crossing
     sync_2ff u_sync_ready (
@@ -103,7 +104,7 @@ module apb_bridge (
                 req <= 1'b0;
             end
             pready  <= reject | complete | withdraw;
-            pslverr <= reject | withdraw;
+            pslverr <= reject | withdraw | (complete & drop);
         end
     end
 
@@ -129,7 +130,7 @@ module apb_bridge (
     logic read_complete;
     logic gclk_prdata;
 
-    assign read_complete = complete & ~hold_write;
+    assign read_complete = complete & ~hold_write & ~drop;
 
     clock_gate u_cg_prdata (
         .clk     (pclk),
@@ -149,25 +150,34 @@ module apb_bridge (
 
     // Act on a rising request only once req has been seen low since reset.
     // A request that arrives while the clk side is not ready is dropped.
+    // One still up once the clk side is ready (pclk was stopped across an
+    // rst_n pulse, so the pclk side never saw the ready flag fall) is
+    // acknowledged with drop set, and the pclk side ends it with PSLVERR.
     logic armed;
     logic strobe;
+    logic stale;
 
     assign strobe = armed & req_seen & clk_ready;
+    assign stale  = ~armed & req_seen & clk_ready & ~ack;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
             ack   <= 1'b0;
+            drop  <= 1'b0;
         end else begin
             if (!req_seen) begin
                 armed <= 1'b1;
             end else if (strobe | ~clk_ready) begin
                 armed <= 1'b0;
             end
-            if (strobe) begin
+            if (strobe | stale) begin
                 ack <= 1'b1;
             end else if (!req_seen) begin
                 ack <= 1'b0;
+            end
+            if (strobe | stale) begin
+                drop <= stale;
             end
         end
     end

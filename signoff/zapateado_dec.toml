@@ -59,9 +59,9 @@ reason = "four-phase request and acknowledge of the APB handshake, and the ready
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write", "u_apb.read_data"]
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write", "u_apb.read_data", "u_apb.drop"]
 modes = ["func"]
-reason = "held address, direction, write data and read data, stable from the request until the acknowledge has crossed back"
+reason = "held address, direction, write data, read data and the drop flag, stable from the request (drop: from the acknowledge) until the acknowledge has crossed back"
 
 [[allow]]
 what = "latch"
