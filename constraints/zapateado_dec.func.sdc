@@ -70,8 +70,8 @@ set_false_path -hold -to $first_stages
 set held_request [get_cells {u_apb.hold_addr* u_apb.hold_wdata* u_apb.hold_write*}]
 set_max_delay 9.765625 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
-# The held read data stays still from the acknowledge until the next request.
-set held_read [get_cells {u_apb.read_data*}]
+# The held read data and the drop flag stay still from the acknowledge until the next request.
+set held_read [get_cells {u_apb.read_data* u_apb.drop*}]
 set_max_delay 9.765625 -ignore_clock_latency -from $held_read -to [get_clocks pclk]
 set_false_path -hold -from $held_read -to [get_clocks pclk]
 
