@@ -127,10 +127,12 @@ doc/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_WIDTH=640 PICTURE_PNG=$@ \
 	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
-# Hand-off views, each corner's timing model in a session of its own
+# Hand-off views, each corner's timing model in a session of its own, checked once written
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow fast
+include scripts/views.mk
 views: $(VIEWS_DIR)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+	@$(MAKE) --no-print-directory check-views
 $(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $< > $@

@@ -1,0 +1,38 @@
+# Hand-off views: check and committed copies
+
+VIEW_LEF  ?= $(VIEWS_DIR)/$(DESIGN).lef
+VIEW_SLOW ?= $(VIEWS_DIR)/$(DESIGN)_slow.lib
+VIEW_FAST ?= $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEW_DEF  ?= $(FLOW_DIR)/final.def
+
+VIEWS_FAULT_DIR := $(VIEWS_DIR)/faults
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).sdc
+
+.PHONY: check-views fault-check-views views-commit
+
+# Die, pins, supplies and timing arcs of the built views
+check-views:
+	python3 scripts/check_views.py --lef $(VIEW_LEF) --slow $(VIEW_SLOW) --fast $(VIEW_FAST) --def $(VIEW_DEF)
+
+# Copy the built views that are committed
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@echo "views-commit: copied $(COMMITTED_VIEWS) to views/"
+
+# Check a copy with a pin moved to the west edge and a setup arc dropped, which must fail on both
+fault-check-views:
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	python3 scripts/apply_fault.py tests/faults/views_pin_west.fault $(VIEW_LEF) $(VIEWS_FAULT_DIR)/$(DESIGN).lef
+	python3 scripts/apply_fault.py tests/faults/views_setup_arc_lost.fault $(VIEW_SLOW) $(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib
+	@log=$(VIEWS_FAULT_DIR)/check.log; \
+	if $(MAKE) --no-print-directory check-views VIEW_LEF=$(VIEWS_FAULT_DIR)/$(DESIGN).lef \
+	    VIEW_SLOW=$(VIEWS_FAULT_DIR)/$(DESIGN)_slow.lib > $$log 2>&1; then \
+	    cat $$log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep "FAIL" $$log; \
+	grep -q "FAIL m_axis_tvalid output on the east edge, Metal3: 1 on west" $$log \
+	    || { echo "$@: FAIL the moved pin was not found"; exit 1; }; \
+	grep -q "FAIL slow: psel constrained on pclk: .*arcs missing at psel" $$log \
+	    || { echo "$@: FAIL the dropped arc was not found"; exit 1; }; \
+	echo "$@: the check failed as it must"
