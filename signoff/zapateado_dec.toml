@@ -86,3 +86,20 @@ max = 2457.12
 [[goal]]
 figure = "die_height_um"
 max = 1640.52
+
+# Committed hand-off views, written by make views
+[[rebuilt]]
+committed = "views/zapateado_dec.lef"
+built = "build/views/zapateado_dec.lef"
+
+[[rebuilt]]
+committed = "views/zapateado_dec_slow.lib"
+built = "build/views/zapateado_dec_slow.lib"
+
+[[rebuilt]]
+committed = "views/zapateado_dec_fast.lib"
+built = "build/views/zapateado_dec_fast.lib"
+
+[[rebuilt]]
+committed = "views/zapateado_dec.sdc"
+built = "build/views/zapateado_dec.sdc"
