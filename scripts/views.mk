@@ -1,4 +1,4 @@
-# Hand-off views: check and committed copies
+# Hand-off views: check, committed copies and clock figures
 
 VIEW_LEF  ?= $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_SLOW ?= $(VIEWS_DIR)/$(DESIGN)_slow.lib
@@ -7,8 +7,9 @@ VIEW_DEF  ?= $(FLOW_DIR)/final.def
 
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/faults
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).sdc
+CLOCK_FIGURES   := $(VIEWS_DIR)/clock_figures.txt
 
-.PHONY: check-views fault-check-views views-commit
+.PHONY: check-views fault-check-views views-commit clock-figures
 
 # Die, pins, supplies and timing arcs of the built views
 check-views:
@@ -36,3 +37,15 @@ fault-check-views:
 	grep -q "FAIL slow: psel constrained on pclk: .*arcs missing at psel" $$log \
 	    || { echo "$@: FAIL the dropped arc was not found"; exit 1; }; \
 	echo "$@: the check failed as it must"
+
+# Insertion delay and clock port capacitance on the routed block, one corner per session
+clock-figures: $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(CLOCK_FIGURES)
+	@for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEWS_DIR)/clock_figures_$$corner.log; \
+	    VIEW_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_FIGURES) $(PNR) scripts/clock_figures.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	    grep "^clocks:" $$log; \
+	done
+	@cat $(CLOCK_FIGURES)
