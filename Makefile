@@ -152,7 +152,7 @@ eco: $(FLOW_DIR)/final.odb
 	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/eco.log
 
 # Whole sign-off from the sources: layout, the sign-off command, then the project's own checks on its bench logs
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
@@ -185,7 +185,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks signoff-design flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks signoff-design unit-rls flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -199,3 +199,4 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 -include scripts/checks.mk
+-include scripts/unit.mk

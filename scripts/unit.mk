@@ -6,7 +6,7 @@ ifeq ($(origin simulate),undefined)
 include tools/checks.mk
 endif
 
-UNIT_DIR       ?= build/unitC
+UNIT_DIR       ?= build/checks/unit
 UNIT_FAULT_DIR := $(UNIT_DIR)/faults
 UNIT_TIMEOUT   := timeout 300
 UNIT_LANES     ?= 3
