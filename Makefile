@@ -121,11 +121,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --config $(FLOW_DIR)/final.stream --def $(FLOW_DIR)/final.def --top $(DESIGN) --out $@.new
 	mv $@.new $@
 
-# Picture of the routed layout, drawn by OpenROAD's own viewer
+# Picture of the routed layout, cells coloured by unit
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(MACROS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
 picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_WIDTH=640 PICTURE_PNG=$@ \
-	    openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+doc/layout.png: $(FLOW_DIR)/final.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --width 640 --out $@
 
 # Hand-off views, each corner's timing model in a session of its own, checked once written
 VIEWS_DIR := build/views
