@@ -580,7 +580,10 @@ the synthesized netlist. At three lanes the netlist has 544,948 um2 of
 cells and the eight memories take 1,662,366 um2, so the core needs
 2,207,314 / 0.56 = 3,941,632 um2. With a 10 um margin on every side, the
 die height ``H`` solves (1.5 H - 20)(H - 20) = 3,941,632, and the core is
-then rounded up to whole rows (3.78 um) and sites (0.48 um):
+then rounded up to whole rows (3.78 um) and sites (0.48 um). The outline
+was frozen with the RTL and is given to the floorplan as it stands, so a
+later netlist (548,023 um2 after the APB fix of review row R15) changes
+only the starting utilization (56.1%):
 
 ==========  ==================  ====================
 Outline     Width x height      Area
@@ -589,21 +592,30 @@ core        2436.96 x 1617.84   3.943 mm2
 die         2457.12 x 1640.52   4.031 mm2, 1.498:1
 ==========  ==================  ====================
 
-The delay-line memories form the north strip, flush with the north edge and
-10 um apart, pins facing the logic band. The strip is 3 x 784.48 + 2 x 10
+The delay-line memories form the north strip, 4.72 um below the north edge
+and 10 um apart, pins facing the logic band. The strip is 3 x 784.48 + 2 x 10
 = 2,373.44 um wide, so it fits a core of 2436.96 um with 63 um to spare.
 The comb-state pair sits at the band's west end facing each other (R0 above
-MX) around the CIC and the front-end pins. The P memories form the south
+MX, about 120 um apart) around the CIC and the front-end pins. The P memories form the south
 strip, flush with the south-east corner (MX, pins up), and the multiplier
 lanes are placed above their seam. ``u_wz_mem`` sits in the band's east end
-120 um above the P strip, pins facing down toward the canceller and P1; the
+119.4 um above the P strip, pins facing down toward the canceller and P1; the
 channel carries the pin wires of both macros, and 80 um left router
 markers at its mouth. The
 output queue, registers and APB slave sit above it at the east edge. Every
 macro has a 20 um hard keep-out on its pin side only, so neighbours in a
 strip can stand 10 um apart. Rows end 5 um short of every macro, because
 wells that end closer to a memory break the kit's NWell and nBuLay spacing
-rules.
+rules. The row left above the north strip is removed for the same reason.
+
+Each memory's pin edge lies 0.8 um inside the memory from a line of the
+global router's grid (7.2 um cells from the die origin), where the core
+allows it, so the pins fall in a cell that lies almost wholly outside the
+memory. A cell that held the pins but lay mostly inside the memory had a
+capacity of two tracks across its edge, and the first layouts overflowed
+there by one track at ``u_wz_mem`` and ``u_dl_mem2``. The P strip keeps its
+place on the south edge (its pin edge is 2.2 um past a line), since moving
+it would leave the core.
 
 Pins follow the data flow. The front-end pins are on the west edge in the
 front end's channel order, ``fe_bits[0]`` at the north end and the
@@ -618,7 +630,9 @@ Power grid
 
 Metal1 rails follow the rows. TopMetal1 straps run vertically, 4 um wide at
 an 80 um pitch; they are the block's VDD and VSS pins, and the rails drop to
-them through stacked vias. Over every memory, Metal5 straps (2.2 um wide,
+them through stacked vias two cuts wide. Vias as wide as the strap closed
+every vertical Metal2 and Metal4 track under the strap at each row, which
+took a tenth of the vertical routing capacity. Over every memory, Metal5 straps (2.2 um wide,
 20 um pitch) run across the memory's Metal4 supply pins (VDD!, VDDARRAY!
 and VSS!, with VDDARRAY! on VDD) and join the TopMetal1 straps above, so
 every macro supply pin reaches the grid. TopMetal2 is left to the chip.

@@ -37,7 +37,7 @@ foreach wrapper $wrappers {
     set height($wrapper) [microns [[$macro($wrapper) getMaster] getHeight]]
 }
 
-# Size the core from the cell and macro area
+# Add up the cell and macro area
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,14 +49,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# Solve (aspect * H - 2m)(H - 2m) = core area for the die height H
-set m $core_margin
-set a $die_aspect
-set die_height [expr {((1 + $a) * 2 * $m + sqrt(pow((1 + $a) * 2 * $m, 2) - 4 * $a * (4 * $m * $m - $core_area))) / (2 * $a)}]
-
-# Snap the core to whole rows and sites
+# Snap the margins to whole rows and sites
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} {
         set site [$lib findSite $site_name]
@@ -64,14 +58,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set margin_x    [expr {ceil($m / $site_width) * $site_width}]
-set margin_y    [expr {ceil($m / $row_height) * $row_height}]
-set core_height [expr {ceil(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width  [expr {ceil(($a * $die_height - 2 * $m) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+
+# Keep the outline frozen with the RTL; it was sized for the starting utilization at 1.5:1
+lassign $frozen_die die_width die_height
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f %%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -135,6 +131,25 @@ if {$cic1_y < $y0 + 2 * $macro_halo} {
     error "the comb pair does not fit in the band ($cic1_y um)"
 }
 
+# Move each pin edge just past a global-route grid line, toward the macro, where the core allows.
+# A gcell that holds the pins but lies mostly inside the macro has almost no capacity
+# across its edge, and global routing overflowed there by one track at u_wz_mem and u_dl_mem2.
+foreach wrapper $wrappers {
+    lassign $location($wrapper) x y orient
+    if {$orient eq "R0"} {
+        set edge [expr {floor(($y + $pin_depth) / $gcell_size) * $gcell_size - $pin_edge_inset}]
+        set moved $edge
+    } else {
+        set edge [expr {floor(($y + $height($wrapper) - $pin_depth) / $gcell_size) * $gcell_size + $pin_edge_inset}]
+        set moved [expr {$edge - $height($wrapper)}]
+    }
+    if {$moved >= $y0 && $moved + $height($wrapper) <= $y1} {
+        set location($wrapper) [list $x $moved $orient]
+    } else {
+        puts [format "%-10s pin edge stays off the grid: %.2f um would leave the core" $wrapper $moved]
+    }
+}
+
 # Place the macros and block their pin sides
 foreach wrapper $wrappers {
     lassign $location($wrapper) x y orient
@@ -168,6 +183,14 @@ if {$core_width >= $north_width} {
     create_blockage -region [list [expr {$x + $width(u_dl_mem1)}] $y [lindex $location(u_dl_mem2) 0] [expr {$y + $height(u_dl_mem1)}]]
 }
 cut_rows -halo_width_x $row_halo -halo_width_y 0 -row_min_width 15
+
+# Remove the rows left between a memory and the core edge, which are too close to the memory for wells
+set strip_top [expr {[lindex $location(u_dl_mem1) 1] + $height(u_dl_mem1)}]
+foreach row [$block getRows] {
+    if {[microns [[$row getBBox] yMin]] >= $strip_top - 0.01} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # Place pins along one edge from a start point
 proc place_edge_pins {ports layer x y dx dy} {

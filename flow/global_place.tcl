@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage power_grid
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -19,7 +19,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
     -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
+# Keep the rail vias two cuts wide: a via stack as wide as the strap closed every vertical
+# Metal2 and Metal4 track under it at each row, and global routing overflowed in those columns.
+add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer] -max_columns $rail_via_columns
 
 # Memory grid: straps across the Metal4 supply pins, close enough to cross every pin segment
 define_pdn_grid -name memories -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -grid_over_boundary

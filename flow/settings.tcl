@@ -28,6 +28,7 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13
 
 # Floorplan
 set core_utilization  0.56
+set frozen_die        {2457.12 1640.52}
 set die_aspect        1.5
 set core_margin       10.0
 set site_name         CoreSite
@@ -37,6 +38,9 @@ set north_channel     40.0
 set comb_gap          120.0
 set weights_gap       120.0
 set row_halo          5.0
+set gcell_size        7.2
+set pin_depth         0.3
+set pin_edge_inset    0.8
 set pin_hor_layer     Metal3
 set pin_ver_layer     Metal2
 set pin_pitch         3.36
@@ -44,6 +48,7 @@ set south_pin_pitch   5.76
 
 # Power grid
 set rail_width        0.44
+set rail_via_columns  2
 set macro_strap_layer Metal5
 set top_strap_layer   TopMetal1
 set top_strap_width   4.0

@@ -131,10 +131,11 @@ if {![llength $problems]} {
     if {![near [lindex $macro(u_p_mem0) 2] [expr {$x0 - $strip_gap}]] || ![near [lindex $macro(u_p_mem0) 1] $core_y0]} {
         lappend problems "u_p_mem0 is not $strip_gap um west of u_p_mem1 on the south edge"
     }
-    set north [expr {[near [lindex $macro(u_dl_mem0) 3] $core_y1] ? {u_dl_mem0 u_dl_mem1 u_dl_mem2} : {u_dl_mem1 u_dl_mem2}}]
+    # The strip may stand up to one global-route cell below the edge, which puts its pins on the router's grid
+    set north [expr {[near [lindex $macro(u_dl_mem0) 3] $core_y1 7.2] ? {u_dl_mem0 u_dl_mem1 u_dl_mem2} : {u_dl_mem1 u_dl_mem2}}]
     foreach wrapper $north {
-        if {![near [lindex $macro($wrapper) 3] $core_y1]} {
-            lappend problems "$wrapper is not flush with the north edge"
+        if {![near [lindex $macro($wrapper) 3] $core_y1 7.2]} {
+            lappend problems "$wrapper is not within 7.2 um of the north edge"
         }
     }
     foreach left [lrange $north 0 end-1] right [lrange $north 1 end] {
