@@ -157,6 +157,7 @@ signoff: gds views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
+	$(MAKE) --no-print-directory clock-figures || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL

@@ -182,15 +182,8 @@ if {$core_width >= $north_width} {
     lassign $location(u_dl_mem1) x y
     create_blockage -region [list [expr {$x + $width(u_dl_mem1)}] $y [lindex $location(u_dl_mem2) 0] [expr {$y + $height(u_dl_mem1)}]]
 }
-cut_rows -halo_width_x $row_halo -halo_width_y 0 -row_min_width 15
-
-# Remove the rows left between a memory and the core edge, which are too close to the memory for wells
-set strip_top [expr {[lindex $location(u_dl_mem1) 1] + $height(u_dl_mem1)}]
-foreach row [$block getRows] {
-    if {[microns [[$row getBBox] yMin]] >= $strip_top - 0.01} {
-        odb::dbRow_destroy $row
-    }
-}
+# End the rows short of every memory: wells closer than 5 um at a side, or 2.5 um above or below, break the kit's well rules
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo_y -row_min_width 15
 
 # Place pins along one edge from a start point
 proc place_edge_pins {ports layer x y dx dy} {

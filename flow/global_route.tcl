@@ -20,15 +20,17 @@ estimate_parasitics -global_routing
 read_sdc $flow_sdc
 report_stage_figures global_route_start
 
-# Repair what the routes broke, then route the touched nets again
+# Repair slew and load on the routes, and any timing they broke, then route the touched nets again.
+# The placement estimate missed a slow enable net of a clock gate by 0.13 ns after routing.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    global_route -start_incremental
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
 }
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 report_checks -path_delay max -group_path_count 10 -format end -digits 3
 report_checks -path_delay min -group_path_count 10 -format end -digits 3

@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer the ports, the scan enable and the other high-fanout nets.
+# Buffer the ports, the scan enable and the other high-fanout nets, with margin for the routed wires.
 # The test pins are freed for this step alone, because case analysis hides their loads from the repair.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup on the placed wires ahead of the clock tree

@@ -38,6 +38,7 @@ set north_channel     40.0
 set comb_gap          120.0
 set weights_gap       120.0
 set row_halo          5.0
+set row_halo_y        2.5
 set gcell_size        7.2
 set pin_depth         0.3
 set pin_edge_inset    0.8
@@ -60,6 +61,8 @@ set macro_strap_pitch 20.0
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
 set place_density     0.55
+set slew_margin       20
+set cap_margin        20
 set scan_chains       8
 set scan_cells {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
