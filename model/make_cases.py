@@ -23,7 +23,9 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 LIST = ROOT / "model" / "cases.txt"
 
-CLK_PERIODS = (9.765625, 9.766)
+# The sign-off command gives the bench the clk period rounded to five
+# decimals, so pclk edges are placed to suit both values.
+CLK_PERIODS = (9.765625, 9.76562)
 PCLK_PERIOD = 40.0
 PCLK_FIRST_RISE = 3.3
 EDGE0 = 5.5
@@ -79,6 +81,43 @@ def fall_cycle(target, margin=4.0):
     raise ValueError("no cycle for that pclk edge")
 
 
+def pclk_rise(index):
+    return PCLK_FIRST_RISE + index * PCLK_PERIOD
+
+
+def apb_cycle(after, margin=4.0):
+    """First cycle from `after` on whose next pclk rising edge is the same
+    edge, clear of the cycle start, for every clk period. A transfer issued
+    in that cycle begins at that edge. Returns the cycle and the edge."""
+    n = after
+    while True:
+        edges = set()
+        good = True
+        for period in CLK_PERIODS:
+            start = cycle_time(n, period)
+            rise = next_pclk(start, False)
+            good &= margin <= rise - start <= PCLK_PERIOD - margin
+            edges.add(round((rise - PCLK_FIRST_RISE) / PCLK_PERIOD))
+        if good and len(edges) == 1:
+            return n, edges.pop()
+        n += 1
+        if n > after + 100:
+            raise ValueError(f"no clear pclk edge after cycle {after}")
+
+
+def stop_cycle(edge, margin=4.0):
+    """A cycle that starts after pclk rising edge `edge` and before the next
+    one, clear of both, for every clk period."""
+    n = int(pclk_rise(edge) / CLK_PERIODS[0] - EDGE0)
+    while True:
+        if all(pclk_rise(edge) + margin <= cycle_time(n, period)
+               <= pclk_rise(edge + 1) - margin for period in CLK_PERIODS):
+            return n
+        n += 1
+        if cycle_time(n, CLK_PERIODS[0]) > pclk_rise(edge + 1):
+            raise ValueError("no cycle between those pclk edges")
+
+
 class Apb:
     def __init__(self, access, outcome, mask, either):
         self.access = access
@@ -97,6 +136,7 @@ class Case:
         self.stim = Stimulus()
         self.apb = []
         self.presetn = []
+        self.pclk = []
         self.nocheck = []
         self.notes = []
         self.passes = []
@@ -129,6 +169,9 @@ class Case:
     def presetn_pulse(self, low, high):
         self.presetn += [(low, 0), (high, 1)]
 
+    def pclk_stop(self, stop, restart):
+        self.pclk += [(stop, 0), (restart, 1)]
+
     def write(self, cycle, address, data, outcome="ok", uncertain=False):
         access = self.stim.apb_write(cycle, address, data, uncertain)
         self.apb.append(Apb(access, outcome, 0, False))
@@ -137,6 +180,19 @@ class Case:
              either=False):
         access = self.stim.apb_read(cycle, address)
         self.apb.append(Apb(access, outcome, mask, either))
+
+    def held(self, cycle, address, restart, data=None):
+        """A transfer that pclk stops in once its request is up, until
+        `restart`. Returns the first cycle of the stop."""
+        cycle, edge = apb_cycle(cycle)
+        if data is None:
+            self.read(cycle, address, outcome="error")
+        else:
+            self.write(cycle, address, data, outcome="error")
+        self.apb[-1].access.restart = restart
+        stop = stop_cycle(edge + 1)
+        self.pclk_stop(stop, restart)
+        return stop
 
     # schedule
     def dry_run(self):
@@ -207,6 +263,8 @@ class Case:
             lines.append((cycle, 0, f"RSTN {value}"))
         for cycle, value in self.presetn:
             lines.append((cycle, 0, f"PRESETN {value}"))
+        for cycle, value in self.pclk:
+            lines.append((cycle, 0, f"PCLK {value}"))
         for apb in self.apb:
             access = apb.access
             cycle = access.cycle
@@ -306,8 +364,8 @@ def case_workload():
 
 # resets
 def case_resets():
-    case = Case("resets", "presetn pulses in APB writes, rst_n in traffic",
-                202)
+    case = Case("resets", "presetn pulses in APB writes, rst_n in traffic, "
+                "pclk stopped across rst_n", 202)
     words = busy_bits(case, 90)
     before = 45
     last = case.vectors(FIRST_VECTOR, words[:before])
@@ -359,6 +417,55 @@ def case_resets():
     case.read(after[4] + 40, STATUS)
     case.read(after[5] + 40, LAMBDA_M)
     case.read(last + 250, PASS)
+
+    # a write held open while pclk stops across rst_n
+    cycle = last + 400
+    reset = cycle + 200
+    release = reset + 20
+    restart, _ = apb_cycle(release + 1 + T_INIT + 60)
+    stop = case.held(cycle, LAMBDA_M, restart, data=7)
+    assert stop < reset - 20, "pclk stops too late"
+    case.rst_n(reset, 0)
+    case.rst_n(release, 1)
+
+    # read back the reset value, which also sets prdata, then hold a read
+    # open across the next pulse
+    cycle = restart + 200
+    case.read(cycle, LAMBDA_M)
+    reset = cycle + 400
+    release = reset + 20
+    restart, _ = apb_cycle(release + 1 + T_INIT + 60)
+    stop = case.held(cycle + 150, ID, restart)
+    assert stop < reset - 20, "pclk stops too late"
+    case.rst_n(reset, 0)
+    case.rst_n(release, 1)
+
+    # pclk stopped across rst_n with no transfer open, and a write that
+    # starts at the first pclk edge after the restart
+    stop = restart + 200
+    reset = stop + 40
+    release = reset + 20
+    restart, _ = apb_cycle(release + 1 + T_INIT + 60)
+    case.pclk_stop(stop, restart)
+    case.rst_n(reset, 0)
+    case.rst_n(release, 1)
+    case.write(restart, LAMBDA_M, 9)
+    case.read(restart + 150, LAMBDA_M)
+
+    # a write held open while pclk restarts before initialization ends
+    cycle = restart + 400
+    reset = cycle + 200
+    release = reset + 20
+    restart, _ = apb_cycle(release + 300)
+    stop = case.held(cycle, LAMBDA_M, restart, data=12)
+    assert stop < reset - 20, "pclk stops too late"
+    case.rst_n(reset, 0)
+    case.rst_n(release, 1)
+    cycle = release + 1 + T_INIT + 100
+    case.read(cycle, LAMBDA_M)
+    case.stim.end = cycle + 300
+    case.notes.append("each APBERR transfer with a PCLK 0 line after it is "
+                      "held open while pclk stops across an rst_n pulse")
     return case
 
 

@@ -491,6 +491,7 @@ class ApbAccess:
         self.address = address
         self.data = data
         self.uncertain = uncertain
+        self.restart = None
         self.landing = None
         self.error = None
         self.value = None
@@ -632,6 +633,15 @@ class Block:
         if not register_mapped(access.address):
             access.error = True
             return
+
+        # A transfer held open by a pclk stop across an rst_n pulse ends with
+        # PSLVERR when pclk runs again. A write carried out before the pulse
+        # is lost with the reset, so it is left out here.
+        if access.restart is not None and any(
+                issued < cycle <= access.restart and level == 0
+                for cycle, level in self.reset_changes.items()):
+            access.error = True
+            return
         ready = (not self.in_reset and self.init_end + self.apb_ready_lag
                  <= issued and self.last_reset < issued)
         access.error = not ready
@@ -655,7 +665,7 @@ class Block:
 
         beats = stimulus.beats
         tready_changes = stimulus.tready
-        reset_changes = stimulus.rst_n
+        reset_changes = self.reset_changes = stimulus.rst_n
         words = sorted(stimulus.impedance, key=lambda word: word[0])
         word_index = 0
 

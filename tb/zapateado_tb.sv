@@ -126,6 +126,7 @@ module zapateado_tb;
   level_event_t tready_events[$];
   level_event_t rstn_events[$];
   level_event_t presetn_events[$];
+  level_event_t pclk_events[$];
   apb_event_t   apb_events[$];
   out_event_t   out_events[$];
   level_event_t ready_events[$];
@@ -225,6 +226,7 @@ module zapateado_tb;
           "BEAT":                      shape = "dh";
           "IMP":                       shape = "ds";
           "TREADY", "RSTN", "PRESETN": shape = "d";
+          "PCLK":                      shape = "d";
           "APBW":                      shape = "hh";
           "APBR":                      shape = "hhh";
           "APBR2":                     shape = "hhhh";
@@ -258,6 +260,7 @@ module zapateado_tb;
         "BEAT":                                   good = a <= 3;
         "IMP":                                    good = a <= LAST_CHANNEL && signed_16(tokens[3]);
         "TREADY", "RSTN", "PRESETN", "READY":     good = a <= 1;
+        "PCLK":                                   good = a <= 1;
         "OUT":                                    good = a <= 1 && decimal(tokens[3]) <= 1;
         "APBW", "APBR", "APBR2":                  good = hex(tokens[2]) <= 32'hfff;
         "NOCHECK":                                good = a >= cycle;
@@ -274,6 +277,7 @@ module zapateado_tb;
         "TREADY":  tready_events.push_back('{cycle, a});
         "RSTN":    rstn_events.push_back('{cycle, a});
         "PRESETN": presetn_events.push_back('{cycle, a});
+        "PCLK":    pclk_events.push_back('{cycle, a});
         "APBERR":  pending_outcome = OUTCOME_ERROR;
         "APBANY":  pending_outcome = OUTCOME_ANY;
         "APBW":    apb_events.push_back('{cycle, APB_WRITE, 0, line_number, 12'(hex(tokens[2])),
@@ -362,17 +366,6 @@ module zapateado_tb;
     end
   end
 
-  initial begin
-    wait (case_loaded);
-    #(PCLK_FIRST_RISE_PS);
-    forever begin
-      pclk = 1'b1;
-      #(PCLK_PERIOD_PS / 2);
-      pclk = 1'b0;
-      #(PCLK_PERIOD_PS / 2);
-    end
-  end
-
   // APB master state
   localparam int APB_IDLE = 0;
   localparam int APB_SETUP = 1;
@@ -386,6 +379,9 @@ module zapateado_tb;
   bit     presetn_seen = 1'b0;
   longint release_ps = 0;
   longint transfer_start_ps = 0;
+  logic [31:0] prdata_start = '0;
+  bit     apb_held = 1'b0;
+  int     restart_edges = 0;
 
   // clk-side state
   int cycle_now = -6;
@@ -404,6 +400,36 @@ module zapateado_tb;
   bit          expect_last = 1'b0;
   logic [31:0] expect_data = '0;
   bit          expect_ready = 1'b0;
+
+  // Keep pclk on its grid and leave out the rising edges while a PCLK line stops it.
+  bit pclk_running = 1'b1;
+  int pclk_index = 0;
+
+  initial begin
+    wait (case_loaded);
+    #(PCLK_FIRST_RISE_PS);
+    forever begin
+      bit level;
+
+      level = pclk_running;
+      while (pclk_index < pclk_events.size() && edge_ps(pclk_events[pclk_index].cycle) < $time) begin
+        level = pclk_events[pclk_index].value[0];
+        pclk_index++;
+      end
+      if (level != pclk_running) begin
+        if (level) $display("cycle %0d: pclk runs again", cycle_now);
+        else $display("cycle %0d: pclk stopped", cycle_now);
+        if (!level && apb_state != APB_IDLE) apb_held = 1'b1;
+        restart_edges = 0;
+        pclk_running = level;
+      end
+
+      if (pclk_running) pclk = 1'b1;
+      #(PCLK_PERIOD_PS / 2);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_PS / 2);
+    end
+  end
 
   // drive inputs for the cycle that has just begun
   always @(negedge clk) begin
@@ -797,6 +823,7 @@ module zapateado_tb;
     apb_state = APB_SETUP;
     apb_cycles = 1;
     transfer_start_ps = $time;
+    prdata_start = prdata;
   endtask
 
   task automatic end_transfer();
@@ -822,8 +849,17 @@ module zapateado_tb;
                        transfer.alternate & transfer.mask, masked, transfer.mask));
     end
 
-    $display("cycle %0d: %s ended in %0d pclk cycles, pslverr %0d, prdata 0x%08h", cycle, name,
-             apb_cycles, pslverr, prdata);
+    if (pslverr && prdata !== prdata_start)
+      fail($sformatf("cycle %0d %s ended with pslverr but changed prdata from 0x%08h to 0x%08h", cycle,
+                     name, prdata_start, prdata));
+
+    if (apb_held)
+      $display("cycle %0d: %s held open while pclk stopped, ended at pclk edge %0d after the restart, pslverr %0d, prdata 0x%08h",
+               cycle, name, restart_edges, pslverr, prdata);
+    else
+      $display("cycle %0d: %s ended in %0d pclk cycles, pslverr %0d, prdata 0x%08h", cycle, name,
+               apb_cycles, pslverr, prdata);
+    apb_held = 1'b0;
     apb_index++;
     apb_done++;
   endtask
@@ -839,6 +875,8 @@ module zapateado_tb;
                        pslverr));
     end
 
+    if (apb_held) restart_edges++;
+
     if (apb_state == APB_SETUP) begin
       penable <= 1'b1;
       apb_state = APB_ACCESS;
@@ -851,7 +889,12 @@ module zapateado_tb;
         penable <= 1'b0;
       end else begin
         apb_cycles++;
-        if (apb_cycles > apb_limit(apb_events[apb_index].outcome))
+
+        // A transfer held open by a pclk stop must end by the fourth rising edge after the restart.
+        if (apb_held && restart_edges >= 4)
+          fail($sformatf("cycle %0d %s held open while pclk stopped: pready still 0 at pclk edge %0d after the restart",
+                         cycle_now, apb_name(apb_events[apb_index]), restart_edges));
+        if (!apb_held && apb_cycles > apb_limit(apb_events[apb_index].outcome))
           fail($sformatf("cycle %0d %s still open after %0d pclk cycles", cycle_now,
                          apb_name(apb_events[apb_index]), apb_cycles));
       end
