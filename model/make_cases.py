@@ -32,6 +32,11 @@ EDGE0 = 5.5
 FIRST_VECTOR = T_INIT + 4
 APB_MARGIN = 150
 
+# Cycle, counted from the start of a channel's pass, in which lane 2 of the
+# three-lane canceller holds the channel's update of P entry 14 in its first
+# stage. It was read from a trace of the rtl.
+ENTRY14_PASS_CYCLE = 205
+
 # The nominal model lands APB transfers 40 cycles after they are issued.
 # Every case is also run with these landings, and with step 8 flagged early
 # or late in the slot, and must give the same outputs and read data, so
@@ -617,16 +622,25 @@ def case_midframe():
     case.read(at(6, 70, 20), LAMBDA_M)
     case.read(at(7, 30, 20), STATUS)
     case.read(at(7, 35, 20), EOG_SEL)
+
+    # frame 8: the canceller off. Channels 12 and 28 left a diagonal of P at
+    # or below zero in frame 7, so they are bypassed with a P that the next
+    # update would reset, and no reset is counted.
+    case.read(at(7, 50, 20), P_RESETS)
+    case.write(at(7, 60, 20), CTRL, 0)
+    case.read(at(8, 36, 40), P_RESETS)
     return case
 
 
 # P at its limit
 def case_pmax():
-    case = Case("pmax", "steady impedance, m = 6, P diagonals reach P_MAX",
-                606)
+    case = Case("pmax", "steady impedance, m = 6, P diagonals reach P_MAX, "
+                "then rst_n in an update", 606)
     frames = 16
     passes = frames * 128 + 8
-    last = case.vectors(FIRST_VECTOR, artifact_bits(case, passes))
+    reset_pass = 128 * (frames - 1) + 100
+    words = artifact_bits(case, passes)
+    last = case.vectors(FIRST_VECTOR, words[:reset_pass + 3])
     case.stim.end = last + 400
     case.dry_run()
 
@@ -648,6 +662,28 @@ def case_pmax():
     case.write(case.at(128 + 60, 50), CTRL, 1)
     case.read(case.at(128 * (frames - 1) + 60, 40), STATUS)
     case.read(case.at(128 * (frames - 1) + 70, 40), P_RESETS)
+
+    # Pulse rst_n for one cycle in channel 100's update of P entry 14. The
+    # clock gates open during the reset and shift that result to the lane's
+    # output, where it stays until the lane's next product. An entry that
+    # took it again would start channel 3's first update after the reset
+    # from a wrong P.
+    reset = case.passes[reset_pass] + ENTRY14_PASS_CYCLE
+    case.rst_n(reset, 0)
+    case.rst_n(reset + 1, 1)
+    case.limit_end = reset - 1
+
+    # traffic again, the canceller on from frame 9, when the regressors
+    # have grown, and channel 3's impedance stepping in every frame from 7
+    first = reset + 2 + T_INIT + 40
+    last = case.vectors(first, busy_bits(case, 10 * 128 + 8))
+    case.stim.end = last + 400
+    case.dry_run()
+    index = next(k for k, start in enumerate(case.passes) if start > reset)
+    for frame, value in ((7, 2000), (8, 14000), (9, 3000), (10, 15000)):
+        case.word(case.passes[index + 128 * frame] + 10, 3, value)
+    case.write(case.at(index + 128 * 8 + 60, 50), CTRL, 1)
+    case.read(case.at(index + 128 * 10 - 30, 40), STATUS)
     return case
 
 
@@ -746,7 +782,11 @@ def case_sine():
 
 
 def check_pmax(case):
-    core = case.block.core
+    stim = copy.deepcopy(case.stim)
+    stim.end = case.limit_end
+    block = Block()
+    block.run(stim)
+    core = block.core
     limited = 0
     for c in range(128):
         p = core.read_p(c)
