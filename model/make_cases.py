@@ -566,7 +566,7 @@ def case_impedance():
 # settings changed within frames
 def case_midframe():
     case = Case("midframe", "CTRL, LAMBDA_M and EOG_SEL written within "
-                "frames", 505)
+                "frames, canceller off at the end", 505)
     frames = 8
     passes = frames * 128 + 40
     last = case.vectors(FIRST_VECTOR, artifact_bits(case, passes))
