@@ -152,10 +152,11 @@ eco: $(FLOW_DIR)/final.odb
 	ECO_EDITS=$(abspath $(ECO_EDITS)) $(PNR_ROUTE) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
 	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/eco.log
 
-# Whole sign-off from the sources: layout, the sign-off command, then the project's own checks on its bench logs
+# Whole sign-off from the sources: layout, the sign-off command, then the project's own checks on its bench logs.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: gds views
 	@status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	exit $$status

@@ -44,6 +44,18 @@ Host software aligns event markers to this figure. If the host stalls, up
 to four samples wait in the queue and the output register holds a fifth;
 after that the newest sample is dropped and counted in SAMPLE_DROPS.
 
+Configuration bus
+-----------------
+
+A transfer to a mapped register completes in 4 to 12 pclk cycles while the
+clk domain is ready, and ends at once with PSLVERR while it is not (reset
+or initialization). If pclk stops with a transfer open and ``rst_n`` pulses
+while it is stopped, the transfer ends with PSLVERR and no effect once pclk
+runs again, with ``pready`` high by the fourth pclk rising edge. A write that
+the block carried out before the pulse is lost with the reset, so rewrite
+the settings after any ``rst_n`` pulse. The next access may start in the
+first pclk cycle after pclk restarts.
+
 Timing budgets
 --------------
 
@@ -61,27 +73,81 @@ test ports           clk or pclk   80% of the period
 Budgets count from the mean clock arrival at the block's registers. Every
 port is driven by the equivalent of sg13g2_buf_4 and sees 10 fF.
 
+Clocks
+------
+
+Each clock port drives one buffer, which starts the block's own tree. The
+insertion delay below runs from the clock port to the register clock pins,
+with the routed block's parasitics. The memories are clocked ahead of the
+registers on purpose (review row R12). Balance the chip's clock tree to the
+register mean, which is also the reference of the port budgets above.
+
+======  =====  ==================================  ==========================  ============
+Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
+======  =====  ==================================  ==========================  ============
+slow    clk    1.464 / 1.689 / 1.626               0.816 / 0.917               25.1
+slow    pclk   1.254 / 1.298 / 1.291               none                        29.2
+fast    clk    0.689 / 0.766 / 0.741               0.376 / 0.431               27.5
+fast    pclk   0.560 / 0.588 / 0.584               none                        31.6
+======  =====  ==================================  ==========================  ============
+
+The port capacitance is the wire to the first buffer plus that buffer's
+input pin; it equals the pin capacitance in the Liberty models. The figures
+were measured by ``make clock-figures`` on the routed block of the release
+run (README, Status).
+
 Power
 -----
 
 The grid is fed on the TopMetal1 straps, which are the block's VDD and
-VSS pins. Connect each strap. The static IR drop inside the block is held
-to the specification's 3% per rail. The share between this level and the
-chip's grid is the chip's to budget.
+VSS pins. Connect each strap from TopMetal2 or at the strap ends. The
+specification allows 3% of static IR drop per rail. Inside the block the
+sign-off measured IR_DROP_FIGURE with the grid fed over all its TopMetal1
+straps, so nearly the whole 3% is left to the chip's grid down to the
+straps.
 
 Test
 ----
 
 ``test_mode`` = 1 bypasses both reset synchronizers. For scan shift, set
 ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``pclk`` at 20 MHz
-at most. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``; the
-pclk flip-flops form one segment behind a lockup latch. Memory enables
-are held low during shift, so the memories keep their contents.
+at most. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with
+695 flip-flops in chains 0 and 1 and 694 in chains 2 to 7. Chain 7 ends in
+the 76 pclk flip-flops, behind the lockup latch ``u_scan_lockup``
+(sg13g2_dllrq_1, placed at x = 2395.2 um, y = 370.4 um, by the APB
+slave), so ``scan_out[7]`` is timed on pclk. Memory enables are held low
+during shift, so the memories keep their contents.
+
+Metal fill and antennas
+-----------------------
+
+The block has no metal fill. Its GDS leaves the density rules to the chip,
+which can fill Metal1 to TopMetal1 inside the block's outline where the
+merged GDS leaves room, and TopMetal2 over the whole block, which the
+block does not use. As an estimate, not a measurement, fill adds up to 10%
+to the wire capacitance of the signal nets, which lengthens the worst
+setup path by about 0.3 ns at the slow corner, against a slack of
+SETUP_SLACK_FIGURE ns. Hold paths only become slower, but fill beside the
+clock tree can shift the skew by some picoseconds against a hold slack of
+HOLD_SLACK_FIGURE ns, so run the chip's timing with the block's SPEF after fill.
+
+The LEF carries antenna data for the chip router: the gate area on 108
+input pins, and the diffusion area on every output and on the inputs that
+have an antenna diode. The 13 inputs that the block never reads
+(``paddr[1:0]``, ``penable`` and 10 bits of ``pwdata``) carry no gate
+area, since nothing inside is connected to them.
 
 Hand-off views
 --------------
 
 ``make views`` builds the GDS, the LEF, Liberty models at the slow and fast
 corners, the netlist, the SPEF and the SDC of the routed block under
-``build/views``. The SRAM timing in the Liberty models comes from the
-kit's SRAM views.
+``build/views``, and checks them (``scripts/check_views.py``): the LEF's
+size is the die, its pins are the RTL's ports with the specification's
+sides, the supplies are on TopMetal1 and nothing lies on TopMetal2, and
+each Liberty model has every port with its timing arcs. The LEF, the two
+Liberty models and the SDC are committed under ``views/`` and the sign-off
+fails when they differ from the build. Each Liberty model was written in a
+session with only its own corner loaded. The SRAM timing in them comes from
+the kit's SRAM views. The SDC names internal pins and cells, so it serves
+with the netlist, not with the Liberty models at the chip level.
