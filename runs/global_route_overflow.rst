@@ -69,12 +69,15 @@ narrow rail vias                       2                 +1.772             +0.0
 and routability-driven placement       2                 +1.677             +0.019
 and Metal2 adjustment 0.3              2                 +1.675             +0.020
 pin edges on the grid, row removed     0                 +1.327             +0.067
+and rows 2.5 um off, slew repair       0                 +1.364             +0.076
 =====================================  ================  =================  ===============
 
-The last layout routed with no router marker left, and its final database
-has setup +1.335 ns at slow and hold +0.082 ns at fast by the flow's own
-timing (the sign-off's figures are in the README). Its vertical usage
-around ``u_wz_mem``:
+The fifth layout routed with no router marker left, but the sign-off found
+NW.b1 markers above ``u_cic_mem0`` and a slew miss (review rows R21 and
+R22), which the sixth fixes. The sixth routed with no router marker left,
+and its final database has setup +1.421 ns at slow and hold +0.072 ns at
+fast by the flow's own timing (the sign-off's figures are in the README).
+The vertical usage of the fifth layout around ``u_wz_mem``:
 
 .. image:: congestion_after.png
 
