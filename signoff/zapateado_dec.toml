@@ -103,3 +103,8 @@ built = "build/views/zapateado_dec_fast.lib"
 [[rebuilt]]
 committed = "views/zapateado_dec.sdc"
 built = "build/views/zapateado_dec.sdc"
+
+# The bench's bound on a transfer held open while pclk stops across rst_n (review row R15)
+[[fault]]
+patch = "tests/faults/apb_stale_request_hangs.patch"
+fails = "bench"
