@@ -90,8 +90,10 @@ Reviews after RTL freeze
 
 The signed-off block (layout, constraints, floorplan, clock plan, flow and
 run records) was read again against the specification after the first
-whole sign-off. Each finding below names the failing case, its fix at the
-cause, and the test or run that shows it.
+whole sign-off, which gave R15 to R19. R20 to R22 were found by the
+layouts and sign-off runs that followed the fixes, and R23 by the bench's
+new runs. Each finding below names
+the failing case, its fix at the cause, and the test or run that shows it.
 
 ============  ===============================================  ==========  ===================================================  ==========================
 ID            Failing case                                     Severity    Fix or reason for none                               Covered by
@@ -101,4 +103,32 @@ R15           A transfer is open when pclk stops; rst_n        serious     The c
               stopped. The clk side never arms (it never saw               ``drop`` flag; the pclk side ends the transfer
               req low while ready) and the pclk side never                 with PSLVERR, prdata unchanged (Interface, Where
               saw the ready flag fall, so pready never rises.              requests meet).
+R16           The canceller's P reset (update step 8) was      serious     A unit testbench of ``rls_canceller`` loads an       ``make unit-rls`` in CI;
+              checked by no committed test: no port sequence               indefinite P (the S2 case and q < 0) and a           faults ``fault-unit-rls``
+              of the top reaches it, and the claim rested on               negative diagonal, runs updates and compares the     and ``mutant-unit-rls``
+              a harness outside the repository.                            P, tap and weight writes and the P-reset event
+                                                                           with the model.
+R17           Surviving mutants were listed without a better   moderate    Better tests catch armed's hold branch (resets),     sign-off ``mutants``;
+              test or an argument.                                         the entry 14 lane load (pmax) and the P-reset        run record of the bench
+                                                                           event (midframe). A_REN held at 1 and the FIR's
+                                                                           negative limit are shown from the specification
+                                                                           and the filter coefficients to change no port.
+R18           The kit's extra DRC rules were never run on      moderate    Run once on the final GDS; result and reasons in     run record of the extra
+              the layout (left out for a design of this                    the run record.                                      DRC rules
+              size).
+R19           The layout went into detailed routing with 3     moderate    Rail vias two cuts wide under the straps, memory     run record of the global
+              overflowed global-route edges, under the                     pin edges just past a line of the router's grid,     route overflow
+              TopMetal1 straps and at memory pin edges.                    routability-driven placement: no overflow.
+R20           The floorplan sized the die from the netlist,    moderate    The floorplan takes the frozen outline; only the     sign-off goal
+              so the RTL fix of R15 grew it to 2458.56 x                   starting utilization follows the netlist (56.1%).    ``die_area_um2``;
+              1644.30 um, past the frozen outline.                                                                              floorplan check in CI
+R21           Rows 1.7 um above a memory (after R19 moved      moderate    Rows end 2.5 um short of every memory above and      sign-off ``drc``
+              it) broke NW.b1 at the memory's edge.                        below, and 5 um at its sides.
+R22           A clock gate's enable net missed the slew        minor       repair_design keeps 20% of the slew and load         sign-off ``electrical``
+              limit by 0.13 ns after routing; placement                    limits in hand, at placement and again on the
+              had judged it under the limit.                               global routes.
+R23           In the bench's midframe run at m = 6, channels   moderate    Open. The RTL matches the model, so the outputs      bench ``midframe``
+              12 and 28 reset P every other frame, because a               are as specified, but the cause (which direction
+              stored diagonal rounds to zero or below. Review              of P collapses) is not analysed, and frequent
+              row M1 expected resets only at m = 4 and 5.                  resets weaken the cancellation on those channels.
 ============  ===============================================  ==========  ===================================================  ==========================
