@@ -652,11 +652,12 @@ The sign-off measures the skew at the port registers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f011886 (three multiplier lanes), with the die
-outline of 2457.12 x 1640.52 um derived under *Floorplan*. The routed
-block signed off on that RTL. From here on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit, and the
-outline stays as it is.
+The RTL was frozen at commit f011886 (three multiplier lanes), with the die
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then one
+change was made, for the APB transfer that never ended (review row R15),
+at commit 1316ecb, which is the RTL of the signed-off block. An RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit, and the outline stays as it is.
 
 Level
 -----

@@ -47,3 +47,8 @@ signoff_layout2,3,signoff,fast,40863,694861,2436.96,1617.84,59.8,3.718,0.000,0.0
 signoff_full,3,signoff,slow,40863,694861,2436.96,1617.84,59.8,2.067,0.000,0.173,0.000,,0,signoff_full1.rst
 signoff_full,3,signoff,typical,40863,694861,2436.96,1617.84,59.8,3.256,0.000,0.165,0.000,,0,signoff_full1.rst
 signoff_full,3,signoff,fast,40863,694861,2436.96,1617.84,59.8,3.718,0.000,0.056,0.000,,0,signoff_full1.rst
+route_railvias,3,global_route,slow,40229,691332,2436.96,1617.84,,1.772,0.000,,,2,,global_route_overflow.rst
+route_routability,3,global_route,slow,40829,692867,2436.96,1617.84,,1.677,0.000,,,2,,global_route_overflow.rst
+route_pinedges,3,global_route,slow,40873,690653,2436.96,1617.84,,1.327,0.000,,,0,,global_route_overflow.rst
+route_rowhalo,3,global_route,slow,41161,697368,2436.96,1617.84,,1.364,0.000,,,0,,global_route_overflow.rst
+signoff_closure,3,signoff,slow,41187,697510,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,signoff_closure.rst

@@ -1,0 +1,44 @@
+The kit's extra DRC rules
+=========================
+
+The whole sign-off runs the kit's main DRC rules only, because the
+sign-off command leaves the extra rules out of a design of over 10,000
+cells, at a release too. To know what they find, they were run on their
+own, with a copy of the sign-off configuration in the build folder that
+differs only in ``[decks] extra_rules = true``::
+
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/drc_extra1
+   signoff run build/extra/zapateado_dec_r8.toml --only drc --out build/signoff/drc_extra2
+
+The first run read the GDS of the layout signed off at 8d76d0c, the second
+a copy of the final GDS of the layout of 6b6e333. The fresh-clone sign-off
+of 11400aa rebuilt that GDS with the same SHA-256 (632a6e107cf1c393...).
+
+Results
+-------
+
+=====================  =====================  =====================  ==============
+Run                    GDS                    Rules run              Markers
+=====================  =====================  =====================  ==============
+layout4 (main rules)   6b6e333                590                    0
+drc_extra1             8d76d0c                862                    0
+drc_extra2             6b6e333                862                    0
+=====================  =====================  =====================  ==============
+
+The extra rules are the 272 rules that the run with them adds to the 590
+main ones. drc_extra1 took 3,634 s, against about 1,100 s for the main
+rules alone, and drc_extra2 took 4,522 s beside other runs; the extra rules
+ran in six parts on one core each. No rule is flagged, so none needs a fix
+or a reason. drc_extra2 printed::
+
+   PASS  drc          3 of 3 items passed, 4522 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+What was not checked
+--------------------
+
+The density rules were not run, since the block has no metal fill; the
+chip's fill is expected to meet them (Integration notes, Metal fill and
+antennas). The SRAMs are black boxes in these runs as in the whole
+sign-off.
