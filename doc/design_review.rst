@@ -127,8 +127,11 @@ R21           Rows 1.7 um above a memory (after R19 moved      moderate    Rows 
 R22           A clock gate's enable net missed the slew        minor       repair_design keeps 20% of the slew and load         sign-off ``electrical``
               limit by 0.13 ns after routing; placement                    limits in hand, at placement and again on the
               had judged it under the limit.                               global routes.
-R23           In the bench's midframe run at m = 6, channels   moderate    Open. The RTL matches the model, so the outputs      bench ``midframe``
-              12 and 28 reset P every other frame, because a               are as specified, but the cause (which direction
-              stored diagonal rounds to zero or below. Review              of P collapses) is not analysed, and frequent
-              row M1 expected resets only at m = 4 and 5.                  resets weaken the cancellation on those channels.
+R23           After a restart, the first update with a steady  serious     Open. Cause found with the model (run record of the  run record of the P
+              impedance level abs(z0) above about 14,700                   P resets at m = 6): the reciprocal r has about ten   resets at m = 6
+              stores a negative P33, so the next update                    significant bits when gamma is near delta x3^2, and
+              resets P, and the channel can loop between                   its rounding error times delta exceeds 1/x3^2.
+              delta I and a reset while its EOG regressors                 Proposed fix: delta = 2^27, which needs a longer
+              stay small (midframe run: 18 resets on nine                  P_MAX run (about 130 updates at m = 6) than the
+              channels, at any m). The RTL matches the model.              bench's time allows today; not made in release 1.0.
 ============  ===============================================  ==========  ===================================================  ==========================
