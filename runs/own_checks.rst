@@ -129,18 +129,18 @@ Three own checks were added with the hand-off views and the canceller's
 unit testbench. Each passed on the release build and failed on its bad
 input, as it must:
 
-==================================  ==================  ================================================
-Bad input                           Check               What it printed
-==================================  ==================  ================================================
-``views_pin_west.fault``            check-views         ``FAIL m_axis_tvalid output on the east edge,
-                                                        Metal3: 1 on west``
-``views_setup_arc_lost.fault``      check-views         ``FAIL slow: psel constrained on pclk:
-                                                        hold_rising pclk; arcs missing at psel``
-``rls_no_p_reset.fault``            unit-rls            ``slot 2 channel 2: ev_p_reset high in 0
-                                                        cycles, expected 1``
-``rls_p_reset_event_bypassed``      unit-rls            ``slot 1 channel 1: ev_p_reset high in 1
-``.fault``                                              cycles, expected 0``
-==================================  ==================  ================================================
+======================================  ============  ================================================
+Bad input                               Check         What it printed
+======================================  ============  ================================================
+``views_pin_west.fault``                check-views   ``FAIL m_axis_tvalid output on the east edge,
+                                                      Metal3: 1 on west``
+``views_setup_arc_lost.fault``          check-views   ``FAIL slow: psel constrained on pclk:
+                                                      hold_rising pclk; arcs missing at psel``
+``rls_no_p_reset.fault``                unit-rls      ``slot 2 channel 2: ev_p_reset high in 0
+                                                      cycles, expected 1``
+``rls_p_reset_event_bypassed.fault``    unit-rls      ``slot 1 channel 1: ev_p_reset high in 1
+                                                      cycles, expected 0``
+======================================  ============  ================================================
 
 ``make fault-check-views`` needs the routed block and runs by hand (last
 on the layout of release 1.0); ``fault-unit-rls`` and ``mutant-unit-rls``
