@@ -8,6 +8,8 @@ work=$3
 rtl_files=$4
 lib_files=($5)
 lanes=${MUL_LANES:-2}
+netlist=$(realpath "${EQUIV_NETLIST:-$flow_dir/place.v}")
+hints=$(realpath "${EQUIV_HINTS:-$flow_dir/synth/stages}")
 
 # Inputs one folder below the real working folder, as the checker wants
 rm -rf "$work"
@@ -28,8 +30,8 @@ gatesyn ref --top "$design" "${libs[@]}" -G "MUL_LANES=$lanes" --remove-port sca
     -o in/ref.v $rtl_files > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
 # Take the scan outputs off a copy of the netlist
-echo "equiv: preparing the placed netlist"
-python3 - "$flow_dir/place.v" in/net.v <<'PYTHON'
+echo "equiv: preparing $netlist"
+python3 - "$netlist" in/net.v <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text, ports = re.subn(r'(module\s+\w+\s*\()([^;]*?)(\);)', lambda m: m.group(1) + re.sub(r',?\s*scan_out\b', '', m.group(2)) + m.group(3), text, count=1)
@@ -38,7 +40,7 @@ if ports != 1 or outputs != 1:
     sys.exit("could not take scan_out off the netlist")
 open(sys.argv[2], 'w').write(text)
 PYTHON
-cp -r "$flow_dir/synth/stages" in/stages
+cp -r "$hints" in/stages
 
 cat > job.yaml <<JOB
 input_paths:

@@ -35,3 +35,8 @@ endef
 # Detailed routing and the ECO stage take more threads
 ROUTE_THREADS ?= 8
 PNR_ROUTE := laypnr -threads $(ROUTE_THREADS) -exit
+
+# Equivalence of another netlist with the RTL: NETLIST,HINTS,WORK (the release 1.1 change)
+define run_netlist_equivalence
+	EQUIV_NETLIST=$(1) EQUIV_HINTS=$(2) tools/equiv.sh $(DESIGN) $(FLOW_DIR) $(3) "$(abspath $(RTL_FILES))" "$(LIB_SLOW) $(MACRO_LIBS_SLOW)"
+endef
