@@ -38,8 +38,11 @@ legal from 4, failed twice.
 
 The specification was changed in three places: the impedance part of the
 regressor is the level z0 and the steps z0 - z1 and z1 - z2, so steady
-impedance leaves exactly two axes unexcited; m is legal from 6; δ is
-7 x 2^27, just below P_MAX, so the bench's P_MAX run stays short.
+impedance leaves exactly two axes unexcited; m is legal from 6; δ was
+raised to 7 x 2^27, just below P_MAX. δ is now 2^27 (2048.0), the fix of
+review row R23 (*R23 δ study*). The figures below were made with
+7 x 2^27, so with 2^27 the step diagonals reach P_MAX from update 132 at
+m = 6 and 2128 at m = 10 instead of 8 and 136.
 
 ========================================  ==========  ==========
 Figure                                    Before      After
