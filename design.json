@@ -61,7 +61,9 @@
       "+test=stalls",
       "+test=impedance",
       "+test=midframe",
-      "+test=pmax",
+      "+test=steps",
+      "+test=levels",
+      "+test=fullscale",
       "+test=errors",
       "+test=sine"
     ]

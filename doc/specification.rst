@@ -227,7 +227,7 @@ x3          24      23          impedance level z0, shifted left by 8
 x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
                                 shifted left by 7
 w           24      20          range ±8
-P           32      16          δ = 7 x 2^27 (14336.0), P_MAX = 2^30 (16384.0)
+P           32      16          δ = 2^27 (2048.0), P_MAX = 2^30 (16384.0)
 π           32      16
 γ           32      16          λ = 2^16 - 2^(16-m)
 r           24      22          1/γ
@@ -324,10 +324,10 @@ The scaling divides entry (i, j) by ``sqrt(λ)`` for each of its two
 indices whose diagonal is below P_MAX. Entries of directions that the
 regressors do not excite (steady impedance makes x4 = x5 = 0) stop growing
 at P_MAX, while the EOG entries and the impedance level keep their
-forgetting factor. δ lies just below P_MAX, so P never grows much beyond
-its starting value. Scaling by a diagonal matrix on both sides keeps
-``P`` positive definite. Step 8 catches the case where rounding has made
-``P`` indefinite, so the gain never takes the wrong sign.
+forgetting factor. An unexcited diagonal grows from δ to P_MAX in about
+2^m ln 8 updates. Scaling by a diagonal matrix on both sides keeps ``P``
+positive definite. Step 8 catches the case where rounding has made ``P``
+indefinite, so the gain never takes the wrong sign.
 
 ``C_full[m] = round(2^24 / (2^m - 1))`` and
 ``C_half[m] = round(2^24 * (1/sqrt(1 - 2^-m) - 1))``:
@@ -346,6 +346,25 @@ m     λ          C_full     C_half
 14    65532      1024       512
 15    65534      512        256
 ====  =========  =========  =========
+
+The first update from δI limits the choice of δ. Its gain is at most
+``sqrt(δ/λ) / 2`` = 22.8, inside the range of k (±32). With a steady
+impedance level the update should leave ``P[3][3] = δ / (λ + δ x3²)``,
+about 1/x3² with x3 in units of full scale. Rounding r by half an LSB of
+2^-22 moves it by up to ``2^-23 δ² x3²``, which stays below 1/x3² while
+``δ² x3⁴ < 2^23``. At full scale (abs(x3) = 1) the error, with the other
+roundings, is at most 0.512 against an exact value of 0.9995, so
+``P[3][3]`` stays positive with a margin of 0.49 for every impedance word
+and every m.
+
+A steady impedance therefore cannot make a channel loop between δI and a
+P reset. For a regressor in any direction the same bound reads abs(x)²
+below about √2, which covers every impedance word with EOG regressors
+whose squares sum to less than 0.41. A P reset can still happen after long
+operation, when ``P`` has come close to singular or has grown along a
+weakly excited direction until k reaches its limit, and after δI for a
+regressor beyond that bound. The update after a reset starts again from
+δI.
 
 Products and lanes
 ~~~~~~~~~~~~~~~~~~
@@ -483,7 +502,7 @@ Initial contents
 
 After every ``rst_n``, ``mem_init`` writes all eight macros in parallel,
 one address a cycle, 1024 cycles: every word 0, except P, whose diagonal
-entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 7 x 2^27. Initialization ends
+entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 2^27. Initialization ends
 at edge T_INIT = 1026 after the first edge at which ``rst_n`` is sampled
 high: two edges for the reset synchronizer, 1024 for the memories.
 

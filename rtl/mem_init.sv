@@ -10,7 +10,7 @@ module mem_init (
     output logic [63:0] init_p1_wdata
 );
 
-    localparam logic [31:0] P_DELTA = 32'h3800_0000;
+    localparam logic [31:0] P_DELTA = 32'h0800_0000;
 
     // Step through every address, one write an edge
     always_ff @(posedge clk or negedge rst_n) begin

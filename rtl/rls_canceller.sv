@@ -45,7 +45,7 @@ module rls_canceller #(
 );
 
     // Arithmetic constants
-    localparam logic signed [31:0] P_DELTA = 32'sh3800_0000;
+    localparam logic signed [31:0] P_DELTA = 32'sh0800_0000;
     localparam logic signed [31:0] P_MAX = 32'sh4000_0000;
     localparam int SHIFT_PREDICT = 20;
     localparam int SHIFT_PI = 23;

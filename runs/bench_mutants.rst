@@ -236,13 +236,45 @@ The other path, a ``q < 0`` reset followed by a bypassed channel while
 ``s6_q_negative`` is still set, is not reached by any run, because no case
 gives ``q < 0``.
 
+After the δ change of R23
+-------------------------
+
+The run ``hB_design`` drew the mutants again on the RTL with δ = 2^27, with
+the bench described in *Bench runs after the δ change of R23*. There the
+pmax run is renamed steps, and the levels and fullscale runs are new::
+
+   signoff run signoff/zapateado_dec.toml --only design,bench,coverage,mutants --out build/signoff/hB_design
+
+It caught 28 of 30 mutants in all and 20 of 20 in control logic. The two
+survivors are those of ``mutB1``, ``A_REN`` held at 1 in ``u_p_mem1`` and the
+FIR's negative limit, which the sections above answer.
+
+==================================  ============================  ==========
+Mutant (number in hB_design)        Caught before                 hB_design
+==================================  ============================  ==========
+entry 4 lane term (90)              pmax, mutB1                   steps
+entry 14 lane write enable (93)     pmax, mutB1                   steps
+P-reset event, ``s0_update`` (102)  midframe, build made by hand  fullscale
+``diagonal_bad[5]`` at 0 (18)       impedance, mutB1              fullscale
+==================================  ============================  ==========
+
+With δ = 2048 the midframe and impedance runs have no P reset. The
+fullscale run takes over the P-reset event and the diagonal check with
+full-scale impedance words that make P indefinite. ``diagonal_bad[5]``
+survived a first draw of ``hB_design``, in which no channel of the
+fullscale run had P55 alone at or below zero. A channel with such a
+sequence was added, and the second draw caught the mutant. The fullscale
+run also reaches the path that was left open above, a bypassed channel
+right after a q < 0 reset (channels 0 to 2 after channel 127).
+
 What was not checked
 --------------------
 
 - The entry 14 test depends on the canceller's schedule at three lanes. If
   the schedule moves, the pulse misses the update and the run still
   passes, so the constant in ``model/make_cases.py`` must be read again
-  from a trace.
+  from a trace. The probe of internal events (``make probe-events``) now
+  fails in that case.
 - The new bench checks were seen to fail on the bridge before 1316ecb and on
   an edited bridge in builds made by hand. No fault file was added for
   them, because that needs an entry in the sign-off configuration.

@@ -108,3 +108,8 @@ built = "build/views/zapateado_dec.sdc"
 [[fault]]
 patch = "tests/faults/apb_stale_request_hangs.patch"
 fails = "bench"
+
+# The release 1.0 delta, which loops channels with a large steady impedance level through P resets (review row R23)
+[[fault]]
+patch = "tests/faults/r23_release_1_0_delta.patch"
+fails = "bench"
