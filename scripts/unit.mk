@@ -5,6 +5,9 @@ unit_previous_goal := $(.DEFAULT_GOAL)
 ifeq ($(origin simulate),undefined)
 include tools/checks.mk
 endif
+ifeq ($(origin verilate),undefined)
+include tools/unit_sim.mk
+endif
 
 UNIT_DIR       ?= build/checks/unit
 UNIT_FAULT_DIR := $(UNIT_DIR)/faults
@@ -16,23 +19,48 @@ UNIT_CELLS   := $(UNIT_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(UNIT_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # Inputs of the canceller's bench, each of which can be given on the command line
-RLS_FILES ?= rtl/clock_gate.sv rtl/rls_lane.sv rtl/rls_divider.sv rtl/rls_canceller.sv
-RLS_CASE  ?= tests/cases/rls_unit
+RLS_FILES     ?= rtl/clock_gate.sv rtl/rls_lane.sv rtl/rls_divider.sv rtl/rls_canceller.sv
+RLS_CASE_ROOT ?= tests/cases/rls_unit
+RLS_CASES     ?= resets pmax_m6 pmax_m10
+RLS_STATES    ?= four two
 
-.PHONY: unit-rls fault-unit-rls mutant-unit-rls
+RLS_SOURCES := $(abspath $(UNIT_CELLS) $(RLS_FILES) tests/unit/rls_canceller_tb.sv) -GLANES=$(UNIT_LANES)
+RLS_RUN_DIR  = $(UNIT_DIR)/rls
 
-# Committed case against the model, then the canceller alone on it
+.PHONY: unit-rls fault-unit-rls mutant-unit-rls fault-unit-pmax
+
+# Committed cases against the model, then the canceller alone on each case in both simulators
 unit-rls:
 	python3 model/rls_unit_cases.py --check
-	@mkdir -p $(UNIT_DIR)/rls
-	@echo "unit-rls: simulating rls_canceller on $(RLS_CASE) with $(UNIT_LANES) lanes"
-	@cd $(UNIT_DIR)/rls && \
-	$(UNIT_TIMEOUT) $(call simulate,rls_canceller_tb,$(abspath $(UNIT_CELLS) $(RLS_FILES) tests/unit/rls_canceller_tb.sv) -GLANES=$(UNIT_LANES) +case=$(abspath $(RLS_CASE))) > simulation.log 2>&1; \
-	status=$$?; \
-	grep -E "^rls_unit:|ERROR|FATAL" simulation.log; \
-	if [ $$status -ne 0 ] || grep -q FAIL simulation.log || ! grep -q "^rls_unit: PASS" simulation.log; then \
-	    echo "unit-rls: FAIL (exit $$status, log $(UNIT_DIR)/rls/simulation.log)"; exit 1; \
-	fi
+ifneq ($(filter two,$(RLS_STATES)),)
+	@mkdir -p $(RLS_RUN_DIR)/two_state
+	@echo "unit-rls: building the two-state bench with $(UNIT_LANES) lanes"
+	@cd $(RLS_RUN_DIR)/two_state && \
+	$(UNIT_TIMEOUT) $(call verilate,rls_canceller_tb,$(RLS_SOURCES)) > build.log 2>&1 || \
+	{ tail -20 build.log; echo "unit-rls: FAIL two-state build (log $(RLS_RUN_DIR)/two_state/build.log)"; exit 1; }
+endif
+	@failed=0; \
+	for case in $(RLS_CASES); do \
+	    mkdir -p $(RLS_RUN_DIR)/$$case; \
+	    for states in $(RLS_STATES); do \
+	        log=$(RLS_RUN_DIR)/$$case/$$states-state.log; \
+	        echo "unit-rls: $$states-state run of rls_canceller on $(RLS_CASE_ROOT)/$$case with $(UNIT_LANES) lanes"; \
+	        if [ $$states = four ]; then \
+	            (cd $(RLS_RUN_DIR)/$$case && \
+	             $(UNIT_TIMEOUT) $(call simulate,rls_canceller_tb,$(RLS_SOURCES) +case=$(abspath $(RLS_CASE_ROOT))/$$case)) > $$log 2>&1; \
+	        else \
+	            (cd $(RLS_RUN_DIR)/$$case && \
+	             $(UNIT_TIMEOUT) $(call verilated,$(abspath $(RLS_RUN_DIR))/two_state,rls_canceller_tb) +case=$(abspath $(RLS_CASE_ROOT))/$$case) > $$log 2>&1; \
+	        fi; \
+	        status=$$?; \
+	        grep -E "^rls_unit:|ERROR|FATAL" $$log; \
+	        if [ $$status -ne 0 ] || grep -q FAIL $$log || ! grep -q "^rls_unit: PASS" $$log; then \
+	            echo "unit-rls: FAIL $$case in $$states states (exit $$status, log $$log)"; \
+	            failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "unit-rls: FAIL $$failed runs"; exit 1; fi
 	@echo "unit-rls: PASS"
 
 # unit_expect_failure TARGET,PATTERN: the target fails, and its output holds the pattern
@@ -49,13 +77,19 @@ endef
 fault-unit-rls:
 	@mkdir -p $(UNIT_FAULT_DIR)/no_p_reset
 	python3 scripts/apply_fault.py tests/faults/rls_no_p_reset.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/no_p_reset,slot 2 channel 2: ev_p_reset high in 0 cycles, expected 1)
+	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/no_p_reset,slot 2 channel 2: ev_p_reset high in 0 cycles, expected 1)
 
 # The sign-off's surviving mutant of the P-reset event
 mutant-unit-rls:
 	@mkdir -p $(UNIT_FAULT_DIR)/event_bypassed
 	python3 scripts/apply_fault.py tests/faults/rls_p_reset_event_bypassed.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/event_bypassed,slot 1 channel 1: ev_p_reset high in 1 cycles, expected 0)
+	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/event_bypassed,slot 1 channel 1: ev_p_reset high in 1 cycles, expected 0)
+
+# Step 7 scaling the entries at P_MAX in a copy of the canceller
+fault-unit-pmax:
+	@mkdir -p $(UNIT_FAULT_DIR)/pmax_ignored
+	python3 scripts/apply_fault.py tests/faults/unit_pmax_ignored.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv
+	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 267 channel 9 cycle [0-9]+: P11 moved from 40f91b25 to [0-9a-f]+ after reaching P_MAX)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(unit_previous_goal)

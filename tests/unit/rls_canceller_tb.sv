@@ -11,6 +11,9 @@ module rls_canceller_tb #(
     localparam int FIRST_SLOT = 10;
     localparam int TAIL_CYCLES = 40;
     localparam int FAIL_LINES = 40;
+    localparam int SLOT_LINES = 32;
+    localparam int PROGRESS_SLOTS = 100;
+    localparam logic signed [31:0] P_MAX = 32'sh4000_0000;
 
     // Ports
     logic        clk = 1'b0;
@@ -148,11 +151,34 @@ module rls_canceller_tb #(
         logic [63:0] data;
     } wz_word_t;
 
+    typedef struct {
+        int          chan;
+        int          entry;
+        int          slot;
+        int          held;
+        int          reached;
+        int          update;
+        logic [31:0] value;
+        int          after;
+    } hold_t;
+
+    typedef struct {
+        int          chan;
+        int          entry;
+        int          slot;
+        int          writes;
+        int          changes;
+    } move_t;
+
     int          slot_chan [$];
     int          slot_d [$];
+    bit          slot_restart [$];
     logic [31:0] expected_e [int];
     int          expected_events [int];
     wz_write_t   wz_expected [$];
+    int          wz_of_slot [int][$];
+    hold_t       holds [$];
+    move_t       moves [$];
     p_write_t    p_expected [$];
     p_write_t    p_final [$];
     wz_word_t    wz_final [$];
@@ -219,9 +245,10 @@ module rls_canceller_tb #(
                     wz_memory[a] = x;
                 end
             end else if (stimulus && kind == "SLOT") begin
-                fields = $sscanf(line, "SLOT %d %d", a, b) - 2;
+                fields = $sscanf(line, "SLOT %d %d %d", a, b, c) - 3;
                 slot_chan.push_back(a);
                 slot_d.push_back(b);
+                slot_restart.push_back(c != 0);
             end else if (!stimulus && kind == "E") begin
                 fields = $sscanf(line, "E %d %h", a, x) - 2;
                 expected_e[a] = x[31:0];
@@ -236,7 +263,14 @@ module rls_canceller_tb #(
                 if (flag != "must" && flag != "may") begin
                     fields = -1;
                 end
+                wz_of_slot[a].push_back(wz_expected.size());
                 wz_expected.push_back('{a, b, c, x, y, flag == "may", 1'b0});
+            end else if (!stimulus && kind == "HOLD") begin
+                fields = $sscanf(line, "HOLD %d %d %d %d", a, b, c, e) - 4;
+                holds.push_back('{a, b, c, e, -1, 0, 32'd0, 0});
+            end else if (!stimulus && kind == "MOVE") begin
+                fields = $sscanf(line, "MOVE %d %d %d", a, b, c) - 3;
+                moves.push_back('{a, b, c, 0, 0});
             end else if (!stimulus && kind == "FP") begin
                 fields = $sscanf(line, "FP %d %h %h", a, x, y) - 3;
                 p_final.push_back('{-1, a, x, y});
@@ -263,6 +297,8 @@ module rls_canceller_tb #(
     int  errors_seen [int];
     int  p_writes [int];
     int  wz_writes [int];
+    int  channel_updates [int];
+    int  last_failures = 0;
     bit  running = 1'b0;
 
     function automatic string where(int slot, int slot_cycle);
@@ -285,6 +321,102 @@ module rls_canceller_tb #(
         end
     endfunction
 
+    // Entry n of P lies in word n / 4, and in u_p_mem1 for n mod 4 of 2 or 3
+    function automatic logic [31:0] entry_word(int entry, logic [63:0] low, logic [63:0] high);
+        logic [63:0] word;
+        word = (entry % 4 < 2) ? low : high;
+        return (entry % 2 == 0) ? word[31:0] : word[63:32];
+    endfunction
+
+    function automatic string entry_name(int entry);
+        int row = 0;
+        int first = 0;
+        while (entry >= first + 6 - row) begin
+            first += 6 - row;
+            row++;
+        end
+        return $sformatf("P%0d%0d", row, row + entry - first);
+    endfunction
+
+    // Check the P_MAX limit on every P write of the watched channels
+    function automatic void check_limits(int slot, int slot_cycle);
+        int                 chan = int'(p_addr) / 8;
+        int                 word = int'(p_addr) % 8;
+        logic signed [31:0] value;
+        logic signed [31:0] old;
+
+        if (word == 0) begin
+            channel_updates[chan] = channel_updates.exists(chan) ? channel_updates[chan] + 1 : 1;
+        end
+
+        foreach (holds[index]) begin
+            if (holds[index].chan != chan || holds[index].entry / 4 != word) begin
+                continue;
+            end
+            value = entry_word(holds[index].entry, p0_wdata, p1_wdata);
+            if (holds[index].reached < 0) begin
+                if (value >= P_MAX) begin
+                    holds[index].reached = slot;
+                    holds[index].update = channel_updates[chan];
+                    holds[index].value = value;
+                    $display("rls_unit: slot %0d channel %0d: %s reached P_MAX at %h in update %0d, cycle %0d of the run",
+                             slot, chan, entry_name(holds[index].entry), value, channel_updates[chan], cycle);
+                    if (slot != holds[index].slot) begin
+                        fail($sformatf("%s: %s reached P_MAX, expected in slot %0d", where(slot, slot_cycle),
+                                       entry_name(holds[index].entry), holds[index].slot));
+                    end
+                end
+            end else if (value < P_MAX) begin
+                fail($sformatf("%s: %s fell to %h below P_MAX after reaching it", where(slot, slot_cycle),
+                               entry_name(holds[index].entry), value));
+            end else if (value !== holds[index].value) begin
+                fail($sformatf("%s: %s moved from %h to %h after reaching P_MAX", where(slot, slot_cycle),
+                               entry_name(holds[index].entry), holds[index].value, value));
+            end else begin
+                holds[index].after++;
+            end
+        end
+
+        foreach (moves[index]) begin
+            if (moves[index].chan != chan || moves[index].entry / 4 != word || slot < moves[index].slot) begin
+                continue;
+            end
+            value = entry_word(moves[index].entry, p0_wdata, p1_wdata);
+            old = entry_word(moves[index].entry, p0_memory[p_addr], p1_memory[p_addr]);
+            moves[index].writes++;
+            if (value === old) begin
+                fail($sformatf("%s: %s unchanged at %h", where(slot, slot_cycle), entry_name(moves[index].entry), value));
+            end else begin
+                moves[index].changes++;
+            end
+        end
+    endfunction
+
+    function automatic void close_limits();
+        foreach (holds[index]) begin
+            if (holds[index].reached < 0) begin
+                fail($sformatf("channel %0d: %s never reached P_MAX, expected in slot %0d", holds[index].chan,
+                               entry_name(holds[index].entry), holds[index].slot));
+            end else if (holds[index].after != holds[index].held) begin
+                fail($sformatf("channel %0d: %s held in %0d updates after reaching P_MAX, expected %0d", holds[index].chan,
+                               entry_name(holds[index].entry), holds[index].after, holds[index].held));
+            end else begin
+                $display("rls_unit: channel %0d: %s reached P_MAX in slot %0d (update %0d) and held at %h through %0d updates",
+                         holds[index].chan, entry_name(holds[index].entry), holds[index].reached, holds[index].update,
+                         holds[index].value, holds[index].after);
+            end
+        end
+        foreach (moves[index]) begin
+            if (moves[index].writes == 0) begin
+                fail($sformatf("channel %0d: %s never written from slot %0d", moves[index].chan,
+                               entry_name(moves[index].entry), moves[index].slot));
+            end else begin
+                $display("rls_unit: channel %0d: %s changed in %0d of %0d updates from slot %0d", moves[index].chan,
+                         entry_name(moves[index].entry), moves[index].changes, moves[index].writes, moves[index].slot);
+            end
+        end
+    endfunction
+
     // A write must put the model's data under the model's mask and leave
     // every other bit that it masks in as it was
     function automatic void check_wz_write(int slot, int slot_cycle);
@@ -293,9 +425,12 @@ module rls_canceller_tb #(
         logic [63:0] old;
 
         wz_writes[slot]++;
-        foreach (wz_expected[index]) begin
-            if (wz_expected[index].slot == slot && wz_expected[index].cycle == slot_cycle && !wz_expected[index].seen) begin
-                found = index;
+        if (wz_of_slot.exists(slot)) begin
+            for (int position = 0; position < wz_of_slot[slot].size(); position++) begin
+                int index = wz_of_slot[slot][position];
+                if (wz_expected[index].cycle == slot_cycle && !wz_expected[index].seen) begin
+                    found = index;
+                end
             end
         end
         if (found < 0) begin
@@ -318,11 +453,14 @@ module rls_canceller_tb #(
     function automatic void close_slot(int slot);
         int missing = 0;
 
-        foreach (wz_expected[index]) begin
-            if (wz_expected[index].slot == slot && !wz_expected[index].seen && !wz_expected[index].optional) begin
-                missing++;
-                fail($sformatf("slot %0d channel %0d: WZ write to %0d at cycle %0d missing", slot, slot_chan[slot],
-                               wz_expected[index].addr, wz_expected[index].cycle));
+        if (wz_of_slot.exists(slot)) begin
+            for (int position = 0; position < wz_of_slot[slot].size(); position++) begin
+                int index = wz_of_slot[slot][position];
+                if (!wz_expected[index].seen && !wz_expected[index].optional) begin
+                    missing++;
+                    fail($sformatf("slot %0d channel %0d: WZ write to %0d at cycle %0d missing", slot, slot_chan[slot],
+                                   wz_expected[index].addr, wz_expected[index].cycle));
+                end
             end
         end
         while (p_next < p_expected.size() && p_expected[p_next].slot == slot) begin
@@ -337,13 +475,18 @@ module rls_canceller_tb #(
         if (errors_seen[slot] != 1) begin
             fail($sformatf("slot %0d channel %0d: %0d e_valid cycles, expected 1", slot, slot_chan[slot], errors_seen[slot]));
         end
+
+        // Report every slot of a short case, and in a long one only slots with an event or a failure
         if (events[slot] > 0) begin
             $display("rls_unit: slot %0d channel %0d: %0d P writes, %0d WZ writes, ev_p_reset in cycle %0d, %0d failures so far",
                      slot, slot_chan[slot], p_writes[slot], wz_writes[slot], event_cycle[slot], failures);
-        end else begin
+        end else if (slots <= SLOT_LINES || failures > last_failures) begin
             $display("rls_unit: slot %0d channel %0d: %0d P writes, %0d WZ writes, no ev_p_reset, %0d failures so far",
                      slot, slot_chan[slot], p_writes[slot], wz_writes[slot], failures);
+        end else if ((slot + 1) % PROGRESS_SLOTS == 0) begin
+            $display("rls_unit: slot %0d of %0d, %0d failures so far", slot, slots, failures);
         end
+        last_failures = failures;
     endfunction
 
     always @(negedge clk) begin
@@ -378,6 +521,9 @@ module rls_canceller_tb #(
 
             if (p_enable === 1'b1 && p_write === 1'b1) begin
                 check_p_write(slot, slot_cycle);
+                if (!$isunknown(p_addr)) begin
+                    check_limits(slot, slot_cycle);
+                end
             end
             if (wz_enable === 1'b1 && wz_write === 1'b1) begin
                 check_wz_write(slot, slot_cycle);
@@ -406,7 +552,7 @@ module rls_canceller_tb #(
         int    resets;
 
         if (!$value$plusargs("case=%s", case_dir)) begin
-            case_dir = "tests/cases/rls_unit";
+            case_dir = "tests/cases/rls_unit/resets";
         end
         load({case_dir, "/stim.txt"}, 1'b1);
         load({case_dir, "/expect.txt"}, 1'b0);
@@ -416,6 +562,11 @@ module rls_canceller_tb #(
         resets = 0;
         if (config_m < 0 || slots == 0) begin
             $fatal(1, "rls_unit: FAIL %s has no CONFIG or no SLOT line", case_dir);
+        end
+        foreach (holds[index]) begin
+            if (holds[index].slot < 0 || holds[index].slot >= slots) begin
+                $fatal(1, "rls_unit: FAIL %s/expect.txt has a HOLD line for slot %0d, outside the case", case_dir, holds[index].slot);
+            end
         end
         for (int slot = 0; slot < slots; slot++) begin
             if (!expected_e.exists(slot) || !expected_events.exists(slot)) begin
@@ -430,6 +581,9 @@ module rls_canceller_tb #(
         end
         $display("rls_unit: %0d slots, %0d P writes, %0d WZ writes expected, lanes %0d, m %0d, selection %0d %0d %0d",
                  slots, p_expected.size(), wz_expected.size(), LANES, config_m, config_sel[0], config_sel[1], config_sel[2]);
+        if (holds.size() > 0) begin
+            $display("rls_unit: %0d entries must reach P_MAX and hold, %0d must keep changing", holds.size(), moves.size());
+        end
 
         cfg_m = 4'(config_m);
         sel0 = 7'(config_sel[0]);
@@ -442,7 +596,8 @@ module rls_canceller_tb #(
         init_done <= 1'b1;
         running = 1'b1;
 
-        // Present d for one cycle at every slot start
+        // Present d for one cycle at every slot start. A restart is held
+        // through the slot, so the channel predicted in it restarts.
         last_cycle = FIRST_SLOT + slots * SLOT_CYCLES + TAIL_CYCLES;
         for (int n = 0; n <= last_cycle; n++) begin
             @(posedge clk);
@@ -451,12 +606,17 @@ module rls_canceller_tb #(
                 d_valid <= 1'b1;
                 d_chan <= 7'(slot_chan[(n - FIRST_SLOT) / SLOT_CYCLES]);
                 d <= 24'(slot_d[(n - FIRST_SLOT) / SLOT_CYCLES]);
+                cfg_restart <= slot_restart[(n - FIRST_SLOT) / SLOT_CYCLES];
             end else begin
                 d_valid <= 1'b0;
+            end
+            if (n == FIRST_SLOT + slots * SLOT_CYCLES) begin
+                cfg_restart <= 1'b0;
             end
         end
         running = 1'b0;
         close_slot(slots - 1);
+        close_limits();
 
         // Compare the memories
         foreach (p_final[index]) begin
