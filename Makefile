@@ -181,6 +181,7 @@ signoff-design:
 model-checks:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+	python3 model/make_cases.py --bad
 
 # Trial syntheses at one, two and three lanes
 trials:
@@ -188,7 +189,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks signoff-design unit-rls flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -203,3 +204,4 @@ clean:
 
 -include scripts/checks.mk
 -include scripts/unit.mk
+-include scripts/probes.mk

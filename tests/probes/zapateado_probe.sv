@@ -1,0 +1,226 @@
+// Internal events of the bench runs
+
+module zapateado_probe;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  // Kinds of a lane product, as numbered in the canceller
+  localparam int KIND_T = 5;
+  localparam int KIND_SCALE = 6;
+
+  localparam int ENTRY = 14;
+  localparam int ENTRY_LANE = 2;
+  localparam int CUTOFF_CHANNEL = 60;
+  localparam int CUTOFF_CYCLE = 119;
+  localparam int EVENT_SLOT_CYCLE = 189;
+
+  zapateado_tb bench ();
+
+  string test_name;
+  string names[$];
+  int    counts[$];
+  int    needed[$];
+  bit    failed = 1'b0;
+
+  function automatic int add_event(string name, int minimum);
+    names.push_back(name);
+    counts.push_back(0);
+    needed.push_back(minimum);
+    return names.size() - 1;
+  endfunction
+
+  function automatic void seen(int index, string detail);
+    counts[index]++;
+    if (counts[index] <= 3)
+      $display("probe: %s: %s at cycle %0d: %s", test_name, names[index], bench.cycle_now, detail);
+  endfunction
+
+  task automatic fail(string message);
+    failed = 1'b1;
+    $display("probe: FAIL %s: %s", test_name, message);
+    $error("probe: %s", message);
+  endtask
+
+  // events of each run
+  int pulse_update = -1;
+  int lane_holds_entry = -1;
+  int entry_reloaded = -1;
+  int reset_diagonal = -1;
+  int reset_q = -1;
+  int bypassed_q = -1;
+  int bypassed_diagonal = -1;
+  int held_at_reset = -1;
+  int stale_dropped = -1;
+  int withdrawn = -1;
+  int cutoff_written = -1;
+  int level_restarts = -1;
+  int level_updates = -1;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    case (test_name)
+      "steps": begin
+        pulse_update = add_event("rst_n pulse in channel 100's update", 1);
+        lane_holds_entry = add_event("lane 2 holds entry 14 after the pulse", 1);
+        entry_reloaded = add_event("first update after the pulse loads entry 14 with lane 2 still on it", 1);
+      end
+      "fullscale": begin
+        reset_diagonal = add_event("P reset from the diagonal check", 2);
+        reset_q = add_event("P reset from q < 0", 2);
+        bypassed_q = add_event("bypassed slot after a q < 0 reset", 1);
+        bypassed_diagonal = add_event("bypassed slot with a diagonal at or below zero", 1);
+      end
+      "levels": begin
+        level_restarts = add_event("restarted updates after the EOG switch", 100);
+        level_updates = add_event("updates at m = 6", 500);
+      end
+      "resets": begin
+        held_at_reset = add_event("transfer held with its request up when rst_n falls", 3);
+        stale_dropped = add_event("held request acknowledged with drop after initialization", 2);
+        withdrawn = add_event("held request withdrawn while initializing", 1);
+      end
+      "impedance": begin
+        cutoff_written = add_event("word accepted at the cutoff edge written before the read", 1);
+      end
+      default: ;
+    endcase
+    if (names.size() == 0) fail($sformatf("no events known for run '%s'", test_name));
+    if (bench.dut.MUL_LANES != 3) fail($sformatf("lane of entry 14 taken for 3 lanes, the design has %0d",
+                                                 bench.dut.MUL_LANES));
+  end
+
+  // steps: rst_n pulse in entry 14's update
+  bit pulse_seen = 1'b0;
+  bit reload_checked = 1'b0;
+
+  always @(negedge bench.rst_n) begin
+    if (pulse_update >= 0 && bench.cycle_now >= 0) begin
+      pulse_seen = 1'b1;
+      if (bench.dut.u_rls.s0_update && bench.dut.u_rls.s0_chan_p == 7'd100)
+        seen(pulse_update, $sformatf("slot cycle %0d", bench.dut.u_rls.s0_slot_cycle));
+      else
+        fail($sformatf("rst_n falls in channel %0d's slot, update %0d, not in channel 100's update",
+                       bench.dut.u_rls.s0_chan_p, bench.dut.u_rls.s0_update));
+    end
+  end
+
+  // Look at the lane once initialization has ended, when the reset's extra clock edges are over.
+  always @(posedge bench.dut.init_done) begin
+    if (lane_holds_entry >= 0 && pulse_seen) begin
+      if (bench.dut.u_rls.lane_entry[ENTRY_LANE] == 5'(ENTRY)
+          && bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0] inside {3'(KIND_T), 3'(KIND_SCALE)}) begin
+        seen(lane_holds_entry, $sformatf("kind %0d, result %0d", bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0],
+                                         $signed(bench.dut.u_rls.lane_result[ENTRY_LANE])));
+      end else begin
+        fail($sformatf("lane 2 holds entry %0d (kind %0d) after the pulse, not entry 14",
+                       bench.dut.u_rls.lane_entry[ENTRY_LANE], bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0]));
+        $fatal(1, "probe: stopped after the pulse");
+      end
+    end
+  end
+
+  // The mutant of entry 14's lane load shows only if the lane still holds the entry when the first
+  // update after the pulse captures its P word.
+  always @(posedge bench.clk) begin
+    if (entry_reloaded >= 0 && pulse_seen && !reload_checked && bench.dut.u_rls.s0_update
+        && bench.dut.u_rls.g_entry[ENTRY].capture_load) begin
+      reload_checked = 1'b1;
+      if (bench.dut.u_rls.lane_entry[ENTRY_LANE] == 5'(ENTRY))
+        seen(entry_reloaded, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+      else
+        fail($sformatf("lane 2 moved on to entry %0d before channel %0d's first update",
+                       bench.dut.u_rls.lane_entry[ENTRY_LANE], bench.dut.u_rls.s0_chan_p));
+    end
+  end
+
+  // fullscale and levels: the slot state where the P-reset event is decided
+  bit switched = 1'b0;
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.switch_now && !switched) begin
+      switched = 1'b1;
+      $display("probe: %s: EOG switch at cycle %0d", test_name, bench.cycle_now);
+    end
+  end
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_rls.slot_next_valid && bench.dut.u_rls.slot_next_cycle == 8'(EVENT_SLOT_CYCLE)) begin
+      if (reset_diagonal >= 0) begin
+        if (bench.dut.u_rls.s0_update && bench.dut.u_rls.s1_p_check_fail)
+          seen(reset_diagonal, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+        if (bench.dut.u_rls.s0_update && !bench.dut.u_rls.s1_p_check_fail && bench.dut.u_rls.s6_q_negative)
+          seen(reset_q, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+        if (!bench.dut.u_rls.s0_update && bench.dut.u_rls.s6_q_negative)
+          seen(bypassed_q, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+        if (!bench.dut.u_rls.s0_update && bench.dut.u_rls.s1_p_check_fail)
+          seen(bypassed_diagonal, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+      end
+      if (level_restarts >= 0 && bench.dut.u_rls.s0_update) begin
+        if (bench.dut.u_rls.s0_restart && switched)
+          seen(level_restarts, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+        if (bench.dut.u_rls.s0_m == 4'd6) seen(level_updates, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
+      end
+    end
+  end
+
+  // resets: transfers held open while pclk stops across rst_n
+  always @(negedge bench.rst_n) begin
+    if (held_at_reset >= 0 && bench.cycle_now >= 0 && bench.apb_held) begin
+      if (bench.dut.u_apb.req && !bench.dut.u_apb.ack_seen)
+        seen(held_at_reset, "request up, acknowledge not back");
+      else
+        fail($sformatf("held transfer at the rst_n fall with req %0d and ack_seen %0d",
+                       bench.dut.u_apb.req, bench.dut.u_apb.ack_seen));
+    end
+  end
+
+  bit stale_before = 1'b0;
+
+  always @(posedge bench.clk) begin
+    if (stale_dropped >= 0) begin
+      if (bench.dut.u_apb.stale && !stale_before) seen(stale_dropped, "stale request");
+      stale_before = bench.dut.u_apb.stale;
+    end
+  end
+
+  always @(posedge bench.pclk) begin
+    if (withdrawn >= 0 && bench.apb_held && bench.dut.u_apb.withdraw)
+      seen(withdrawn, $sformatf("init_done %0d", bench.dut.init_done));
+  end
+
+  // impedance: a word accepted at the last edge that counts must be written before its read
+  bit          cutoff_pending = 1'b0;
+  logic [15:0] cutoff_word;
+
+  always @(posedge bench.clk) begin
+    if (cutoff_written >= 0) begin
+      if (bench.dut.u_imp.imp_request && bench.dut.u_imp.imp_grant
+          && bench.dut.u_imp.imp_addr == 9'(4 * CUTOFF_CHANNEL + 3) && bench.dut.u_imp.imp_wdata == cutoff_word)
+        cutoff_pending = 1'b0;
+      if (bench.dut.u_rls.s0_wz_held && bench.dut.wz_enable && !bench.dut.wz_write
+          && bench.dut.wz_addr == 9'(4 * CUTOFF_CHANNEL + 3) && cutoff_word !== 'x) begin
+        if (cutoff_pending) fail($sformatf("word %0d accepted at the cutoff edge is not yet written at its read",
+                                           $signed(cutoff_word)));
+        else seen(cutoff_written, $sformatf("word %0d", $signed(cutoff_word)));
+        cutoff_word = 'x;
+      end
+      if (bench.fe_imp_valid && bench.fe_imp_ready && bench.fe_imp_chan == 7'(CUTOFF_CHANNEL)
+          && bench.dut.pass_active && bench.dut.pass_cycle == 8'(CUTOFF_CYCLE)) begin
+        cutoff_word = bench.fe_imp_data;
+        cutoff_pending = 1'b1;
+      end
+    end
+  end
+
+  // report
+  final begin
+    foreach (names[i]) begin
+      if (counts[i] < needed[i])
+        fail($sformatf("%s: seen %0d times, at least %0d needed", names[i], counts[i], needed[i]));
+      else
+        $display("probe: %s: %s seen %0d times", test_name, names[i], counts[i]);
+    end
+    if (!failed) $display("probe: PASS %s: %0d events seen", test_name, names.size());
+  end
+
+endmodule
