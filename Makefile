@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff eco $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff eco base check-base eco-diff eco-equiv fault-check-base $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -115,49 +115,104 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route,$(ROUTE_STAG
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
 
+# Release 1.0, the start of release 1.1: the release commit's own tree, laid out again at
+# 8 threads, which repeats its layout exactly; check-base compares it with the release record
+RELEASE_BASE := b5035a1
+BASE_DIR     := build/release_1_0
+BASE_FLOW    := $(BASE_DIR)/tree/build/flow/lanes3
+base: $(BASE_FLOW)/final.gds
+	@$(MAKE) --no-print-directory check-base
+$(BASE_FLOW)/final.gds:
+	rm -rf $(BASE_DIR)/tree
+	mkdir -p $(BASE_DIR)/tree
+	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)/tree
+	@echo "base: laying out release 1.0 ($(RELEASE_BASE)) in $(BASE_DIR)/tree"
+	cd $(BASE_DIR)/tree && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=8 ROUTE_THREADS=8 \
+	    FLOW_DIR=build/flow/lanes3 MUL_LANES=3 > ../base.log 2>&1 || (tail -30 ../base.log; exit 1)
+check-base:
+	python3 scripts/check_base.py --record eco/release_1_0.txt --flow $(BASE_FLOW)
+
+# The check against a record with one figure changed, which must fail
+fault-check-base: $(BASE_FLOW)/final.gds
+	@mkdir -p build/checks/faults
+	python3 scripts/apply_fault.py tests/faults/base_hold_changed.fault eco/release_1_0.txt build/checks/faults/release_1_0.txt
+	@if python3 scripts/check_base.py --record build/checks/faults/release_1_0.txt --flow $(BASE_FLOW) > build/checks/faults/base.log 2>&1; then \
+	    cat build/checks/faults/base.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep FAIL build/checks/faults/base.log; \
+	grep -q "recorded slow hold wns 0.094" build/checks/faults/base.log || { echo "$@: FAIL the changed figure was not found"; exit 1; }; \
+	echo "$@: the check failed as it must"
+
+# Release 1.1: the edits of ECO_EDITS on the routed release 1.0, then the final database
+ECO_DIR   := build/flow/eco
+ECO_EDITS := eco/r23_delta.tcl
+eco: $(ECO_DIR)/final.odb
+$(ECO_DIR)/stamps/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_DIR)/stamps/eco.sum: STAMP_INPUTS = $(ECO_EDITS) flow/eco.tcl $(COMMON)
+$(ECO_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
+$(ECO_DIR)/fill.odb: $(BASE_FLOW)/final.gds $(ECO_DIR)/stamps/eco.sum
+	@echo "stage eco: $(ECO_EDITS) on $(BASE_FLOW)/final.odb"
+	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(BASE_FLOW)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	    $(PNR_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+	@grep -E "^(eco:|router markers|saved stage)" $(ECO_DIR)/eco.log
+$(ECO_DIR)/final.odb: $(ECO_DIR)/fill.odb $(ECO_DIR)/stamps/final.sum
+	@echo "stage final of $(ECO_DIR)"
+	FLOW_DIR=$(ECO_DIR) $(PNR) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -30 $(ECO_DIR)/final.log; exit 1)
+	@grep -E "^(figure|saved stage)" $(ECO_DIR)/final.log
+
+# Proofs of the change: where the routed release 1.0 differs from the RTL, and the patched netlist equal to it
+eco-diff: $(BASE_FLOW)/final.gds
+	-$(call run_netlist_equivalence,$(BASE_FLOW)/final.v,$(BASE_FLOW)/synth/stages,build/eco/diff)
+	python3 scripts/eco_points.py --report build/eco/diff/report.json --expect eco/r23_points.txt
+eco-equiv: $(ECO_DIR)/final.odb
+	$(call run_netlist_equivalence,$(ECO_DIR)/final.v,$(BASE_FLOW)/synth/stages,build/eco/equiv)
+
+# The shipped layout is release 1.1; make route lays the RTL out afresh in FLOW_DIR instead
+LAYOUT_DIR := $(ECO_DIR)
+
 # GDS with the cells' and memories' own layouts
-gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --config $(FLOW_DIR)/final.stream --def $(FLOW_DIR)/final.def --top $(DESIGN) --out $@.new
+gds: $(LAYOUT_DIR)/final.gds
+$(LAYOUT_DIR)/final.gds $(FLOW_DIR)/final.gds: %/final.gds: %/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --config $*/final.stream --def $*/final.def --top $(DESIGN) --out $@.new
 	mv $@.new $@
 
 # Picture of the routed layout, cells coloured by unit
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,$(MACROS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
 picture: doc/layout.png
-doc/layout.png: $(FLOW_DIR)/final.odb scripts/unit_picture.py
-	python3 scripts/unit_picture.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --width 640 --out $@
+doc/layout.png: $(LAYOUT_DIR)/final.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --width 640 --out $@
 
 # Hand-off views, each corner's timing model in a session of its own, checked once written
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow fast
+VIEW_DEF := $(LAYOUT_DIR)/final.def
 include scripts/views.mk
 views: $(VIEWS_DIR)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 	@$(MAKE) --no-print-directory check-views
 $(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	grep -v "^set_driving_cell" $< > $@
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).views.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN).views.sdc) \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).views.sdc flow/views.tcl
+	FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN).views.sdc) \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
-$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final.gds $@
-	cp $(FLOW_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FLOW_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
+	cp $(LAYOUT_DIR)/final.gds $@
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
-# Metal and placement changes on the final database, from the edits in ECO_EDITS
-eco: $(FLOW_DIR)/final.odb
-	@test -n "$(ECO_EDITS)" || (echo "set ECO_EDITS to a Tcl file of edits"; exit 1)
-	ECO_EDITS=$(abspath $(ECO_EDITS)) $(PNR_ROUTE) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -30 $(FLOW_DIR)/eco.log; exit 1)
-	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/eco.log
-
-# Whole sign-off from the sources: layout, the sign-off command, then the project's own checks on its bench logs.
+# Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
+# then the rebuilt release 1.0 against its record and the project's own checks on the bench logs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: gds views
+signoff: synth gds views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench OUTLINE_DB=$(BASE_FLOW)/floorplan.odb || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	exit $$status
 

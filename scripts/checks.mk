@@ -6,6 +6,7 @@ include tools/checks.mk
 
 MUL_LANES ?= 3
 FLOW_DIR  ?= build/flow/lanes$(MUL_LANES)
+LAYOUT_DIR ?= $(FLOW_DIR)
 MACROS    ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -14,11 +15,11 @@ FAULT_DIR     := build/checks/faults
 CHECK_TIMEOUT := timeout 600
 
 # Inputs of the checks, each of which can be given on the command line
-SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v) $(FLOW_DIR)/place.v)
 XCHECK_FILES ?= $(RTL_FILES)
 OUTLINE_DB   ?= $(FLOW_DIR)/floorplan.odb
 BENCH_DIR    ?= build/signoff/design/bench
-STAGE_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final.def) $(FLOW_DIR)/place.def)
+STAGE_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(FLOW_DIR)/place.def)
 
 KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -92,7 +93,7 @@ check-latency:
 # Worst path per canceller stage
 stage-table:
 	@mkdir -p $(CHECK_DIR)
-	@FLOW_DIR=$(FLOW_DIR) STAGE_TABLE=$(CHECK_DIR)/stage_table.rst $(if $(STAGE_DEF),STAGE_DEF=$(STAGE_DEF)) \
+	@FLOW_DIR=$(patsubst %/,%,$(dir $(STAGE_LAYOUT))) STAGE_TABLE=$(CHECK_DIR)/stage_table.rst $(if $(STAGE_DEF),STAGE_DEF=$(STAGE_DEF)) \
 	$(CHECK_TIMEOUT) $(PNR) scripts/stage_table.tcl > $(CHECK_DIR)/stage_table.log 2>&1; \
 	status=$$?; \
 	grep -E "^stages:|ERROR" $(CHECK_DIR)/stage_table.log; \

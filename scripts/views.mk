@@ -3,7 +3,8 @@
 VIEW_LEF  ?= $(VIEWS_DIR)/$(DESIGN).lef
 VIEW_SLOW ?= $(VIEWS_DIR)/$(DESIGN)_slow.lib
 VIEW_FAST ?= $(VIEWS_DIR)/$(DESIGN)_fast.lib
-VIEW_DEF  ?= $(FLOW_DIR)/final.def
+LAYOUT_DIR ?= $(FLOW_DIR)
+VIEW_DEF  ?= $(LAYOUT_DIR)/final.def
 
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/faults
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).sdc
@@ -39,12 +40,12 @@ fault-check-views:
 	echo "$@: the check failed as it must"
 
 # Insertion delay and clock port capacitance on the routed block, one corner per session
-clock-figures: $(FLOW_DIR)/final.odb
+clock-figures: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(CLOCK_FIGURES)
 	@for corner in $(VIEW_CORNERS); do \
 	    log=$(VIEWS_DIR)/clock_figures_$$corner.log; \
-	    VIEW_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_FIGURES) $(PNR) scripts/clock_figures.tcl > $$log 2>&1 \
+	    FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_FIGURES) $(PNR) scripts/clock_figures.tcl > $$log 2>&1 \
 	        || { tail -20 $$log; exit 1; }; \
 	    grep "^clocks:" $$log; \
 	done

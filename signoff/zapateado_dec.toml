@@ -4,10 +4,17 @@ design = "design.json"
 # The die is about 4 mm2, so every tool gets twice its usual time
 patience = 2
 
+# The synthesis of the RTL, and the shipped layout: release 1.0 with the change of release 1.1
 [files]
 synth = "build/flow/lanes3/synth/synth.v"
-def = "build/flow/lanes3/final.def"
-gds = "build/flow/lanes3/final.gds"
+def = "build/flow/eco/final.def"
+gds = "build/flow/eco/final.gds"
+
+# Release 1.1 lowers delta (review row R23) by an engineering change on the routed release 1.0,
+# rebuilt from its commit by make base. Only the new gates and their wires may differ.
+[frozen]
+start = "build/release_1_0/tree/build/flow/lanes3/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too
 [decks]
