@@ -17,8 +17,8 @@ R1            The delay lines had no write position. A         serious     The p
               channel's FIR branch gets one sample every                   line is circular with a power-of-two length; its     the model
               128 passes, always at the same 7-bit pass                    position comes from the pass number's upper bits.
               number, so each sample overwrote the last.
-R2            Steady impedance makes x orthogonal to           serious     The 1/λ scaling stops in a direction once its        model check (a); bench
-              (0,0,0,1,-1,0). P grows by 1/λ each update                   diagonal reaches P_MAX; entries saturate at 32       ``pmax`` at m = 6
+R2            Steady impedance makes x orthogonal to           serious     The 1/λ scaling stops in a direction once its        model check (a); unit
+              (0,0,0,1,-1,0). P grows by 1/λ each update                   diagonal reaches P_MAX; entries saturate at 32       testbench at m = 6 and 10
               along it until it overflows and γ turns                      bits; γ can never fall below λ (see S2).
               negative.
 R3            Settings applied at slot 0, but channel 0 is     serious     The frame boundary is channel 0's prediction, and    bench ``midframe``
@@ -53,8 +53,8 @@ R13           The locked cell bar of 60,000 lets synthesis     moderate    None:
               hold up to 90,000 cells.                                     because settings alone move the count by half. The   record
                                                                            size target stays 30,000 cells through MUL_LANES.
 R14           u_dl_mem0 takes 12 writes a pass, not 8.         minor       Corrected to 52 of 200 cycles.                       schedule table
-S1            With steady impedance one diagonal reaches       serious     Entry (i, j) is scaled by s_i s_j, where s_i is      model check (a); bench
-              P_MAX and the plan's rule stops the 1/λ                      λ^-1/2 while P_ii is below P_MAX and 1 otherwise.    ``pmax``
+S1            With steady impedance one diagonal reaches       serious     Entry (i, j) is scaled by s_i s_j, where s_i is      model check (a); unit
+              P_MAX and the plan's rule stops the 1/λ                      λ^-1/2 while P_ii is below P_MAX and 1 otherwise.    testbench at m = 6 and 10
               scaling for all 21 entries. The EOG gain then                The EOG entries keep forgetting and P stays
               falls as 1/n, and after minutes a change of                  positive definite.
               coupling takes minutes to relearn.
@@ -76,9 +76,9 @@ S5            No single acceptance cycle decided a word's      moderate    fe_im
               accepted at the planned cutoff reached memory                before it, and the canceller reads the word at slot
               after the canceller's read.                                  cycle 5. A word accepted by edge S + 120 counts.
 M1            At m = 4 the canceller's memory is 16 samples,   serious     The legal range of m starts at 6; smaller writes     model check (a); bench
-              shorter than an EOG artifact, so P becomes                   store 6 and set CFG_ERR. δ is raised to 7 x 2^27,    ``midframe``
-              nearly singular and rounding made xᵀPx negative              just below P_MAX, so the P_MAX run stays short.
-              in one update in ten (model, 6000 updates).
+              shorter than an EOG artifact, so P becomes                   store 6 and set CFG_ERR. δ was raised to 7 x 2^27    ``midframe``
+              nearly singular and rounding made xᵀPx negative              to keep the P_MAX run short; R23 lowered it to
+              in one update in ten (model, 6000 updates).                  2^27.
 M2            With z0, z1, z2 as regressors an impedance       serious     The regressor holds the level z0 and the steps       model check (d)
               step left the unexcited directions off the                   z0 - z1 and z1 - z2, so steady impedance leaves
               axes of P; cross terms kept the half scaling                 exactly two axes unexcited and the per-index limit
@@ -92,7 +92,8 @@ The signed-off block (layout, constraints, floorplan, clock plan, flow and
 run records) was read again against the specification after the first
 whole sign-off, which gave R15 to R19. R20 to R22 were found by the
 layouts and sign-off runs that followed the fixes, and R23 by the bench's
-new runs. Each finding below names
+new runs. R24 to R28 came from the fix of R23 in release 1.1: its model
+study, its tests and its engineering change. Each finding below names
 the failing case, its fix at the cause, and the test or run that shows it.
 
 ============  ===============================================  ==========  ===================================================  ==========================
@@ -108,11 +109,12 @@ R16           The canceller's P reset (update step 8) was      serious     A uni
               of the top reaches it, and the claim rested on               negative diagonal, runs updates and compares the     and ``mutant-unit-rls``
               a harness outside the repository.                            P, tap and weight writes and the P-reset event
                                                                            with the model.
-R17           Surviving mutants were listed without a better   moderate    Better tests catch armed's hold branch (resets),     sign-off ``mutants``;
-              test or an argument.                                         the entry 14 lane load (pmax) and the P-reset        run record of the bench
-                                                                           event (midframe). A_REN held at 1 and the FIR's
-                                                                           negative limit are shown from the specification
-                                                                           and the filter coefficients to change no port.
+R17           Surviving mutants were listed without a better   moderate    Better tests catch armed's hold branch (resets),     sign-off mutants; run
+              test or an argument.                                         the entry 14 lane load (steps, whose pulse the       record of the bench
+                                                                           probe checks) and the P-reset event (fullscale).
+                                                                           A_REN held at 1 and the FIR's negative limit are
+                                                                           shown from the specification and the filter
+                                                                           coefficients to change no port.
 R18           The kit's extra DRC rules were never run on      moderate    Run once on the final GDS; result and reasons in     run record of the extra
               the layout (left out for a design of this                    the run record.                                      DRC rules
               size).
@@ -127,11 +129,35 @@ R21           Rows 1.7 um above a memory (after R19 moved      moderate    Rows 
 R22           A clock gate's enable net missed the slew        minor       repair_design keeps 20% of the slew and load         sign-off ``electrical``
               limit by 0.13 ns after routing; placement                    limits in hand, at placement and again on the
               had judged it under the limit.                               global routes.
-R23           After a restart, the first update with a steady  serious     Open. Cause found with the model (run record of the  run record of the P
-              impedance level abs(z0) above about 14,700                   P resets at m = 6): the reciprocal r has about ten   resets at m = 6
-              stores a negative P33, so the next update                    significant bits when gamma is near delta x3^2, and
-              resets P, and the channel can loop between                   its rounding error times delta exceeds 1/x3^2.
-              delta I and a reset while its EOG regressors                 Proposed fix: delta = 2^27, which needs a longer
-              stay small (midframe run: 18 resets on nine                  P_MAX run (about 130 updates at m = 6) than the
-              channels, at any m). The RTL matches the model.              bench's time allows today; not made in release 1.0.
+R23           After a restart, the first update with a steady  serious     delta is 2^27 (release 1.1). The rounding error of   bench levels, which fails
+              impedance level abs(z0) above about 14,700                   r times delta stays below 1/x3^2, with a margin of   with the release 1.0 delta
+              stored a negative P33, so the next update reset              0.49 at full scale (specification, Update). No       (sign-off fault); R23
+              P, and the channel could loop between delta I                impedance word leaves P33 at or below 0 at m = 6,    delta study
+              and a reset while its EOG regressors stayed                  10 or 15 (13,621 words before).
+              small (release 1.0, midframe run: 18 resets on
+              nine channels, at any m).
+R24           The P resets from q < 0 that the long-check      moderate    The delta of R23 keeps the gain below 22.8 after     R23 delta study; bench
+              signals gave after a restart were taken to come              delta I, and the long checks give no such reset at   fullscale
+              from the rounding of k. They come from its                   m = 6. Resets after long operation, along a weakly
+              limit of 32: after delta I the gain reaches                  excited direction and for a regressor beyond the
+              half of sqrt(delta/lambda), 60.3 at 7 x 2^27,                bound remain possible (specification, Update).
+              and a clipped gain leaves P indefinite.
+R25           Bench runs timed to an internal event pass       moderate    A probe top around the unchanged bench watches the   make probe-events in CI;
+              unchanged when the schedule moves: the rst_n                 RTL and fails the steps, fullscale, levels, resets   fault-probe-events
+              pulse of the P_MAX run was placed from a trace               and impedance runs when their events are not
+              of the RTL, and the bench may not look inside                reached.
+              the design.
+R26           With delta at 2^27 the top-level bench can no    moderate    The unit testbench reaches P_MAX and holds it at m   make unit-rls;
+              longer reach P_MAX (133 updates at m = 6), so                = 6 (from delta I) and m = 10, in both simulators.   fault-unit-pmax
+              the limit and the half scaling of update step 7              The half scaling stays uncovered at the top level.
+              lost their port-level test.
+R27           A gate that the engineering change took from     minor       The change gates the data with the register's        make eco-equiv; sign-off
+              the register of init_busy inverted the                       output directly. The equivalence check found the     equiv and rtl
+              memories' data during initialization: synthesis              fault in the first patched layout.
+              keeps that register, which resets to 1, as its
+              complement.
+R28           long_checks.py --quick fails check (a) at m =    minor       Open. The full run passes and is the one recorded;   model checks record
+              10 with either delta: its run is too short for               the quick option is listed as failing.
+              P00 to grow by half of 1/lambda, and at 2^27
+              too short to reach P_MAX.
 ============  ===============================================  ==========  ===================================================  ==========================

@@ -672,11 +672,14 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit f011886 (three multiplier lanes), with the die
-outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then one
-change was made, for the APB transfer that never ended (review row R15),
-at commit 1316ecb, which is the RTL of the signed-off block. An RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit, and the outline stays as it is.
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then two
+changes were made. The first, for the APB transfer that never ended
+(review row R15), at commit 1316ecb, is the RTL of release 1.0. The second
+lowers δ to 2^27 (review row R23), at commit 4e51fb1, and is the RTL of
+release 1.1. It entered the routed layout of release 1.0 as a functional
+ECO, so the floorplan, pins, clock tree and placement of release 1.0 stand
+in release 1.1. An RTL change needs a reason from a report, a review or a
+failing test, named in its commit, and the outline stays as it is.
 
 Level
 -----
