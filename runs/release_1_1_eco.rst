@@ -7,7 +7,7 @@ In the RTL this changes one constant in ``mem_init`` and one in
 written as δ: at initialization, at a restart and at a P reset. The change
 enters the layout of release 1.0 as a functional ECO on its routed database.
 The floorplan, pins, clock tree, placement and routing stay as they are,
-apart from 35 new gates and the wires of the nets they touch.
+apart from 39 new gates and the wires of the nets they touch.
 
 How it is built
 ---------------
@@ -49,32 +49,38 @@ which the old logic put δ there, so nothing else of the old logic changes.
 ==================  ============================================  =====
 Group               Gates                                         Cells
 ==================  ============================================  =====
-Initialization      an AND of each memory data bit with the        6
-                    register of ``init_busy``
-Write-back          NOR of ``s1_p_check_fail`` and
-                    ``s6_q_negative``, and an AND for each          7
+Initialization      a buffer on the register of ``init_busy``,     7
+                    and an AND of each memory data bit with it
+Write-back          NOR of ``s1_p_check_fail`` and                 7
+                    ``s6_q_negative``, and an AND for each
                     write-back register
-Restart             AND of ``s0_restart`` and
-                    ``s0_p_capture_valid``, three inverters, a     22
-                    NAND4 decode of each captured P word, and an
-                    AND for each entry register
+Restart             AND of ``s0_restart`` and                      25
+                    ``s0_p_capture_valid``, an inverter pair on
+                    each bit of ``s0_p_capture_word``, a NAND4
+                    decode of each captured P word, and an AND for
+                    each entry register
 ==================  ============================================  =====
 
-The first version used a NOR with an inverted input at the memory pins,
-taking the register of ``init_busy`` at its name. The equivalence check
-failed at those six pins: synthesis stores ``init_busy``, which resets to 1,
-as its complement in a flop that resets to 0. The register's output
-therefore gates the data with a plain AND.
+Two versions came before this one. The first used a NOR with an inverted
+input at the memory pins, taking the register of ``init_busy`` at its name.
+The equivalence check failed at those six pins: synthesis stores
+``init_busy``, which resets to 1, as its complement in a flop that resets
+to 0. The register's output therefore gates the data with a plain AND. The
+second (35 gates) tapped the registers of ``s0_p_capture_word`` and
+``init_busy`` directly. The first whole sign-off run in the working copy
+failed ``electrical``: ``s0_p_capture_word[0]`` drove 9 pins against the
+library's fanout limit of 8. Each such register now drives one new gate, a
+buffer or the first inverter of a pair.
 
 ``flow/eco.tcl`` (``make eco``) reads the release database, takes the
 fillers out, locks every placed cell, applies the edits inside an
 incremental global route, places each new gate at the pin it serves and
-legalizes it, destroys the wires of the 67 touched nets, routes them and
+legalizes it, destroys the wires of the 71 touched nets, routes them and
 fills the rows again. ``flow/final.tcl`` then writes the final database,
 netlist and SPEF in ``build/flow/eco`` as for any layout. The stage took
 about 90 s at 8 threads, and a second run gave the same DEF::
 
-   eco: 35 cells added, 67 nets touched
+   eco: 39 cells added, 71 nets touched
    router markers left: 0
 
 The router needed two passes (29 markers after the first, 0 after the
