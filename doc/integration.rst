@@ -87,24 +87,25 @@ Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    P
 ======  =====  ==================================  ==========================  ============
 slow    clk    1.464 / 1.689 / 1.626               0.816 / 0.917               25.1
 slow    pclk   1.254 / 1.298 / 1.291               none                        29.2
-fast    clk    0.689 / 0.766 / 0.741               0.376 / 0.431               27.5
+fast    clk    0.689 / 0.768 / 0.741               0.376 / 0.431               27.5
 fast    pclk   0.560 / 0.588 / 0.584               none                        31.6
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
-were measured by ``make clock-figures`` on the routed block of the release
-run (README, Status).
+were measured by ``make clock-figures`` on the routed block of the
+release 1.1 run (README, Status). The clock tree is that of release 1.0,
+and only the fast corner's latest register moved, by 2 ps.
 
 Power
 -----
 
-The grid is fed on the TopMetal1 straps, which are the block's VDD and
-VSS pins. Connect each strap from TopMetal2 or at the strap ends. The
+The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
+pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured IR_DROP_FIGURE with the grid fed over all its TopMetal1
-straps, so nearly the whole 3% is left to the chip's grid down to the
-straps.
+sign-off measured 0.105 % (1.26 mV) at 19.40 mW with the grid fed over all
+its TopMetal1 straps, so nearly the whole 3% is left to the chip's grid
+down to the straps.
 
 Test
 ----
@@ -126,10 +127,10 @@ which can fill Metal1 to TopMetal1 inside the block's outline where the
 merged GDS leaves room, and TopMetal2 over the whole block, which the
 block does not use. As an estimate, not a measurement, fill adds up to 10%
 to the wire capacitance of the signal nets, which lengthens the worst
-setup path by about 0.3 ns at the slow corner, against a slack of
-SETUP_SLACK_FIGURE ns. Hold paths only become slower, but fill beside the
-clock tree can shift the skew by some picoseconds against a hold slack of
-HOLD_SLACK_FIGURE ns, so run the chip's timing with the block's SPEF after fill.
+setup path by about 0.3 ns at the slow corner, against a slack of 1.421
+ns. Hold paths only become slower, but fill beside the clock tree can
+shift the skew by some picoseconds against a hold slack of 0.064 ns, so
+run the chip's timing with the block's SPEF after fill.
 
 The LEF carries antenna data for the chip router: the gate area on 108
 input pins, and the diffusion area on every output and on the inputs that
@@ -151,3 +152,7 @@ fails when they differ from the build. Each Liberty model was written in a
 session with only its own corner loaded. The SRAM timing in them comes from
 the kit's SRAM views. The SDC names internal pins and cells, so it serves
 with the netlist, not with the Liberty models at the chip level.
+
+Release 1.1 changes only the canceller's δ, by 39 gates added to the
+routed release 1.0. Its LEF equals release 1.0's, so a chip floorplan made
+with release 1.0 stands. The Liberty models differ by a few picoseconds.

@@ -147,3 +147,35 @@ on the layout of release 1.0); ``fault-unit-rls`` and ``mutant-unit-rls``
 run in CI as part of ``check-faults``. ``make signoff`` runs the views
 check, and the stage table now comes from the release layout (worst
 +1.421 ns in stage ``s2_``).
+
+Checks added for release 1.1
+----------------------------
+
+Release 1.1 added five own checks. Each passed on the working copy's build
+of release 1.1 and failed on its bad input:
+
+======================================  ================  ================================================
+Bad input                               Check             What it printed
+======================================  ================  ================================================
+``base_hold_changed.fault`` on the      check-base        base: FAIL the final figures differ from the
+record of release 1.0                                     record (recorded slow hold wns 0.094)
+the report of ``make eco-equiv``, a     eco-diff          points: FAIL the verdict is EQUIVALENT, not
+proof with nothing to find                                NOT-EQUIVALENT; FAIL 0 points differ, 24
+                                                          expected
+``unit_pmax_ignored.fault``             unit-rls          slot 267 channel 9 cycle 101: P11 moved from
+                                                          40f91b25 to 42011fa3 after reaching P_MAX
+the steps case with the ``rst_n``       probe-events      probe: FAIL steps: lane 2 holds entry 17 (kind
+pulse one cycle late                                      5) after the pulse, not entry 14
+wrong steps, levels and fullscale       make_cases.py     each check of the three cases fails
+cases                                   ``--bad``
+======================================  ================  ================================================
+
+``check-base`` compares a rebuilt release 1.0 with ``eco/release_1_0.txt``
+and runs in ``make signoff``. ``eco-diff`` reads the equivalence report of
+release 1.0 against the new RTL (``scripts/eco_points.py``); it and
+``fault-check-base`` need the rebuilt release 1.0 and run by hand.
+``fault-unit-pmax`` and ``fault-probe-events`` run in CI as part of
+``check-faults``, and ``make_cases.py --bad`` as part of ``model-checks``.
+The bad input of ``eco-diff`` was given on the command line::
+
+   python3 scripts/eco_points.py --report build/eco/equiv/report.json --expect eco/r23_points.txt

@@ -46,20 +46,19 @@ The patch
 in three groups. Each gate clears the bit under exactly the condition in
 which the old logic put δ there, so nothing else of the old logic changes.
 
-==================  ============================================  =====
-Group               Gates                                         Cells
-==================  ============================================  =====
-Initialization      a buffer on the register of ``init_busy``,     7
-                    and an AND of each memory data bit with it
-Write-back          NOR of ``s1_p_check_fail`` and                 7
-                    ``s6_q_negative``, and an AND for each
-                    write-back register
-Restart             AND of ``s0_restart`` and                      25
-                    ``s0_p_capture_valid``, an inverter pair on
-                    each bit of ``s0_p_capture_word``, a NAND4
-                    decode of each captured P word, and an AND for
-                    each entry register
-==================  ============================================  =====
+================  ==================================================  =====
+Group             Gates                                               Cells
+================  ==================================================  =====
+Initialization    a buffer on the register of ``init_busy``, and an   7
+                  AND of each memory data bit with it
+Write-back        NOR of ``s1_p_check_fail`` and ``s6_q_negative``,   7
+                  and an AND for each write-back register
+Restart           AND of ``s0_restart`` and ``s0_p_capture_valid``,   25
+                  an inverter pair on each bit of
+                  ``s0_p_capture_word``, a NAND4 decode of each
+                  captured P word, and an AND for each entry
+                  register
+================  ==================================================  =====
 
 Two versions came before this one. The first used a NOR with an inverted
 input at the memory pins, taking the register of ``init_busy`` at its name.
@@ -91,9 +90,8 @@ Proofs and frozen items
 -----------------------
 
 ``make eco-equiv`` proves the patched netlist equal to the new RTL with
-``scan_en`` at 0 (``Verdict: EQUIVALENT``). A sign-off run limited to
-``frozen``, ``equiv`` and ``rtl`` on this layout (``build/signoff/eco_try2``)
-gave:
+``scan_en`` at 0 (``Verdict: EQUIVALENT``). The whole sign-off of release
+1.1 (``runs/release_1_1.rst``) gave:
 
 =================  =====================================================
 Check              Result
@@ -103,16 +101,50 @@ equiv              5554 of 5554 registers, 69 outputs and 2330 macro
 rtl                proved against the RTL, 332 of 19,061 compare points
                    on 64 random runs of 20,000 cycles, no difference
 frozen             ports, pins, pin_order, outline, clock_tree and
-                   placement unchanged; cells_added 35, cells_removed 0,
-                   cells_resized 0, cells_moved 0, nets_rerouted 85
+                   placement unchanged; cells_added 39, cells_removed 0,
+                   cells_resized 0, cells_moved 0, nets_rerouted 92
 =================  =====================================================
 
-The first such run listed ``FILLER_*`` under ``except``. The sign-off
-command does not count fillers as placed cells, so the entry matched
-nothing and failed; it was removed.
+A first sign-off run limited to ``frozen``, ``equiv`` and ``rtl`` listed
+``FILLER_*`` under ``except``. The sign-off command does not count fillers
+as placed cells, so the entry matched nothing and failed; it was removed.
 
-The flow's final figures did not move: worst setup slack 1.421 ns at slow,
-hold 0.093 ns at slow and 0.072 ns at fast, 41,222 cells (41,187) and
-697,825 um2 (697,510). In the stage table the s5 stage lost 85 ps (1.716 ns
-against 1.801 ns), because ``s0_p_capture_word[2]`` now also drives the
-decode.
+Before and after
+----------------
+
+The figures of release 1.0 come from its release run, those of release 1.1
+from the fresh-clone ``make signoff`` of commit 4e25007.
+
+=======================================  =============  =============
+Figure                                   Release 1.0    Release 1.1
+=======================================  =============  =============
+Placed cells                             41,187         41,226
+Cell area (um2)                          697,510        697,849
+Wire length (um)                         2,994,147      3,007,232
+Setup slack, slow (ns)                   +1.421         +1.421
+Hold slack, every corner and mode (ns)   +0.064         +0.064
+Power on the workload (mW)               19.46          19.40
+Static IR drop                           0.105 %        0.105 %
+Router markers, DRC, LVS                 0, 0, clean    0, 0, clean
+Cells of the synthesis (logic cells)     34,506         33,603
+                                         (32,676)       (31,823)
+=======================================  =============  =============
+
+The wire grew by 13 mm, mostly on the new nets that run from one register
+to gates at both P memories (``r23_init_busy_n``) or at six entry and
+write-back registers. The synthesis of the new RTL has 851 fewer logic
+cells than that of release 1.0, although only two constants changed; the
+shipped netlist is release 1.0's plus 39 gates, and the equivalence check
+compares it with that synthesis. In the stage table the s0 stage lost
+37 ps (1.957 ns against 1.994 ns) and the others are unchanged.
+
+What was not checked
+--------------------
+
+- The kit's extra DRC rules ran on the release 1.1 GDS in a run of their
+  own (``runs/drc_extra_rules.rst``); the whole sign-off leaves them out.
+- The patch was not simulated at gate level apart from the sign-off's
+  ``gatesim``, which runs every bench run on the final netlist.
+- No spare cells were placed in release 1.0, so the change added cells and
+  is not a metal-only change; the base layers differ where the 39 gates
+  stand.
