@@ -53,3 +53,5 @@ route_pinedges,3,global_route,slow,40873,690653,2436.96,1617.84,,1.327,0.000,,,0
 route_rowhalo,3,global_route,slow,41161,697368,2436.96,1617.84,,1.364,0.000,,,0,,global_route_overflow.rst
 signoff_closure,3,signoff,slow,41187,697510,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,signoff_closure.rst
 release_1_0,3,signoff,slow,41187,697510,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,release_1_0.rst
+release_1_1_eco,3,eco,slow,41226,697849,2436.96,1617.84,,1.421,0.000,0.072,0.000,0,0,release_1_1_eco.rst
+release_1_1,3,signoff,slow,41226,697849,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,release_1_1.rst
