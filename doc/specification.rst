@@ -159,6 +159,60 @@ When o mod 16 = 0, after the integrator update of that pass:
 ``y0`` read as a 14-bit signed number is the CIC output, range ±4096
 (gain 16^3).
 
+Block update
+^^^^^^^^^^^^
+
+The rules above give the function. The block does not read and write
+every channel's integrators in every pass, because each pass moves them by
+one step only. Channel ``c`` is read, advanced by eight steps and written
+back in the passes with o mod 8 = 0, that is f mod 8 = c mod 8, so a pass
+updates 16 channels. The comb of o mod 16 = 0 always falls in such a pass
+and runs after the update, so ``y0`` keeps its value and its pass.
+
+The bits of the last eight passes are kept in eight banks of 128 bits. The
+vector of pass ``f`` is written into bank f mod 8 at the first edge of the
+pass (S + 1). An update in pass ``f`` takes the pass's own bit from the pass
+vector, which that bank copies, and the seven older bits from the other
+banks, so no update reads a bank before it holds its pass. With ``x_k`` the
+input of pass f - 7 + k (k = 0 the oldest, 7 the newest), the update is::
+
+   I1 = I1 + sum_k x_k
+   I2 = I2 + 8 I1 + sum_k (8 - k) x_k
+   I3 = I3 + 8 I2 + 36 I1 + sum_k t_k x_k     t = 36, 28, 21, 15, 10, 6, 3, 1
+
+modulo 2^14, with the old I1 and I2 on the right. It equals eight single
+steps with inputs ``x_k`` in {-1, 0, +1}, where a step with x = 0 still adds
+I1 to I2 and I2 to I3. Every bank has a valid flag, cleared by ``rst_n`` and
+set when the bank is written. A bit from a bank whose flag is set gives
+x = +1 or -1, a bit from a bank whose flag is clear gives x = 0. The flags
+decide this, not ``f``.
+
+=======================  ====================================================
+Event                    Effect on the banks and the update
+=======================  ====================================================
+``rst_n``                The flags clear, and the banks keep vectors from
+                         before the reset, which are not used. Memory
+                         initialization zeroes the state and ``f`` restarts
+                         at 0, so channel ``c`` first updates in pass
+                         c mod 8, with x = 0 for the passes before pass 0.
+                         Steps with x = 0 leave a zero state at zero, so this
+                         update equals the c mod 8 + 1 single steps from
+                         zero.
+Wrap of ``f`` at 2048    2048 is a multiple of 8, so banks and update passes
+                         run on without a break. Pass 2048 (f = 0) uses the
+                         bits of passes 2041 to 2047, whose flags are set.
+Beat error               The partial vector starts no pass and is written
+                         into no bank.
+Early vector             Written into its bank when its pass starts.
+Dropped vector           Starts no pass and is written into no bank.
+Idle time                No pass runs, so no bank is written and no state
+                         moves.
+``presetn``              No effect.
+Scan shift               The banks and flags are scan flip-flops and lose
+                         their contents, like every register, while the
+                         memories hold theirs.
+=======================  ====================================================
+
 Half-band and FIR stages
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -431,6 +485,13 @@ every memory enable low while ``scan_en`` is 1, so a scan shift leaves the
 contents unchanged. Every address is channel x words + word. Read data is
 available in the cycle after the read edge and goes straight into a
 capture register.
+
+A memory enable is raised only in a cycle that writes or whose read data
+is used. The wrappers raise a macro's write enable (WEN) only together
+with its memory enable in a write cycle, and its read enable (REN) only
+together with its memory enable in a read cycle, so that an idle macro has
+every enable low. A 256x32 macro takes 38 pJ for a write with REN high and
+33 pJ without it.
 
 ==============  =================================  ========================
 Instance        Macro                              Use
