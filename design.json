@@ -9,6 +9,9 @@
     "rtl/sram_1p_512x64.sv",
     "rtl/mem_init.sv",
     "rtl/fe_capture.sv",
+    "rtl/cic_bit_banks.sv",
+    "rtl/cic_block_sums.sv",
+    "rtl/cic_block_update.sv",
     "rtl/cic_decimator.sv",
     "rtl/hb_fir_engine.sv",
     "rtl/imp_writer.sv",

@@ -23,12 +23,13 @@ module cic_decimator (
 
     // Sweep order
     //
-    // The comb channels (offset 16j) go first. The integrator word of offset
-    // 16j is requested in pass cycle 2j + 1 and its delay word in 2j + 2, and
-    // y0 is valid in cycle 2j + 5. Offsets 1..127 without a comb follow in
-    // cycles 17..143, and the last write is presented in cycle 146.
+    // A channel is updated in every eighth pass, when its offset is a
+    // multiple of 8. The comb channels (offset 16j) go first. The integrator
+    // word of offset 16j is requested in pass cycle 2j + 1 and its delay word
+    // in 2j + 2, and y0 is valid in cycle 2j + 5. Offsets 16j + 8 follow in
+    // cycles 17..24, and the last write is presented in cycle 27.
     localparam logic [7:0] COMB_END  = 8'd16;
-    localparam logic [7:0] SWEEP_END = 8'd143;
+    localparam logic [7:0] SWEEP_END = 8'd24;
 
     logic       comb_phase;
     logic       sweep_phase;
@@ -45,17 +46,35 @@ module cic_decimator (
             offset          = {pass_cycle[3:1], 4'd0};
             next_delay_word = pass_cycle[0];
         end else begin
-            offset          = pass_cycle[6:0] - 7'd15;
+            offset          = {pass_cycle[2:0], 4'd8};
             next_delay_word = 1'b0;
         end
     end
 
-    assign next_read = comb_phase | (sweep_phase & (offset[3:0] != 4'd0));
+    assign next_read = comb_phase | sweep_phase;
     assign next_chan = pass_f[6:0] + offset;
 
+    // Bits of the last eight passes
+    logic [7:0] bank_bits;
+    logic [7:0] bank_valid;
+
+    cic_bit_banks u_banks (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .pass_active (pass_active),
+        .pass_cycle  (pass_cycle),
+        .pass_bank   (pass_f[2:0]),
+        .pass_vector (pass_vector),
+        .read_chan   (next_chan),
+        .read_bits   (bank_bits),
+        .read_valid  (bank_valid)
+    );
+
     // Read request
-    logic gclk_request;
-    logic request_bit;
+    logic       gclk_request;
+    logic [7:0] request_bits;
+    logic [7:0] request_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -82,13 +101,20 @@ module cic_decimator (
     end
 
     always_ff @(posedge gclk_request) begin
-        request_bit <= pass_vector[next_chan];
+        request_bits  <= bank_bits;
+        request_valid <= bank_valid;
     end
 
     // Read data
-    logic       data_valid;
-    logic [7:0] data_addr;
-    logic       data_bit;
+    logic              data_valid;
+    logic              gclk_data;
+    logic [7:0]        data_addr;
+    logic signed [4:0] data_sum1;
+    logic signed [6:0] data_sum2;
+    logic signed [7:0] data_sum3;
+    logic signed [4:0] block_sum1;
+    logic signed [6:0] block_sum2;
+    logic signed [7:0] block_sum3;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,17 +124,37 @@ module cic_decimator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    cic_block_sums u_sums (
+        .bits  (request_bits),
+        .valid (request_valid),
+        .sum1  (block_sum1),
+        .sum2  (block_sum2),
+        .sum3  (block_sum3)
+    );
+
+    clock_gate u_cg_data (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (cic_read),
+        .scan_en (scan_en),
+        .gclk    (gclk_data)
+    );
+
+    always_ff @(posedge gclk_data) begin
         data_addr <= cic_raddr;
-        data_bit  <= request_bit;
+        data_sum1 <= block_sum1;
+        data_sum2 <= block_sum2;
+        data_sum3 <= block_sum3;
     end
 
     // Capture
-    logic        gclk_capture;
-    logic        capture_valid;
-    logic [7:0]  capture_addr;
-    logic        capture_bit;
-    logic [41:0] capture_word;
+    logic              gclk_capture;
+    logic              capture_valid;
+    logic [7:0]        capture_addr;
+    logic signed [4:0] capture_sum1;
+    logic signed [6:0] capture_sum2;
+    logic signed [7:0] capture_sum3;
+    logic [41:0]       capture_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,11 +162,6 @@ module cic_decimator (
         end else begin
             capture_valid <= data_valid;
         end
-    end
-
-    always_ff @(posedge clk) begin
-        capture_addr <= data_addr;
-        capture_bit  <= data_bit;
     end
 
     clock_gate u_cg_capture (
@@ -132,26 +173,30 @@ module cic_decimator (
     );
 
     always_ff @(posedge gclk_capture) begin
+        capture_addr <= data_addr;
+        capture_sum1 <= data_sum1;
+        capture_sum2 <= data_sum2;
+        capture_sum3 <= data_sum3;
         capture_word <= {cic_rdata1[9:0], cic_rdata0};
     end
 
-    // Integrators
+    // Integrators, eight passes at once
     logic [13:0] state1;
     logic [13:0] state2;
     logic [13:0] state3;
-    logic [13:0] input_step;
-    logic [13:0] integrator1;
-    logic [13:0] integrator2;
-    logic [13:0] integrator3;
+    logic [41:0] integrators;
 
     assign state1 = capture_word[13:0];
     assign state2 = capture_word[27:14];
     assign state3 = capture_word[41:28];
 
-    assign input_step  = capture_bit ? 14'd1 : 14'h3fff;
-    assign integrator1 = state1 + input_step;
-    assign integrator2 = state2 + integrator1;
-    assign integrator3 = state3 + integrator2;
+    cic_block_update u_update (
+        .state      (capture_word),
+        .sum1       (capture_sum1),
+        .sum2       (capture_sum2),
+        .sum3       (capture_sum3),
+        .next_state (integrators)
+    );
 
     // Combs
     //
@@ -175,7 +220,7 @@ module cic_decimator (
         if (capture_delay_word) begin
             next_word = {comb2, comb1, newest_integrator3};
         end else begin
-            next_word = {integrator3, integrator2, integrator1};
+            next_word = integrators;
         end
     end
 

@@ -13,16 +13,20 @@ module sram_1p_512x64 (
 
     // Hold the macro idle during scan shift to keep its contents.
     logic mem_enable;
-    logic read;
+    logic write_enable;
+    logic read_enable;
 
     assign mem_enable = enable & ~scan_en;
-    assign read       = ~write;
+
+    // Raise the write and read enables only in an access cycle
+    assign write_enable = mem_enable & write;
+    assign read_enable  = mem_enable & ~write;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
         .A_CLK       (clk),
         .A_MEN       (mem_enable),
-        .A_WEN       (write),
-        .A_REN       (read),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
         .A_ADDR      (addr),
         .A_DIN       (wdata),
         .A_DLY       (1'b1),
