@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff eco base check-base eco-diff eco-equiv fault-check-base $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -115,7 +115,7 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route,$(ROUTE_STAG
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
 
-# Release 1.0, the start of release 1.1: the release commit's own tree, laid out again at
+# Release 1.0, the start of the frozen check: the release commit's own tree, laid out again at
 # 8 threads, which repeats its layout exactly; check-base compares it with the release record
 RELEASE_BASE := b5035a1
 BASE_DIR     := build/release_1_0
@@ -143,35 +143,8 @@ fault-check-base: $(BASE_FLOW)/final.gds
 	grep -q "recorded slow hold wns 0.094" build/checks/faults/base.log || { echo "$@: FAIL the changed figure was not found"; exit 1; }; \
 	echo "$@: the check failed as it must"
 
-# Release 1.1: the edits of ECO_EDITS on the routed release 1.0, then the final database
-ECO_DIR   := build/flow/eco
-ECO_EDITS := eco/r23_delta.tcl
-eco: $(ECO_DIR)/final.odb
-$(ECO_DIR)/stamps/%.sum: FORCE
-	@mkdir -p $(dir $@)
-	@sha256sum $(STAMP_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_DIR)/stamps/eco.sum: STAMP_INPUTS = $(ECO_EDITS) flow/eco.tcl $(COMMON)
-$(ECO_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
-$(ECO_DIR)/fill.odb: $(BASE_FLOW)/final.gds $(ECO_DIR)/stamps/eco.sum
-	@echo "stage eco: $(ECO_EDITS) on $(BASE_FLOW)/final.odb"
-	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(BASE_FLOW)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
-	    $(PNR_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
-	@grep -E "^(eco:|router markers|saved stage)" $(ECO_DIR)/eco.log
-$(ECO_DIR)/final.odb: $(ECO_DIR)/fill.odb $(ECO_DIR)/stamps/final.sum
-	@echo "stage final of $(ECO_DIR)"
-	FLOW_DIR=$(ECO_DIR) $(PNR) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -30 $(ECO_DIR)/final.log; exit 1)
-	@grep -E "^(figure|saved stage)" $(ECO_DIR)/final.log
-
-# Proofs of the change: where the routed release 1.0 differs from the RTL, and the patched netlist equal to it
-eco-diff: $(BASE_FLOW)/final.gds
-	-$(call run_netlist_equivalence,$(BASE_FLOW)/final.v,$(BASE_FLOW)/synth/stages,build/eco/diff)
-	python3 scripts/eco_points.py --report build/eco/diff/report.json --expect eco/r23_points.txt
-eco-equiv: $(ECO_DIR)/final.odb
-	$(call run_netlist_equivalence,$(ECO_DIR)/final.v,$(BASE_FLOW)/synth/stages,build/eco/equiv)
-
-# The shipped layout is release 1.1; make route lays the RTL out afresh in FLOW_DIR instead
-LAYOUT_DIR := $(ECO_DIR)
+# The shipped layout
+LAYOUT_DIR := $(FLOW_DIR)
 
 # GDS with the cells' and memories' own layouts
 gds: $(LAYOUT_DIR)/final.gds
@@ -208,11 +181,11 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 # Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
 # then the rebuilt release 1.0 against its record and the project's own checks on the bench logs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: synth gds views
+signoff: synth gds views $(BASE_FLOW)/final.gds
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-base || status=1; \
-	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench OUTLINE_DB=$(BASE_FLOW)/floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	exit $$status
 
@@ -244,7 +217,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks proof-cic-block signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -258,5 +231,7 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 -include scripts/checks.mk
+-include scripts/power.mk
+-include scripts/proofs.mk
 -include scripts/unit.mk
 -include scripts/probes.mk
