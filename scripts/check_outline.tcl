@@ -4,6 +4,10 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/settings.tcl
 
 set utilization_tolerance 0.01
+
+# The CIC bit banks of release 1.2 took the start from 56% to about 57%; 60% still leaves
+# the placer room at the memory channels
+set max_start_utilization 0.60
 set aspect_tolerance 0.02
 
 set db_file $::env(OUTLINE_DB)
@@ -61,15 +65,22 @@ puts [format "outline: core %.2f x %.2f um, %d cells %.0f um2, %d macros %.0f um
     $core_width $core_height $cells $cell_area $macros $macro_area]
 puts [format "outline: starting utilization %.2f%%" [expr {100 * $utilization}]]
 
-# Compare with the targets
+# Compare with the frozen outline
 set failed 0
+if {abs($die_width - [lindex $frozen_die 0]) > 0.005 || abs($die_height - [lindex $frozen_die 1]) > 0.005} {
+    puts [format "outline: FAIL die %.2f x %.2f um, frozen at %.2f x %.2f um" \
+        $die_width $die_height {*}$frozen_die]
+    incr failed
+}
 if {$die_width <= $die_height || abs($aspect - $die_aspect) > $aspect_tolerance} {
     puts [format "outline: FAIL ratio %.4f, target %.2f +- %.2f, wider than tall" $aspect $die_aspect $aspect_tolerance]
     incr failed
 }
-if {abs($utilization - $core_utilization) > $utilization_tolerance} {
-    puts [format "outline: FAIL utilization %.2f%%, target %.0f%% +- %.0f point" \
-        [expr {100 * $utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]
+
+# The outline was sized at core_utilization, and later netlists fill it further
+if {$utilization < $core_utilization - $utilization_tolerance || $utilization > $max_start_utilization} {
+    puts [format "outline: FAIL utilization %.2f%%, allowed %.0f%% to %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * ($core_utilization - $utilization_tolerance)}] [expr {100 * $max_start_utilization}]]
     incr failed
 }
 if {$failed} {

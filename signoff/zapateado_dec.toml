@@ -4,17 +4,17 @@ design = "design.json"
 # The die is about 4 mm2, so every tool gets twice its usual time
 patience = 2
 
-# The synthesis of the RTL, and the shipped layout: release 1.0 with the change of release 1.1
+# The synthesis of the RTL and its layout
 [files]
 synth = "build/flow/lanes3/synth/synth.v"
-def = "build/flow/eco/final.def"
-gds = "build/flow/eco/final.gds"
+def = "build/flow/lanes3/final.def"
+gds = "build/flow/lanes3/final.gds"
 
-# Release 1.1 lowers delta (review row R23) by an engineering change on the routed release 1.0,
-# rebuilt from its commit by make base. Only the new gates and their wires may differ.
+# Release 1.2 is a new layout in the floorplan of releases 1.0 and 1.1, whose outline and pins
+# are the same. The start is release 1.0's routed layout, rebuilt from its commit by make base.
 [frozen]
 start = "build/release_1_0/tree/build/flow/lanes3/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too
 [decks]
@@ -95,6 +95,11 @@ figure = "die_height_um"
 max = 1640.52
 
 # Committed hand-off views, written by make views
+# Workload power of release 1.2, at least 20 % below release 1.1's 19.40 mW
+[[goal]]
+figure = "power_mw"
+max = 15.5
+
 [[rebuilt]]
 committed = "views/zapateado_dec.lef"
 built = "build/views/zapateado_dec.lef"
@@ -119,4 +124,9 @@ fails = "bench"
 # The release 1.0 delta, which loops channels with a large steady impedance level through P resets (review row R23)
 [[fault]]
 patch = "tests/faults/r23_release_1_0_delta.patch"
+fails = "bench"
+
+# Bank flags ignored, so bits from before a reset enter a channel's first block update (review row R29)
+[[fault]]
+patch = "tests/faults/cic_bank_flags_ignored.patch"
 fails = "bench"
