@@ -68,7 +68,10 @@
       "+test=levels",
       "+test=fullscale",
       "+test=errors",
-      "+test=sine"
+      "+test=sine",
+      "+test=midreset",
+      "+test=passwrap",
+      "+test=errorphase"
     ]
   },
   "spec": "doc/specification.rst",
