@@ -148,7 +148,7 @@ LAYOUT_DIR := $(FLOW_DIR)
 
 # GDS with the cells' and memories' own layouts
 gds: $(LAYOUT_DIR)/final.gds
-$(LAYOUT_DIR)/final.gds $(FLOW_DIR)/final.gds: %/final.gds: %/final.odb flow/merge_gds.py
+$(LAYOUT_DIR)/final.gds: %/final.gds: %/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --config $*/final.stream --def $*/final.def --top $(DESIGN) --out $@.new
 	mv $@.new $@
 
@@ -179,7 +179,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
-# then the rebuilt release 1.0 against its record and the project's own checks on the bench logs.
+# then the rebuilt release 1.0 against its record, the project's own checks on the bench logs and the
+# power breakdown of the sign-off's table.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: synth gds views $(BASE_FLOW)/final.gds
 	@status=0; \
@@ -187,6 +188,8 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory fault-power-breakdown POWER_RUN=build/signoff/full || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
