@@ -179,8 +179,9 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
-# then the rebuilt release 1.0 against its record, the project's own checks on the bench logs and the
-# power breakdown of the sign-off's table.
+# then the rebuilt release 1.0 against its record, the project's own checks on the bench logs, the
+# power breakdown of the sign-off's table, and the workload power with the macros priced from their
+# joint pin states, which the sign-off's engine takes as independent.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: synth gds views $(BASE_FLOW)/final.gds
 	@status=0; \
@@ -190,6 +191,9 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-power-breakdown POWER_RUN=build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory macro-energy ENERGY_SIGNOFF=build/signoff/full/power/instances.tsv \
+	    ENERGY_REPORT=build/signoff/full/report.json ENERGY_LIMIT=15.5 || status=1; \
+	$(MAKE) --no-print-directory fault-macro-energy || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL
@@ -220,7 +224,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks proof-cic-block signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -236,5 +240,6 @@ clean:
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/proofs.mk
+-include scripts/energy.mk
 -include scripts/unit.mk
 -include scripts/probes.mk
