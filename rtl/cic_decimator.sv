@@ -54,12 +54,31 @@ module cic_decimator (
     assign next_read = comb_phase | sweep_phase;
     assign next_chan = pass_f[6:0] + offset;
 
+    // Stop the unit's clock outside the sweep
+    //
+    // The sweep and its pipeline end with the last write in pass cycle 27,
+    // so every register is idle from cycle 28 until the next pass starts.
+    localparam logic [7:0] CLOCK_END = 8'd32;
+
+    logic unit_enable;
+    logic gclk_unit;
+
+    assign unit_enable = pass_active & (pass_cycle < CLOCK_END);
+
+    clock_gate u_cg_unit (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (unit_enable),
+        .scan_en (scan_en),
+        .gclk    (gclk_unit)
+    );
+
     // Bits of the last eight passes
     logic [7:0] bank_bits;
     logic [7:0] bank_valid;
 
     cic_bit_banks u_banks (
-        .clk         (clk),
+        .clk         (gclk_unit),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .pass_active (pass_active),
@@ -76,7 +95,7 @@ module cic_decimator (
     logic [7:0] request_bits;
     logic [7:0] request_valid;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             cic_read <= 1'b0;
         end else begin
@@ -85,7 +104,7 @@ module cic_decimator (
     end
 
     clock_gate u_cg_request (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (next_read),
         .scan_en (scan_en),
@@ -116,7 +135,7 @@ module cic_decimator (
     logic signed [6:0] block_sum2;
     logic signed [7:0] block_sum3;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             data_valid <= 1'b0;
         end else begin
@@ -133,7 +152,7 @@ module cic_decimator (
     );
 
     clock_gate u_cg_data (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (cic_read),
         .scan_en (scan_en),
@@ -156,7 +175,7 @@ module cic_decimator (
     logic signed [7:0] capture_sum3;
     logic [41:0]       capture_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             capture_valid <= 1'b0;
         end else begin
@@ -165,7 +184,7 @@ module cic_decimator (
     end
 
     clock_gate u_cg_capture (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (data_valid),
         .scan_en (scan_en),
@@ -227,7 +246,7 @@ module cic_decimator (
     // Write back
     logic gclk_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             cic_write <= 1'b0;
         end else begin
@@ -236,7 +255,7 @@ module cic_decimator (
     end
 
     clock_gate u_cg_write (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (capture_valid),
         .scan_en (scan_en),
@@ -264,7 +283,7 @@ module cic_decimator (
 
     assign load_y0 = capture_valid & capture_delay_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             y0_valid <= 1'b0;
         end else begin
@@ -273,7 +292,7 @@ module cic_decimator (
     end
 
     clock_gate u_cg_y0 (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (load_y0),
         .scan_en (scan_en),

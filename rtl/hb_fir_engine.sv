@@ -44,10 +44,10 @@ module hb_fir_engine (
     localparam logic [1:0] OFFSET_96 = 2'd3;
 
     // Tap tables
-    function automatic logic [3:0] tap_delay(input logic [1:0] kind, input logic [4:0] step);
+    function automatic logic [3:0] tap_delay(input logic [1:0] kind, input logic [4:0] tap);
         logic [3:0] delay;
         if (kind == KIND_HB1) begin
-            case (step)
+            case (tap)
                 5'd0:    delay = 4'd0;
                 5'd1:    delay = 4'd2;
                 5'd2:    delay = 4'd3;
@@ -55,7 +55,7 @@ module hb_fir_engine (
                 default: delay = 4'd6;
             endcase
         end else begin
-            case (step)
+            case (tap)
                 5'd0:    delay = 4'd0;
                 5'd1:    delay = 4'd2;
                 5'd2:    delay = 4'd4;
@@ -71,11 +71,11 @@ module hb_fir_engine (
     endfunction
 
     // HB1 taps carry the factor 4 of its sum
-    function automatic logic signed [17:0] tap_coefficient(input logic [1:0] kind, input logic [4:0] step);
+    function automatic logic signed [17:0] tap_coefficient(input logic [1:0] kind, input logic [4:0] tap);
         logic signed [17:0] coefficient;
         coefficient = 18'sd0;
         if (kind == KIND_HB1) begin
-            case (step)
+            case (tap)
                 5'd0:    coefficient = -18'sd4;
                 5'd1:    coefficient = 18'sd36;
                 5'd2:    coefficient = 18'sd64;
@@ -83,7 +83,7 @@ module hb_fir_engine (
                 default: coefficient = -18'sd4;
             endcase
         end else if (kind == KIND_HB2) begin
-            case (step)
+            case (tap)
                 5'd0:    coefficient = -18'sd222;
                 5'd1:    coefficient = 18'sd1292;
                 5'd2:    coefficient = -18'sd4674;
@@ -95,7 +95,7 @@ module hb_fir_engine (
                 default: coefficient = -18'sd222;
             endcase
         end else begin
-            case (step)
+            case (tap)
                 5'd0, 5'd27:  coefficient = 18'sd172;
                 5'd1, 5'd26:  coefficient = 18'sd542;
                 5'd2, 5'd25:  coefficient = 18'sd578;
@@ -113,6 +113,39 @@ module hb_fir_engine (
             endcase
         end
         return coefficient;
+    endfunction
+
+    // A half-band job takes its taps in order of falling slot, so the taps
+    // held in one word come in adjacent steps. Taps with a delay up to the
+    // newest position lie at or below its slot, and the job starts with the
+    // next one, whose slot has wrapped to the top of the line. FIR jobs start
+    // at tap 0, because the oldest tap of a FIR line lies three slots above
+    // the newest and so never shares its word.
+    function automatic logic [4:0] first_tap(input logic [1:0] kind, input logic [3:0] position);
+        logic [4:0] tap;
+        tap = 5'd0;
+        if (kind == KIND_HB1) begin
+            case (position[2:0])
+                3'd0, 3'd1: tap = 5'd1;
+                3'd2:       tap = 5'd2;
+                3'd3:       tap = 5'd3;
+                3'd4, 3'd5: tap = 5'd4;
+                default:    tap = 5'd0;
+            endcase
+        end else if (kind == KIND_HB2) begin
+            case (position)
+                4'd0, 4'd1:   tap = 5'd1;
+                4'd2, 4'd3:   tap = 5'd2;
+                4'd4, 4'd5:   tap = 5'd3;
+                4'd6:         tap = 5'd4;
+                4'd7:         tap = 5'd5;
+                4'd8, 4'd9:   tap = 5'd6;
+                4'd10, 4'd11: tap = 5'd7;
+                4'd12, 4'd13: tap = 5'd8;
+                default:      tap = 5'd0;
+            endcase
+        end
+        return tap;
     endfunction
 
     function automatic logic [4:0] last_step(input logic [1:0] kind);
@@ -186,32 +219,60 @@ module hb_fir_engine (
     assign hb2_write_place = slot_place(5'd8 + {1'b0, hb2_position});
     assign fir_write_place = slot_place({1'b0, fir_position});
 
+    // Stop the engine's clock after the FIR output
+    //
+    // Every job of a pass ends with d loaded at edge S + 128 and d_valid
+    // falling at S + 129, so every register is idle from pass cycle 129
+    // until the next pass starts.
+    localparam logic [7:0] CLOCK_END = 8'd136;
+
+    logic unit_enable;
+    logic gclk_unit;
+
+    assign unit_enable = pass_active & (pass_cycle < CLOCK_END);
+
+    clock_gate u_cg_unit (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (unit_enable),
+        .scan_en (scan_en),
+        .gclk    (gclk_unit)
+    );
+
     // Sequencer
     //
-    // Pass-cycle windows, counted in the cycle in which a request reaches
-    // the memory. Every tap is read from its line, the newest one included,
-    // so each line is written before the first read that needs it. A tap
-    // read in cycle r reaches the accumulator in cycle r + 5, and a sum whose
-    // last tap is read in cycle r is written back in cycle r + 6.
+    // Pass-cycle windows of the tap steps, counted in the cycle in which a
+    // step's request would reach the memory. A word is read only in the step
+    // of the first tap it holds, and the capture register keeps it for the
+    // following taps of the same word. Every tap comes from its line, the
+    // newest one included, so each line is written before the first read that
+    // needs it. No write falls inside a window, so a word held across steps
+    // is never stale. A tap stepped in cycle r reaches the accumulator in
+    // cycle r + 5, and a sum whose last tap is stepped in cycle r is written
+    // back in cycle r + 6.
     //
     //   1..16    CIC comb channels, y0 of offset 16j in cycle 5 + 2j
     //   6..20    DL0  y0 writes to the HB1 line, even cycles
-    //   21..25   DL0  HB1 reads, offset 0
+    //   21..25   DL0  HB1 taps, offset 0, 3 reads
     //   31       DL0  y1 write, offset 0
-    //   32..40   DL0  HB2 reads, offset 0
-    //   41..45   DL0  HB1 reads, offset 64
+    //   32..40   DL0  HB2 taps, offset 0, 5 or 6 reads
+    //   41..45   DL0  HB1 taps, offset 64, 3 reads
     //   46       DL1  y2 write, offset 0
     //   51       DL0  y1 write, offset 64
-    //   52..60   DL0  HB2 reads, offset 64
-    //   61..65   DL0  HB1 reads, offset 32
+    //   52..60   DL0  HB2 taps, offset 64, 5 or 6 reads
+    //   61..65   DL0  HB1 taps, offset 32, 3 reads
     //   66       DL2  y2 write, offset 64
     //   71       DL0  y1 write, offset 32
-    //   72..76   DL0  HB1 reads, offset 96
+    //   72..76   DL0  HB1 taps, offset 96, 3 reads
     //   82       DL0  y1 write, offset 96
-    //   95..122  DL1 and DL2  FIR reads, even taps from DL1, odd from DL2
+    //   95..122  DL1 and DL2  FIR taps, even from DL1, odd from DL2,
+    //            5 or 6 reads each
     //   127      FIR sum complete, d loaded at edge S + 128
     //
-    // A job starts two cycles before its first read.
+    // DL0 thus takes 12 writes and 22 or 24 reads a pass, as both HB2 jobs
+    // of a pass need 5 or 6 words, by the HB2 position.
+    // A job starts three cycles before its first request, which passes a
+    // step stage and an address stage on its way to the memory.
     logic       start_match;
     logic       job_start;
     logic [1:0] start_kind;
@@ -222,31 +283,31 @@ module hb_fir_engine (
         start_kind   = KIND_HB1;
         start_offset = OFFSET_0;
         case (pass_cycle)
-            8'd19: begin
+            8'd18: begin
                 start_kind   = KIND_HB1;
                 start_offset = OFFSET_0;
             end
-            8'd30: begin
+            8'd29: begin
                 start_kind   = KIND_HB2;
                 start_offset = OFFSET_0;
             end
-            8'd39: begin
+            8'd38: begin
                 start_kind   = KIND_HB1;
                 start_offset = OFFSET_64;
             end
-            8'd50: begin
+            8'd49: begin
                 start_kind   = KIND_HB2;
                 start_offset = OFFSET_64;
             end
-            8'd59: begin
+            8'd58: begin
                 start_kind   = KIND_HB1;
                 start_offset = OFFSET_32;
             end
-            8'd70: begin
+            8'd69: begin
                 start_kind   = KIND_HB1;
                 start_offset = OFFSET_96;
             end
-            8'd93: begin
+            8'd92: begin
                 start_kind   = KIND_FIR;
                 start_offset = OFFSET_0;
             end
@@ -258,69 +319,130 @@ module hb_fir_engine (
 
     assign job_start = pass_active & start_match;
 
+    // Newest position of the job's line
+    logic [3:0] start_position;
+
+    assign start_position = (start_kind == KIND_HB1) ? {1'b0, hb1_position} : hb2_position;
+
+    // Count steps for the sum, taps for the tables
     logic       job_active;
     logic [1:0] job_kind;
     logic [1:0] job_offset;
     logic [4:0] job_step;
+    logic [4:0] job_tap;
+    logic       job_first;
     logic       job_ending;
 
+    assign job_first  = job_step == 5'd0;
     assign job_ending = job_active & (job_step == last_step(job_kind));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             job_active <= 1'b0;
             job_kind   <= KIND_HB1;
             job_offset <= OFFSET_0;
             job_step   <= 5'd0;
+            job_tap    <= 5'd0;
         end else if (job_start) begin
             job_active <= 1'b1;
             job_kind   <= start_kind;
             job_offset <= start_offset;
             job_step   <= 5'd0;
+            job_tap    <= first_tap(start_kind, start_position);
         end else if (job_active) begin
             job_active <= ~job_ending;
             job_step   <= job_step + 5'd1;
+            if (job_tap == last_step(job_kind)) begin
+                job_tap <= 5'd0;
+            end else begin
+                job_tap <= job_tap + 5'd1;
+            end
         end
     end
 
     // Tap address
-    logic [6:0] job_chan;
     logic [3:0] job_delay;
     logic [2:0] hb1_slot;
     logic [3:0] hb2_slot;
     logic [3:0] fir_newest;
     logic [3:0] fir_slot;
-    logic [4:0] tap_slot;
-    logic [4:0] tap_place;
-    logic [2:0] tap_word;
-    logic [1:0] tap_field;
-    logic       job_reads_dl0;
-    logic       job_reads_dl1;
-    logic       job_reads_dl2;
+    logic [4:0] job_slot;
+    logic [4:0] job_place;
 
-    assign job_chan  = {pass_f[6:5] + job_offset, pass_f[4:0]};
-    assign job_delay = tap_delay(job_kind, job_step);
+    assign job_delay = tap_delay(job_kind, job_tap);
 
     assign hb1_slot   = hb1_position - job_delay[2:0];
     assign hb2_slot   = hb2_position - job_delay;
-    assign fir_newest = job_step[0] ? odd_position : fir_position;
-    assign fir_slot   = fir_newest - job_step[4:1];
+    assign fir_newest = job_tap[0] ? odd_position : fir_position;
+    assign fir_slot   = fir_newest - job_tap[4:1];
 
     always_comb begin
         case (job_kind)
-            KIND_HB1: tap_slot = {2'd0, hb1_slot};
-            KIND_HB2: tap_slot = 5'd8 + {1'b0, hb2_slot};
-            default:  tap_slot = {1'b0, fir_slot};
+            KIND_HB1: job_slot = {2'd0, hb1_slot};
+            KIND_HB2: job_slot = 5'd8 + {1'b0, hb2_slot};
+            default:  job_slot = {1'b0, fir_slot};
         endcase
     end
 
-    assign tap_place = slot_place(tap_slot);
-    assign tap_word  = tap_place[4:2];
-    assign tap_field = tap_place[1:0];
+    assign job_place = slot_place(job_slot);
 
-    assign job_reads_dl0 = job_active & (job_kind != KIND_FIR);
-    assign job_reads_dl1 = job_active & (job_kind == KIND_FIR) & ~job_step[0];
-    assign job_reads_dl2 = job_active & (job_kind == KIND_FIR) & job_step[0];
+    // Address stage
+    //
+    // The tap's place is registered before the word compare below, so the
+    // table lookups and the compare do not share a cycle.
+    logic       address_valid;
+    logic [1:0] address_kind;
+    logic [1:0] address_offset;
+    logic [4:0] address_tap;
+    logic       address_first;
+    logic       address_last;
+    logic       address_line_first;
+    logic [2:0] address_word;
+    logic [1:0] address_field;
+    logic [6:0] address_chan;
+
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
+        if (!rst_n) begin
+            address_valid <= 1'b0;
+        end else begin
+            address_valid <= job_active;
+        end
+    end
+
+    always_ff @(posedge gclk_unit) begin
+        address_kind       <= job_kind;
+        address_offset     <= job_offset;
+        address_tap        <= job_tap;
+        address_first      <= job_first;
+        address_last       <= job_ending;
+        address_line_first <= (job_kind == KIND_FIR) ? (job_step[4:1] == 4'd0) : job_first;
+        address_word       <= job_place[4:2];
+        address_field      <= job_place[1:0];
+    end
+
+    assign address_chan = {pass_f[6:5] + address_offset, pass_f[4:0]};
+
+    // Word fetches
+    //
+    // A line's first tap in a job always reads. Each later one reads only
+    // when its word differs from the line's request address, which still
+    // holds the last word read because no write falls inside a job.
+    logic reads_dl0;
+    logic reads_dl1;
+    logic reads_dl2;
+    logic dl0_fetch;
+    logic dl1_fetch;
+    logic dl2_fetch;
+    logic address_fetch;
+
+    assign reads_dl0 = address_valid & (address_kind != KIND_FIR);
+    assign reads_dl1 = address_valid & (address_kind == KIND_FIR) & ~address_tap[0];
+    assign reads_dl2 = address_valid & (address_kind == KIND_FIR) & address_tap[0];
+
+    assign dl0_fetch     = reads_dl0 & (address_line_first | (address_word != dl0_addr[2:0]));
+    assign dl1_fetch     = reads_dl1 & (address_line_first | (address_word != dl1_addr[2:0]));
+    assign dl2_fetch     = reads_dl2 & (address_line_first | (address_word != dl2_addr[2:0]));
+    assign address_fetch = dl0_fetch | dl1_fetch | dl2_fetch;
 
     // Sum results
     logic        sum_done;
@@ -340,10 +462,10 @@ module hb_fir_engine (
     logic [1:0] dl0_next_field;
 
     always_comb begin
-        dl0_next_enable = job_reads_dl0;
+        dl0_next_enable = dl0_fetch;
         dl0_next_write  = 1'b0;
-        dl0_next_addr   = {job_chan, tap_word};
-        dl0_next_field  = tap_field;
+        dl0_next_addr   = {address_chan, address_word};
+        dl0_next_field  = address_field;
         if (y0_valid) begin
             dl0_next_enable = 1'b1;
             dl0_next_write  = 1'b1;
@@ -362,7 +484,7 @@ module hb_fir_engine (
     logic [1:0]  dl0_field;
     logic [20:0] dl0_sample;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             dl0_enable <= 1'b0;
             dl0_write  <= 1'b0;
@@ -373,7 +495,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_dl0_request (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (dl0_next_enable),
         .scan_en (scan_en),
@@ -392,7 +514,7 @@ module hb_fir_engine (
 
     // DL0 write data
     clock_gate u_cg_dl0_sample (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (dl0_next_write),
         .scan_en (scan_en),
@@ -425,15 +547,15 @@ module hb_fir_engine (
     assign y2_even_done = hb2_done & (sum_offset == OFFSET_0);
     assign y2_odd_done  = hb2_done & (sum_offset == OFFSET_64);
 
-    assign dl1_next_enable = job_reads_dl1 | y2_even_done;
+    assign dl1_next_enable = dl1_fetch | y2_even_done;
     assign dl1_next_write  = y2_even_done;
-    assign dl1_next_addr   = y2_even_done ? {sum_chan, fir_write_place[4:2]} : {job_chan, tap_word};
-    assign dl1_next_field  = y2_even_done ? fir_write_place[1:0] : tap_field;
+    assign dl1_next_addr   = y2_even_done ? {sum_chan, fir_write_place[4:2]} : {address_chan, address_word};
+    assign dl1_next_field  = y2_even_done ? fir_write_place[1:0] : address_field;
 
-    assign dl2_next_enable = job_reads_dl2 | y2_odd_done;
+    assign dl2_next_enable = dl2_fetch | y2_odd_done;
     assign dl2_next_write  = y2_odd_done;
-    assign dl2_next_addr   = y2_odd_done ? {sum_chan, fir_write_place[4:2]} : {job_chan, tap_word};
-    assign dl2_next_field  = y2_odd_done ? fir_write_place[1:0] : tap_field;
+    assign dl2_next_addr   = y2_odd_done ? {sum_chan, fir_write_place[4:2]} : {address_chan, address_word};
+    assign dl2_next_field  = y2_odd_done ? fir_write_place[1:0] : address_field;
 
     logic        gclk_dl1_request;
     logic        gclk_dl2_request;
@@ -442,7 +564,7 @@ module hb_fir_engine (
     logic [1:0]  dl2_field;
     logic [20:0] y2_sample;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             dl1_enable <= 1'b0;
             dl1_write  <= 1'b0;
@@ -457,7 +579,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_dl1_request (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (dl1_next_enable),
         .scan_en (scan_en),
@@ -475,7 +597,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_dl2_request (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (dl2_next_enable),
         .scan_en (scan_en),
@@ -493,7 +615,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_y2 (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (hb2_done),
         .scan_en (scan_en),
@@ -511,45 +633,63 @@ module hb_fir_engine (
 
     // Tap pipeline: request, read data, capture
     logic       request_valid;
+    logic       request_fetch;
     logic [1:0] request_kind;
     logic [1:0] request_offset;
-    logic [4:0] request_step;
+    logic [4:0] request_tap;
+    logic       request_first;
+    logic       request_last;
     logic [1:0] request_field;
     logic       data_valid;
+    logic       data_fetch;
     logic [1:0] data_kind;
     logic [1:0] data_offset;
-    logic [4:0] data_step;
+    logic [4:0] data_tap;
+    logic       data_first;
+    logic       data_last;
     logic [1:0] data_field;
     logic       capture_valid;
     logic [1:0] capture_kind;
     logic [1:0] capture_offset;
-    logic [4:0] capture_step;
+    logic [4:0] capture_tap;
+    logic       capture_first;
+    logic       capture_last;
     logic [1:0] capture_field;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
+            request_fetch <= 1'b0;
             data_valid    <= 1'b0;
+            data_fetch    <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
-            request_valid <= job_active;
+            request_valid <= address_valid;
+            request_fetch <= address_fetch;
             data_valid    <= request_valid;
+            data_fetch    <= request_fetch;
             capture_valid <= data_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        request_kind   <= job_kind;
-        request_offset <= job_offset;
-        request_step   <= job_step;
-        request_field  <= tap_field;
+    always_ff @(posedge gclk_unit) begin
+        request_kind   <= address_kind;
+        request_offset <= address_offset;
+        request_tap    <= address_tap;
+        request_first  <= address_first;
+        request_last   <= address_last;
+        request_field  <= address_field;
         data_kind      <= request_kind;
         data_offset    <= request_offset;
-        data_step      <= request_step;
+        data_tap       <= request_tap;
+        data_first     <= request_first;
+        data_last      <= request_last;
         data_field     <= request_field;
         capture_kind   <= data_kind;
         capture_offset <= data_offset;
-        capture_step   <= data_step;
+        capture_tap    <= data_tap;
+        capture_first  <= data_first;
+        capture_last   <= data_last;
         capture_field  <= data_field;
     end
 
@@ -563,12 +703,12 @@ module hb_fir_engine (
     logic [62:0] dl1_capture;
     logic [62:0] dl2_capture;
 
-    assign data_from_dl0 = data_valid & (data_kind != KIND_FIR);
-    assign data_from_dl1 = data_valid & (data_kind == KIND_FIR) & ~data_step[0];
-    assign data_from_dl2 = data_valid & (data_kind == KIND_FIR) & data_step[0];
+    assign data_from_dl0 = data_fetch & (data_kind != KIND_FIR);
+    assign data_from_dl1 = data_fetch & (data_kind == KIND_FIR) & ~data_tap[0];
+    assign data_from_dl2 = data_fetch & (data_kind == KIND_FIR) & data_tap[0];
 
     clock_gate u_cg_dl0_capture (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (data_from_dl0),
         .scan_en (scan_en),
@@ -576,7 +716,7 @@ module hb_fir_engine (
     );
 
     clock_gate u_cg_dl1_capture (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (data_from_dl1),
         .scan_en (scan_en),
@@ -584,7 +724,7 @@ module hb_fir_engine (
     );
 
     clock_gate u_cg_dl2_capture (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (data_from_dl2),
         .scan_en (scan_en),
@@ -606,13 +746,11 @@ module hb_fir_engine (
     // Operand select
     logic [62:0]        capture_word;
     logic signed [20:0] capture_sample;
-    logic               capture_first;
-    logic               capture_last;
 
     always_comb begin
         if (capture_kind != KIND_FIR) begin
             capture_word = dl0_capture;
-        end else if (capture_step[0]) begin
+        end else if (capture_tap[0]) begin
             capture_word = dl2_capture;
         end else begin
             capture_word = dl1_capture;
@@ -627,9 +765,6 @@ module hb_fir_engine (
         endcase
     end
 
-    assign capture_first = capture_step == 5'd0;
-    assign capture_last  = capture_step == last_step(capture_kind);
-
     // Operands
     logic                gclk_operand;
     logic                operand_valid;
@@ -640,7 +775,7 @@ module hb_fir_engine (
     logic signed [20:0]  operand_sample;
     logic signed [17:0]  operand_coefficient;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             operand_valid <= 1'b0;
         end else begin
@@ -648,7 +783,7 @@ module hb_fir_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_unit) begin
         operand_kind   <= capture_kind;
         operand_offset <= capture_offset;
         operand_first  <= capture_first;
@@ -656,7 +791,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_operand (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (capture_valid),
         .scan_en (scan_en),
@@ -665,7 +800,7 @@ module hb_fir_engine (
 
     always_ff @(posedge gclk_operand) begin
         operand_sample      <= capture_sample;
-        operand_coefficient <= tap_coefficient(capture_kind, capture_step);
+        operand_coefficient <= tap_coefficient(capture_kind, capture_tap);
     end
 
     // Multiply
@@ -677,7 +812,7 @@ module hb_fir_engine (
     logic               product_last;
     logic signed [38:0] product;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
         end else begin
@@ -685,7 +820,7 @@ module hb_fir_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_unit) begin
         product_kind   <= operand_kind;
         product_offset <= operand_offset;
         product_first  <= operand_first;
@@ -693,7 +828,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_product (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (operand_valid),
         .scan_en (scan_en),
@@ -711,7 +846,7 @@ module hb_fir_engine (
     logic signed [39:0] product_wide;
     logic signed [39:0] accumulator;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             sum_valid <= 1'b0;
         end else begin
@@ -719,7 +854,7 @@ module hb_fir_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_unit) begin
         sum_kind   <= product_kind;
         sum_offset <= product_offset;
         sum_last   <= product_last;
@@ -728,7 +863,7 @@ module hb_fir_engine (
     assign product_wide = {product[38], product};
 
     clock_gate u_cg_accumulator (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (product_valid),
         .scan_en (scan_en),
@@ -803,7 +938,7 @@ module hb_fir_engine (
     // FIR output
     logic gclk_output;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
             d_valid <= 1'b0;
         end else begin
@@ -812,7 +947,7 @@ module hb_fir_engine (
     end
 
     clock_gate u_cg_output (
-        .clk     (clk),
+        .clk     (gclk_unit),
         .rst_n   (rst_n),
         .enable  (fir_done),
         .scan_en (scan_en),
