@@ -61,7 +61,8 @@ set macro_strap_pitch 20.0
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
 set place_density     0.55
-set slew_margin       20
+# A net at 1.99 ns on the global routes read 2.54 ns once extracted, over its pin's limit of 2.51 ns
+set slew_margin       30
 set cap_margin        20
 set scan_chains       8
 set scan_cells {
@@ -75,8 +76,10 @@ set first_stage_pattern {*stage1_q*}
 set tie_high_cell     sg13g2_tiehi
 
 # Clock tree
+# The trunk that runs every cycle drew 2.28 mW with sg13g2_buf_16 among the tree's buffers and 1.81 mW
+# without it, at placement (runs/clock_tree_r12.rst). Only sg13g2_buf_4 left a skew of 441 ps.
 set clock_root_buffer     sg13g2_buf_16
-set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout          8
 set clock_max_skew        0.15
 set memory_clock_buffer   sg13g2_buf_8

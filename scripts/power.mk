@@ -32,7 +32,7 @@ PLACE_CLOCK_PORTS   ?= clk pclk
 PLACE_CLOCK_SLEW_NS ?= 0.04
 PLACE_CLOCK_TREE    ?= 2.974 5688
 
-.PHONY: power-breakdown fault-power-breakdown power-place
+.PHONY: power-breakdown fault-power-breakdown power-place tree-power
 
 # Sign-off power table by unit and class. Leave POWER_NETLIST empty to go by the names alone.
 power-breakdown:
@@ -92,6 +92,14 @@ power-place:
 	python3 $(POWER_SCRIPTS)/power_breakdown.py $(PLACE_DIR)/instances.tsv --netlist $(PLACE_RUN)/layout/final.v \
 	    --out $(PLACE_DIR)/breakdown.rst
 	@echo "power-place: $(PLACE_DIR)/breakdown.rst in $$(( $$(date +%s) - $$(cat $(PLACE_DIR)/started) )) s"
+
+# Power of the clock trunk of a tree stage, with every gated branch idle
+TREE_DB ?= $(FLOW_DIR)/clock_tree.odb
+tree-power:
+	@test -f $(TREE_DB) || { echo "tree-power: FAIL $(TREE_DB) not yet built"; exit 1; }
+	TREE_DB=$(TREE_DB) $(PNR) scripts/tree_power.tcl > $(dir $(TREE_DB))tree_power.log 2>&1 || \
+	    { tail -20 $(dir $(TREE_DB))tree_power.log; exit 1; }
+	@grep -E "^tree:" $(dir $(TREE_DB))tree_power.log || { echo "tree-power: FAIL no figure"; exit 1; }
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(power_previous_goal)
