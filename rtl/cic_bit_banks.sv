@@ -16,7 +16,7 @@ module cic_bit_banks (
     // Write the pass's vector in its first cycle
     logic         write_pass;
     logic [7:0]   write_bank;
-    logic [127:0] bank [8];
+    logic [7:0][127:0] bank;
     logic [7:0]   bank_valid;
 
     assign write_pass = pass_active & (pass_cycle == 8'd0);

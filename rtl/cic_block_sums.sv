@@ -8,9 +8,14 @@ module cic_block_sums (
     output logic signed       [7:0] sum3
 );
 
-    // Weights of the step k passes before the newest, k = 7 - index
-    localparam int WEIGHT2 [8] = '{8, 7, 6, 5, 4, 3, 2, 1};
-    localparam int WEIGHT3 [8] = '{36, 28, 21, 15, 10, 6, 3, 1};
+    // Weights of the pass at index k, the oldest at 0
+    function automatic logic [6:0] weight2(input int k);
+        return 7'(8 - k);
+    endfunction
+
+    function automatic logic [7:0] weight3(input int k);
+        return 8'((8 - k) * (9 - k) / 2);
+    endfunction
 
     always_comb begin
         sum1 = '0;
@@ -20,12 +25,12 @@ module cic_block_sums (
             if (valid[k]) begin
                 if (bits[k]) begin
                     sum1 = sum1 + 5'sd1;
-                    sum2 = sum2 + 7'(WEIGHT2[k]);
-                    sum3 = sum3 + 8'(WEIGHT3[k]);
+                    sum2 = sum2 + weight2(k);
+                    sum3 = sum3 + weight3(k);
                 end else begin
                     sum1 = sum1 - 5'sd1;
-                    sum2 = sum2 - 7'(WEIGHT2[k]);
-                    sum3 = sum3 - 8'(WEIGHT3[k]);
+                    sum2 = sum2 - weight2(k);
+                    sum3 = sum3 - weight3(k);
                 end
             end
         end
