@@ -69,8 +69,7 @@
       "+test=fullscale",
       "+test=errors",
       "+test=sine",
-      "+test=midreset",
-      "+test=passwrap",
+      "+test=wrapreset",
       "+test=errorphase"
     ]
   },

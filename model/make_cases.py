@@ -949,14 +949,15 @@ def random_bits(case, passes):
             for _ in range(passes)]
 
 
-# rst_n in mid-pass with every bank holding a vector
-MIDRESET_PASS_CYCLE = 100
-MIDRESET_LOW = 10
+# Random traffic across the wrap of the pass number at 2048, then rst_n in
+# mid-pass with every bank holding a vector, then 1.1 frames
+RESET_PASS_CYCLE = 100
+RESET_LOW = 10
 
 
-def case_midreset(before=20, after=150, quiet=False):
-    case = Case("midreset", "random bits, rst_n in mid-pass once every bank "
-                "holds a vector, then 1.1 frames", 1111)
+def case_wrapreset(before=2048 + 144, after=150, quiet=False):
+    case = Case("wrapreset", "random bits across the wrap of the pass number "
+                "at 2048, then rst_n in mid-pass and 1.1 frames", 1212)
 
     # The front end sends on the 200-cycle grid throughout. The block
     # ignores the vectors sent while rst_n is low or initialization runs,
@@ -968,8 +969,18 @@ def case_midreset(before=20, after=150, quiet=False):
     case.vectors(FIRST_VECTOR, words[:before])
     case.stim.end = FIRST_VECTOR + 200 * before
     case.dry_run()
-    reset = case.passes[-1] + MIDRESET_PASS_CYCLE
-    release = reset + MIDRESET_LOW
+
+    # read PASS on both sides of the wrap
+    case.wrap_reads = []
+    if before > 2051:
+        case.read(case.at(2046, 20), PASS)
+        case.read(case.at(2050, 20), PASS)
+        case.wrap_reads = case.apb[-2:]
+        case.notes.append("pass 2048 is pass number 0 again, PASS is read "
+                          "in passes 2046 and 2050")
+
+    reset = case.passes[-1] + RESET_PASS_CYCLE
+    release = reset + RESET_LOW
     case.rst_n(reset, 0)
     case.rst_n(release, 1)
     case.pulse = reset
@@ -984,26 +995,9 @@ def case_midreset(before=20, after=150, quiet=False):
         case.vector(cycle, words[k])
     case.stim.end = FIRST_VECTOR + 200 * (slots - 1) + 400
     case.dry_run()
-    case.notes.append(f"rst_n low in pass cycles {MIDRESET_PASS_CYCLE} to "
-                      f"{MIDRESET_PASS_CYCLE + MIDRESET_LOW - 1} of pass "
+    case.notes.append(f"rst_n low in pass cycles {RESET_PASS_CYCLE} to "
+                      f"{RESET_PASS_CYCLE + RESET_LOW - 1} of pass "
                       f"{before - 1}")
-    return case
-
-
-# random traffic across the wrap of the pass number, then 1.1 frames
-def case_passwrap(passes=2048 + 144):
-    case = Case("passwrap", "random bits across the wrap of the pass number "
-                "at 2048, then 1.1 frames", 1212)
-    last = case.vectors(FIRST_VECTOR, random_bits(case, passes))
-    case.stim.end = last + 400
-    case.dry_run()
-
-    # read PASS on both sides of the wrap
-    case.read(case.at(2046, 20), PASS)
-    case.read(case.at(2050, 20), PASS)
-    case.wrap_reads = case.apb[-2:]
-    case.notes.append("pass 2048 is pass number 0 again, PASS is read in "
-                      "passes 2046 and 2050")
     return case
 
 
@@ -1465,15 +1459,15 @@ def banked_faults(case, fault, after=0, block_type=Block):
     return changed, channels
 
 
-def check_midreset(case):
+def check_reset(case):
     starts = case.trace.pass_starts
     before = [start for start in starts if start < case.pulse]
     if len(before) < 8:
-        raise SystemExit(f"midreset: only {len(before)} passes before the "
+        raise SystemExit(f"{case.name}: only {len(before)} passes before the "
                          f"pulse, so not every bank holds a vector")
     cycle = case.pulse - before[-1]
     if not 50 <= cycle <= 150:
-        raise SystemExit(f"midreset: the pulse falls in pass cycle {cycle}, "
+        raise SystemExit(f"{case.name}: the pulse falls in pass cycle {cycle}, "
                          f"not mid-pass")
 
     # every channel's d after the restart reaches the port
@@ -1481,7 +1475,7 @@ def check_midreset(case):
     channels = {channel for sample, channel in port_samples(case.trace).items()
                 if sample > case.release}
     if len(after) < 128 or len(channels) < 128:
-        raise SystemExit(f"midreset: {len(after)} passes and "
+        raise SystemExit(f"{case.name}: {len(after)} passes and "
                          f"{len(channels)} channels at the port after the "
                          f"restart")
 
@@ -1489,7 +1483,7 @@ def check_midreset(case):
     changed, hit = banked_faults(case, dict(keep_flags=True), case.release)
     classes = {channel % 8 for channel in hit}
     if not set(range(7)) <= classes:
-        raise SystemExit(f"midreset: banks kept across rst_n change samples "
+        raise SystemExit(f"{case.name}: banks kept across rst_n change samples "
                          f"only on channels mod 8 in {sorted(classes)}")
     return (f"pulse in pass cycle {cycle} after {len(before)} passes, "
             f"{len(after)} passes and all 128 channels after the restart; "
@@ -1502,7 +1496,7 @@ WRAP_FIRST = 2040
 WRAP_LAST = 2060
 
 
-def check_passwrap(case):
+def check_wrap(case):
     starts = case.trace.pass_starts
     samples = port_samples(case.trace)
 
@@ -1512,27 +1506,29 @@ def check_passwrap(case):
                    samples.get(starts[k] + u) == k & 127
                    for u in range(K_QUEUE + 1, 200))]
     if missing:
-        raise SystemExit(f"passwrap: the samples of passes {missing[0]} to "
+        raise SystemExit(f"{case.name}: the samples of passes {missing[0]} to "
                          f"{missing[-1]} do not reach the port")
-    if case.nocheck:
-        raise SystemExit("passwrap: the case has NOCHECK windows")
+    first, last = starts[WRAP_FIRST], starts[WRAP_LAST] + 200
+    if any(low <= last and high >= first for low, high in case.nocheck):
+        raise SystemExit(f"{case.name}: a NOCHECK window falls in passes "
+                         f"{WRAP_FIRST} to {WRAP_LAST}")
 
     # and every channel's d after the wrap
     channels = {channel for cycle, channel in samples.items()
                 if cycle > starts[2048]}
     if len(channels) < 128:
-        raise SystemExit(f"passwrap: only {len(channels)} channels at the "
+        raise SystemExit(f"{case.name}: only {len(channels)} channels at the "
                          f"port after the wrap")
     values = [read.values[0] for read in case.wrap_reads]
     if values != [2046, 2]:
-        raise SystemExit(f"passwrap: PASS reads {values}, expected 2046 "
+        raise SystemExit(f"{case.name}: PASS reads {values}, expected 2046 "
                          f"and 2")
 
     # banks cleared at the wrap change samples
     changed, hit = banked_faults(case, dict(clear_at_wrap=True),
                                  starts[2048])
     if not changed:
-        raise SystemExit("passwrap: banks cleared at the wrap change no "
+        raise SystemExit(f"{case.name}: banks cleared at the wrap change no "
                          "sample")
     return (f"samples of passes {WRAP_FIRST} to {WRAP_LAST} and all 128 "
             f"channels after the wrap at the port, PASS reads {values[0]} "
@@ -1540,6 +1536,10 @@ def check_passwrap(case):
             f"match the model, banks cleared at the wrap change "
             f"{len(changed)} samples on {len(hit)} channels from cycle "
             f"{changed[0]}")
+
+
+def check_wrapreset(case):
+    return check_reset(case) + "; " + check_wrap(case)
 
 
 ERROR_KINDS = ("beat error", "early vector", "dropped vector")
@@ -1583,12 +1583,10 @@ def check_errorphase(case):
 
 CHECKS = {"steps": check_steps, "levels": check_levels,
           "fullscale": check_fullscale, "sine": check_sine,
-          "midreset": check_midreset, "passwrap": check_passwrap,
-          "errorphase": check_errorphase}
+          "wrapreset": check_wrapreset, "errorphase": check_errorphase}
 BUILDERS = [case_workload, case_resets, case_stalls, case_impedance,
             case_midframe, case_steps, case_levels, case_fullscale,
-            case_errors, case_sine, case_midreset, case_passwrap,
-            case_errorphase]
+            case_errors, case_sine, case_wrapreset, case_errorphase]
 
 
 # Wrong cases for the checks: the pulse a pass late, impedance levels below
@@ -1599,9 +1597,9 @@ BAD_INPUTS = (
      "not an update of 100"),
     (case_levels, dict(level_scale=0.45), "release 1.0 delta gives only"),
     (case_fullscale, dict(full_words={}), "expected both kinds"),
-    (case_midreset, dict(before=5), "not every bank holds a vector"),
-    (case_midreset, dict(quiet=True), "only on channels mod 8"),
-    (case_passwrap, dict(passes=2052), "do not reach the port"),
+    (case_wrapreset, dict(before=5), "not every bank holds a vector"),
+    (case_wrapreset, dict(quiet=True), "only on channels mod 8"),
+    (case_wrapreset, dict(before=2052), "do not reach the port"),
     (case_errorphase, dict(events=12), "no event at f mod 8"),
 )
 
