@@ -161,3 +161,45 @@ R28           long_checks.py --quick fails check (a) at m =    minor       Open.
               P00 to grow by half of 1/lambda, and at 2^27
               too short to reach P_MAX.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+Release 1.2 power recovery
+--------------------------
+
+The plan of the power recovery (a CIC block update over eight passes, fewer
+delay-line reads and memory enables raised only for used data, and the
+clock network) was reviewed before its RTL was written, from the
+requirements, the plan and the released specification and interface alone,
+and the plan was corrected for R29 to R32. R33 came from
+the power breakdown of release 1.1.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R29           After a reset the banks hold old vectors, and a  serious     A valid flag per bank, cleared by rst_n and set      make proof-cic-block and
+              stored bit can only mean +1 or -1, so with                   when the bank is written. A bank whose flag is       fault-proof-cic-block in
+              banks taken as they stand 112 of 128 channels                clear enters the closed form as a step with x = 0,   CI; bench wrapreset;
+              get a wrong first update. Deciding the missing               which leaves a zero state at zero (specification,    sign-off fault
+              passes from f fails too, because f wraps at                  Block update).                                       cic_bank_flags_ignored
+              2048 and pass 2048 would drop the bits of
+              passes 2041 to 2047.
+R30           The saving was estimated by scaling the CIC      serious     B = 8, and each lever measured on its own: the       runs/power_release_1_2.rst;
+              pair's power with the access count, without the              sign-off power check before and after, and the       sign-off goal power_mw;
+              access energies. Read consistently, B = 4                    project's own count of the macros' joint pin         make macro-energy
+              leaves the total at or above 15.5 mW, and the                states.
+              delay-line lever had no figure.
+R31           Eight banks were counted as seven: with seven,   minor       Eight banks of 128 bits, written in the first cycle  bench, every run
+              writing vector f at the start of pass f                      of their pass. Synthesis keeps 112 bits of each,     cycle-exact; bench
+              overwrites vector f - 7, which the channels                  because the bit of a channel's own update pass       errorphase
+              updated in pass f still need.                                always comes from the pass vector.
+R32           Choosing the clock tree's cluster size by power  minor       The tree keeps clusters of 8 at most; the buffers    sign-off electrical and
+              tends to 12 or 16 sinks a buffer, which meets                were chosen from the trunk's power at placement      clocks;
+              the slew limit but breaks the library's fanout               within the slew and skew limits.                     runs/power_release_1_2.rst
+              limit of 8.
+R33           The sign-off's power engine evaluates a macro's  moderate    None in the design. The project's own count of the   make macro-energy;
+              state-dependent energy from the duties of MEN,               joint pin states in the workload run gives the       runs/power_release_1_2.rst
+              WEN and REN as if they were independent, so a                macros' power beside the sign-off figure, and the
+              read enable at duty d is charged about d x d.                release record states both.
+              Release 1.1's macros were charged 2.9 mW less
+              than their accesses cost, and after the enable
+              change of release 1.2 the gap grows.
+============  ===============================================  ==========  ===================================================  ==========================
