@@ -129,8 +129,8 @@ delay-line reads and writes) is free to use any cycles of the pass as long
 as ``d`` is registered at pass cycle 128 and every write of pass ``f``
 completes before pass ``f + 1`` reads the same word. The rtl's schedule for
 that work is described in the comments of ``hb_fir_engine``. DL0 is
-single-port and takes 12 writes (8 comb outputs, 4 HB1 outputs) and about
-40 reads a pass, about 52 of the 200 cycles.
+single-port and takes 12 writes (8 comb outputs, 4 HB1 outputs) and 22 or
+24 reads a pass, about 35 of the 200 cycles.
 
 Decimation arithmetic
 ---------------------
@@ -493,6 +493,19 @@ together with its memory enable in a read cycle, so that an idle macro has
 every enable low. A 256x32 macro takes 38 pJ for a write with REN high and
 33 pJ without it.
 
+Accesses a pass, counted over the workload run (``make macro-energy``),
+before and after the power recovery of release 1.2:
+
+==============  ============  =============  ============  =============
+Instance        Reads (1.1)   Writes (1.1)   Reads (1.2)   Writes (1.2)
+==============  ============  =============  ============  =============
+u_cic_mem0/1    136           136            24            24
+u_dl_mem0       38            12             22 or 24      12
+u_dl_mem1/2     14            1              6             1
+u_p_mem0/1      6             4              6             4
+u_wz_mem        4             3.3            4             3.3
+==============  ============  =============  ============  =============
+
 ==============  =================================  ========================
 Instance        Macro                              Use
 ==============  =================================  ========================
@@ -523,6 +536,14 @@ Delay lines
 Three 21-bit slots share a 64-bit word: slot ``q`` lies in word ``q / 3``,
 bits ``21 (q mod 3) + 20`` down to ``21 (q mod 3)``; bit 63 is 0. Every
 sample is written under the bit mask of its own field.
+
+A filter job reads each word of its line once and takes every tap that the
+word holds from the capture register. The taps of a half-band job are
+stepped in order of falling slot, starting with the tap after the newest
+position, so taps that share a word come in adjacent steps. A word is read
+for the first tap that it holds and kept for the others, and no write falls
+inside a job, so a kept word is never stale. FIR taps alternate between
+DL1 and DL2, and each line keeps its own last word.
 
 ==========  =========  =======================================
 Macro       Address    Slots
@@ -662,8 +683,11 @@ cells and the eight memories take 1,662,366 um2, so the core needs
 die height ``H`` solves (1.5 H - 20)(H - 20) = 3,941,632, and the core is
 then rounded up to whole rows (3.78 um) and sites (0.48 um). The outline
 was frozen with the RTL and is given to the floorplan as it stands, so a
-later netlist (548,023 um2 after the APB fix of review row R15) changes
-only the starting utilization (56.1%):
+later netlist changes only the starting utilization: 56.1% after the APB
+fix of review row R15 (548,023 um2), and 57.6% with the CIC bit banks of
+release 1.2 (609,432 um2 of cells, 36,492 cells with buffers). The outline
+check (``make check-outline``) holds the die to the frozen outline and the
+start between 55% and 60%.
 
 ==========  ==================  ====================
 Outline     Width x height      Area
@@ -721,7 +745,14 @@ Clock trees
 -----------
 
 Both trees are built from the south pins. IHP's fanout limit of 8 holds
-on the clock nets too. The SRAM clock pins are taken off clk before the
+on the clock nets too, so sinks are clustered by 8 at most. The trees use
+sg13g2_buf_4 and sg13g2_buf_8 under a sg13g2_buf_16 root: the part of the
+clk tree that switches in every cycle draws about a fifth less than with
+sg13g2_buf_16 among the buffers, within the skew bound of 150 ps. Almost
+every register group has its own clock gate, and the CIC and the filter
+engine each take their clock through one more gate near the root, open in
+pass cycles 0 to 31 and 0 to 135, so their branches stop for the rest of
+the pass. The SRAM clock pins are taken off clk before the
 tree is built and hung on it afterwards, each through two buffers of its
 own, at the tap whose measured arrival is about 0.8 ns ahead of the
 registers (0.79 to 0.84 ns at the slow corner in the routed block). This
@@ -739,8 +770,12 @@ changes were made. The first, for the APB transfer that never ended
 lowers δ to 2^27 (review row R23), at commit 4e51fb1, and is the RTL of
 release 1.1. It entered the routed layout of release 1.0 as a functional
 ECO, so the floorplan, pins, clock tree and placement of release 1.0 stand
-in release 1.1. An RTL change needs a reason from a report, a review or a
-failing test, named in its commit, and the outline stays as it is.
+in release 1.1. The third is the power recovery of release 1.2 (the CIC
+block update, the delay-line reads, the memory enables and the unit clock
+gates, commits a1596f0, dc4b54d and 52f9b9e), which is laid out afresh in the same
+outline, macro places, pins and pin order. An RTL change needs a reason from
+a report, a review or a failing test, named in its commit, and the outline
+stays as it is.
 
 Level
 -----
