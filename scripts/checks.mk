@@ -103,7 +103,7 @@ stage-table:
 
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy)
+	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy fault-macro-access)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
 define expect_failure

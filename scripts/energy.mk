@@ -20,6 +20,7 @@ ENERGY_LIBS    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 ENERGY_SIGNOFF ?=
 ENERGY_REPORT  ?=
 ENERGY_LIMIT   ?=
+ENERGY_ACCESS  ?= tests/probes/macro_access_limits.txt
 
 ENERGY_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ENERGY_MODELS  := $(ENERGY_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -31,12 +32,12 @@ ENERGY_FILES   := $(ENERGY_MODELS) $(ENERGY_RTL) $(ENERGY_BENCH) tests/probes/ma
 ENERGY_LOG     := $(ENERGY_DIR)/simulation.log
 ENERGY_SCRIPT  := python3 scripts/macro_energy.py --libs $(ENERGY_LIBS) \
                   $(if $(ENERGY_SIGNOFF),--signoff $(ENERGY_SIGNOFF)) $(if $(ENERGY_REPORT),--report $(ENERGY_REPORT)) \
-                  $(if $(ENERGY_LIMIT),--limit-mw $(ENERGY_LIMIT))
+                  $(if $(ENERGY_LIMIT),--limit-mw $(ENERGY_LIMIT)) $(if $(ENERGY_ACCESS),--access-limits $(ENERGY_ACCESS))
 
 ENERGY_FAULT     := tests/faults/macro_states_cut.fault
 ENERGY_FAULT_DIR := $(ENERGY_DIR)/faults
 
-.PHONY: macro-energy fault-macro-energy
+.PHONY: macro-energy fault-macro-energy fault-macro-access
 
 # Simulate from a folder whose tests/cases is the case folder, then price the counts
 macro-energy:
@@ -71,6 +72,21 @@ fault-macro-energy:
 	cat $(ENERGY_FAULT_DIR)/bad.txt; \
 	grep -q "cannot parse" $(ENERGY_FAULT_DIR)/bad.txt || { echo "$@: FAIL the script failed for another reason"; exit 1; }; \
 	echo "$@: the script failed as it must"
+
+# The RTL with the DL0 enable held at 1 must break the access limits
+ENERGY_ACCESS_FAULT := tests/faults/dl0_enable_stuck.patch
+fault-macro-access:
+	@rm -rf $(ENERGY_FAULT_DIR)/tree && mkdir -p $(ENERGY_FAULT_DIR)/tree
+	git archive HEAD rtl design.json tb tests/cases | tar -x -C $(ENERGY_FAULT_DIR)/tree
+	cd $(ENERGY_FAULT_DIR)/tree && git apply $(abspath $(ENERGY_ACCESS_FAULT))
+	@log=$(ENERGY_FAULT_DIR)/access.log; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory macro-energy ENERGY_TREE=$(ENERGY_FAULT_DIR)/tree \
+	    ENERGY_DIR=$(ENERGY_FAULT_DIR)/access > $$log 2>&1; then \
+	    tail -5 $$log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep -E "FAIL" $$log | head -3; \
+	grep -q "accesses over the limits: u_dl_mem0" $$log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed as it must"
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(energy_previous_goal)

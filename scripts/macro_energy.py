@@ -347,6 +347,29 @@ def port_energy(powers, path, port, counts, toggles, cycles):
     return result, duties
 
 
+def read_limits(path):
+    limits = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        text = line.split("#")[0].split()
+        if not text:
+            continue
+        try:
+            instance, reads, writes = text[0], float(text[1]), float(text[2])
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: cannot parse: {line}")
+        if instance not in MACROS or len(text) != 3:
+            fail(f"{path}:{number}: cannot parse: {line}")
+        limits[instance] = (reads, writes)
+    for instance in MACROS:
+        if instance not in limits:
+            fail(f"{path}: no limits for {instance}")
+    return limits
+
+
 def read_signoff(path):
     figures = {}
     try:
@@ -373,12 +396,14 @@ def main():
     parser.add_argument("--signoff", help="per-instance power table of the sign-off run, to set beside")
     parser.add_argument("--report", help="report.json of the same sign-off run, for its total with the macros replaced")
     parser.add_argument("--limit-mw", type=float, help="fail when that total exceeds this many mW")
+    parser.add_argument("--access-limits", help="file of 'instance reads writes', the most accesses a pass of each macro")
     arguments = parser.parse_args()
     if (arguments.report or arguments.limit_mw is not None) and not arguments.signoff:
         fail("--report and --limit-mw need --signoff")
     if arguments.limit_mw is not None and not arguments.report:
         fail("--limit-mw needs --report")
 
+    limits = read_limits(arguments.access_limits) if arguments.access_limits else None
     states, toggles, cycles, passes = read_counts(arguments.log)
     signoff = read_signoff(arguments.signoff) if arguments.signoff else None
     libraries = {cell: read_cell(arguments.libs, cell) for cell in sorted({cell for cell, _ in MACROS.values()})}
@@ -455,6 +480,21 @@ def main():
     for instance, total in figures.items():
         print(f"{instance:<12}{total['reads'] / passes:>10.2f}{total['writes'] / passes:>10.2f}"
               f"{total['idle'] / passes:>10.2f}{total['init']:>13d}{(total['writes'] - total['init']) / passes:>13.2f}")
+
+    # Accesses a pass against the limits, initialization writes aside
+    if limits:
+        over = []
+        for instance, total in figures.items():
+            reads = total["reads"] / passes
+            writes = (total["writes"] - total["init"]) / passes
+            idle = total["idle"] / passes
+            most_reads, most_writes = limits[instance]
+            if reads > most_reads + 0.005 or writes > most_writes + 0.005 or idle > 0:
+                over.append(f"{instance} {reads:.2f} reads, {writes:.2f} writes and {idle:.2f} idle enables a pass "
+                            f"(at most {most_reads:g} and {most_writes:g})")
+        if over:
+            fail("accesses over the limits: " + "; ".join(over))
+        print(f"accesses a pass within the limits of {arguments.access_limits}")
 
     # Sign-off total with the macros' internal power taken from the joint states
     if arguments.report:
