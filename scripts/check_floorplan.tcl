@@ -47,7 +47,9 @@ set core_y1 [expr {[um [$die yMax]] - $margin_y}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 puts [format "checking %s: die %.2f x %.2f um" $def_file [um [$die dx]] [um [$die dy]]]
 
-# Outline and utilization
+# Outline and utilization. The outline was sized at core_utilization and frozen; the CIC bit banks of
+# release 1.2 took the start to about 57.6%, and 60% still leaves the placer room at the memory channels.
+set max_start_utilization 0.60
 set problems {}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $die_aspect) > 0.01 * $die_aspect} {
@@ -77,11 +79,15 @@ if {$synth_area eq ""} {
 } else {
     set start [expr {($synth_area + $macro_area) / $core_area}]
     puts [format "     starting utilization %.1f%%, placed %.1f%%" [expr {100 * $start}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-    if {abs($start - $core_utilization) > 0.005} {
-        lappend problems [format "starting utilization %.3f, not %.2f" $start $core_utilization]
+    if {$start < $core_utilization - 0.01 || $start > $max_start_utilization} {
+        lappend problems [format "starting utilization %.3f, not %.2f to %.2f" $start \
+            [expr {$core_utilization - 0.01}] $max_start_utilization]
     }
 }
-verdict "outline 1.5:1 at 56% starting utilization" $problems
+if {abs([um [$die dx]] - [lindex $frozen_die 0]) > 0.005 || abs([um [$die dy]] - [lindex $frozen_die 1]) > 0.005} {
+    lappend problems [format "die %.2f x %.2f um, not the frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] {*}$frozen_die]
+}
+verdict "frozen outline 1.5:1, starting utilization 55% to 60%" $problems
 
 # Macros, orientations and strips
 set problems {}
