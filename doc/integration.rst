@@ -85,17 +85,19 @@ register mean, which is also the reference of the port budgets above.
 ======  =====  ==================================  ==========================  ============
 Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
 ======  =====  ==================================  ==========================  ============
-slow    clk    1.464 / 1.689 / 1.626               0.816 / 0.917               25.1
-slow    pclk   1.254 / 1.298 / 1.291               none                        29.2
-fast    clk    0.689 / 0.768 / 0.741               0.376 / 0.431               27.5
-fast    pclk   0.560 / 0.588 / 0.584               none                        31.6
+slow    clk    1.982 / 2.180 / 2.094               1.179 / 1.334               25.7
+slow    pclk   1.327 / 1.362 / 1.355               none                        17.9
+fast    clk    0.855 / 0.957 / 0.902               0.513 / 0.578               28.0
+fast    pclk   0.588 / 0.608 / 0.604               none                        20.3
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
 were measured by ``make clock-figures`` on the routed block of the
-release 1.1 run (README, Status). The clock tree is that of release 1.0,
-and only the fast corner's latest register moved, by 2 ps.
+release 1.2 run (README, Status). The tree of release 1.2 is new and about
+0.47 ns later at the slow corner than that of releases 1.0 and 1.1,
+because it uses smaller buffers and the CIC and the filter engine sit
+behind one more clock gate.
 
 Power
 -----
@@ -103,7 +105,7 @@ Power
 The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
 pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured 0.105 % (1.26 mV) at 19.40 mW with the grid fed over all
+sign-off measured 0.114 % (1.37 mV) at 7.78 mW with the grid fed over all
 its TopMetal1 straps, so nearly the whole 3% is left to the chip's grid
 down to the straps.
 
@@ -113,9 +115,9 @@ Test
 ``test_mode`` = 1 bypasses both reset synchronizers. For scan shift, set
 ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``pclk`` at 20 MHz
 at most. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with
-695 flip-flops in chains 0 and 1 and 694 in chains 2 to 7. Chain 7 ends in
+818 flip-flops in chains 0 to 5 and 817 in chains 6 and 7. Chain 7 ends in
 the 76 pclk flip-flops, behind the lockup latch ``u_scan_lockup``
-(sg13g2_dllrq_1, placed at x = 2395.2 um, y = 370.4 um, by the APB
+(sg13g2_dllrq_1, placed at x = 2382.2 um, y = 370.4 um, by the APB
 slave), so ``scan_out[7]`` is timed on pclk. Memory enables are held low
 during shift, so the memories keep their contents.
 
@@ -127,9 +129,9 @@ which can fill Metal1 to TopMetal1 inside the block's outline where the
 merged GDS leaves room, and TopMetal2 over the whole block, which the
 block does not use. As an estimate, not a measurement, fill adds up to 10%
 to the wire capacitance of the signal nets, which lengthens the worst
-setup path by about 0.3 ns at the slow corner, against a slack of 1.421
+setup path by about 0.3 ns at the slow corner, against a slack of 1.585
 ns. Hold paths only become slower, but fill beside the clock tree can
-shift the skew by some picoseconds against a hold slack of 0.064 ns, so
+shift the skew by some picoseconds against a hold slack of 0.059 ns, so
 run the chip's timing with the block's SPEF after fill.
 
 The LEF carries antenna data for the chip router: the gate area on 108
@@ -153,6 +155,9 @@ session with only its own corner loaded. The SRAM timing in them comes from
 the kit's SRAM views. The SDC names internal pins and cells, so it serves
 with the netlist, not with the Liberty models at the chip level.
 
-Release 1.1 changes only the canceller's δ, by 39 gates added to the
-routed release 1.0. Its LEF equals release 1.0's, so a chip floorplan made
-with release 1.0 stands. The Liberty models differ by a few picoseconds.
+Release 1.2 is a new layout in the same outline, with every pin in the
+same place, so a chip floorplan made with release 1.0 or 1.1 stands. Its
+LEF differs from release 1.1's only in the pins' antenna data. The Liberty
+models change with the new clock tree, whose insertion delay is about
+0.5 ns longer at the slow corner (table above), so time the chip again with
+the new views.
