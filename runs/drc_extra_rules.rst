@@ -10,13 +10,17 @@ differs only in ``[decks] extra_rules = true``::
    signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/drc_extra1
    signoff run build/extra/zapateado_dec_r8.toml --only drc --out build/signoff/drc_extra2
    signoff run build/extra/zapateado_dec_r11.toml --only drc --out build/signoff/drc_extra_r11
+   signoff run build/extra/zapateado_dec_r12.toml --only drc --out build/signoff/drc_extra_r12
 
 The first run read the GDS of the layout signed off at 8d76d0c, the second
 a copy of the final GDS of the layout of 6b6e333. The fresh-clone sign-off
 of 11400aa rebuilt that GDS with the same SHA-256 (632a6e107cf1c393...),
 which is the GDS of release 1.0. The third run read a copy of the GDS of
 release 1.1 (SHA-256 e3ceb23bf219..., the same in both fresh-clone runs of
-release 1.1) and took 4,864 s beside those runs.
+release 1.1) and took 4,864 s beside those runs. The fourth read a copy of
+the GDS of release 1.2 (SHA-256 65b8bf9fe6a7..., the same in the working
+copy's layout and the fresh-clone run of 8df4290) and took 4,551 s beside
+that run.
 
 Results
 -------
@@ -28,6 +32,7 @@ layout4 (main rules)   6b6e333                590                    0
 drc_extra1             8d76d0c                862                    0
 drc_extra2             6b6e333                862                    0
 drc_extra_r11          release 1.1            862                    0
+drc_extra_r12          release 1.2            862                    0
 =====================  =====================  =====================  ==============
 
 The extra rules are the 272 rules that the run with them adds to the 590

@@ -92,6 +92,24 @@ just written::
    SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
+Commit b10c357 adds that ``runs/signoff.csv`` and records only. On a
+fresh clone of it, ``make -j2 signoff THREADS=8`` and then ``signoff run
+signoff/zapateado_dec.toml --release --out build/signoff/release`` gave,
+in 34 and 24 minutes::
+
+   SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
+   base: PASS 5 items equal the record
+   5 passed, 0 failed
+   with the macros at their joint states (6.223 mW): 13.092 mW
+
+   SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
+
+with the same GDS and DEF as before (65b8bf9fe6a7..., d9ab792a6975...).
+The kit's extra DRC rules, outside the whole sign-off, were run on their
+own on that GDS: 862 rules, no marker (*The kit's extra DRC rules*).
+``bash .ci/run`` passed on a clean clone of b10c357, 12 steps of 12, in
+17 minutes.
+
 Power
 -----
 

@@ -55,5 +55,6 @@ signoff_closure,3,signoff,slow,41187,697510,2436.96,1617.84,59.9,1.421,0.000,0.0
 release_1_0,3,signoff,slow,41187,697510,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,release_1_0.rst
 release_1_1_eco,3,eco,slow,41226,697849,2436.96,1617.84,,1.421,0.000,0.072,0.000,0,0,release_1_1_eco.rst
 release_1_1,3,signoff,slow,41226,697849,2436.96,1617.84,59.9,1.421,0.000,0.064,0.000,0,0,release_1_1.rst
-r12_block_update,3,signoff,slow,44712,779524,2436.96,1617.84,61.9,1.539,0.000,0.038,0.000,0,0,release_1_2.rst
-r12_layout,3,signoff,slow,44217,780477,2436.96,1617.84,62.0,1.585,0.000,0.059,0.000,0,0,release_1_2.rst
+r12_block_update,3,signoff,slow,44712,779524,2436.96,1617.84,61.9,1.539,0.000,0.038,0.000,,0,release_1_2.rst
+r12_layout,3,signoff,slow,44217,780477,2436.96,1617.84,62.0,1.585,0.000,0.059,0.000,9,0,release_1_2.rst
+release_1_2,3,signoff,slow,44217,780477,2436.96,1617.84,62.0,1.585,0.000,0.059,0.000,9,0,release_1_2.rst
