@@ -182,7 +182,7 @@ R29           After a reset the banks hold old vectors, and a  serious     A val
               passes from f fails too, because f wraps at                  Block update).                                       cic_bank_flags_ignored
               2048 and pass 2048 would drop the bits of
               passes 2041 to 2047.
-R30           The saving was estimated by scaling the CIC      serious     B = 8, and each lever measured on its own: the       runs/power_release_1_2.rst;
+R30           The saving was estimated by scaling the CIC      serious     B = 8, and each lever measured on its own: the       runs/release_1_2.rst;
               pair's power with the access count, without the              sign-off power check before and after, and the       sign-off goal power_mw;
               access energies. Read consistently, B = 4                    project's own count of the macros' joint pin         make macro-energy
               leaves the total at or above 15.5 mW, and the                states.
@@ -193,10 +193,10 @@ R31           Eight banks were counted as seven: with seven,   minor       Eight
               updated in pass f still need.                                always comes from the pass vector.
 R32           Choosing the clock tree's cluster size by power  minor       The tree keeps clusters of 8 at most; the buffers    sign-off electrical and
               tends to 12 or 16 sinks a buffer, which meets                were chosen from the trunk's power at placement      clocks;
-              the slew limit but breaks the library's fanout               within the slew and skew limits.                     runs/power_release_1_2.rst
+              the slew limit but breaks the library's fanout               within the slew and skew limits.                     runs/clock_tree_r12.rst
               limit of 8.
 R33           The sign-off's power engine evaluates a macro's  moderate    None in the design. The project's own count of the   make macro-energy;
-              state-dependent energy from the duties of MEN,               joint pin states in the workload run gives the       runs/power_release_1_2.rst
+              state-dependent energy from the duties of MEN,               joint pin states in the workload run gives the       runs/release_1_2.rst
               WEN and REN as if they were independent, so a                macros' power beside the sign-off figure, and the
               read enable at duty d is charged about d x d.                release record states both.
               Release 1.1's macros were charged 2.9 mW less
