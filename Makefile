@@ -18,7 +18,7 @@ export FLOW_SHIFT_SDC := $(abspath $(SHIFT_SDC))
 export MUL_LANES
 
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
-STAGES := floorplan scan_swap power_grid global_place scan_stitch place
+STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
@@ -37,6 +37,7 @@ $(FLOW_DIR)/stamps/synth.sum: STAMP_INPUTS = $(RTL_FILES) tools/synth.tcl tools/
 $(FLOW_DIR)/stamps/floorplan.sum: STAMP_INPUTS = flow/floorplan.tcl $(COMMON)
 $(FLOW_DIR)/stamps/scan_swap.sum: STAMP_INPUTS = flow/scan_swap.tcl $(COMMON)
 $(FLOW_DIR)/stamps/power_grid.sum: STAMP_INPUTS = flow/power_grid.tcl $(COMMON)
+$(FLOW_DIR)/stamps/spares.sum: STAMP_INPUTS = flow/spares.tcl flow/channels.tcl $(COMMON)
 $(FLOW_DIR)/stamps/global_place.sum: STAMP_INPUTS = flow/global_place.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/scan_stitch.sum: STAMP_INPUTS = flow/scan_stitch.tcl $(COMMON)
 $(FLOW_DIR)/stamps/place.sum: STAMP_INPUTS = flow/place.tcl flow/check_stage.tcl $(COMMON)
@@ -69,6 +70,7 @@ flow: place
 floorplan:    $(FLOW_DIR)/floorplan.odb
 scan_swap:    $(FLOW_DIR)/scan_swap.odb
 power_grid:   $(FLOW_DIR)/power_grid.odb
+spares:       $(FLOW_DIR)/spares.odb
 global_place: $(FLOW_DIR)/global_place.odb
 scan_stitch:  $(FLOW_DIR)/scan_stitch.odb
 place:        $(FLOW_DIR)/place.odb
@@ -76,14 +78,15 @@ place:        $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth/synth.v $(FLOW_DIR)/stamps/floorplan.sum
 $(FLOW_DIR)/scan_swap.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/stamps/scan_swap.sum
 $(FLOW_DIR)/power_grid.odb: $(FLOW_DIR)/scan_swap.odb $(FLOW_DIR)/stamps/power_grid.sum
-$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/power_grid.odb $(FLOW_DIR)/stamps/global_place.sum
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/power_grid.odb $(FLOW_DIR)/stamps/spares.sum
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/spares.odb $(FLOW_DIR)/stamps/global_place.sum
 $(FLOW_DIR)/scan_stitch.odb: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/stamps/scan_stitch.sum
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan_stitch.odb $(FLOW_DIR)/stamps/place.sum
 
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(STAGES))): $(FLOW_DIR)/%.odb:
 	@echo "stage $*"
 	$(PNR) flow/$*.tcl $(PNR_LOG)
-	@grep -E "^(FAIL|saved stage|stage checks|worst slack|chain lengths|swapped)" $(FLOW_DIR)/$*.log || true
+	@grep -E "^(FAIL|saved stage|stage checks|worst slack|chain lengths|swapped|spare )" $(FLOW_DIR)/$*.log || true
 
 # Clock tree, routing and the final database
 route: final
@@ -164,7 +167,7 @@ VIEWS_DIR := build/views
 VIEW_CORNERS := slow fast
 VIEW_DEF := $(LAYOUT_DIR)/final.def
 include scripts/views.mk
-views: $(VIEWS_DIR)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+views: $(VIEWS_DIR)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(DESIGN)_spares.txt
 	@$(MAKE) --no-print-directory check-views
 $(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
@@ -172,6 +175,9 @@ $(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).views.sdc flow/views.tcl
 	FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN).views.sdc) \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(VIEW_DEF) scripts/spare_list.py
+	mkdir -p $(VIEWS_DIR)
+	python3 scripts/spare_list.py --def $(VIEW_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $(LAYOUT_DIR)/final.gds $@

@@ -182,6 +182,26 @@ if {$core_width >= $north_width} {
     lassign $location(u_dl_mem1) x y
     create_blockage -region [list [expr {$x + $width(u_dl_mem1)}] $y [lindex $location(u_dl_mem2) 0] [expr {$y + $height(u_dl_mem1)}]]
 }
+# Keep cells out of the mouth of the channel between u_p_mem1 and u_wz_mem, and along u_wz_mem's west edge
+# around its north-west corner, where the channel's wires turn north. Cells there carried nets across
+# the mouth and left its gcells one track over capacity (specification, section Floorplan, Channel mouth).
+lassign $location(u_p_mem1) p1_x p1_y
+lassign $location(u_wz_mem) wz_x wz_y
+set mouth_x [expr {max($p1_x, $wz_x)}]
+set mouth [list [expr {$mouth_x - $mouth_depth}] [expr {$p1_y + $height(u_p_mem1)}] \
+    [expr {$mouth_x + $mouth_depth}] [expr {$wz_y + $height(u_wz_mem) + $mouth_depth}]]
+create_blockage -region $mouth
+puts [format "channel mouth kept free: %.2f %.2f %.2f %.2f" {*}$mouth]
+
+# Keep cells out of the mouths at the east end of the comb-state pair in the same way: the comb gap and
+# the band above u_cic_mem0 open only there, and the wires of both turn around the pair's east end.
+lassign $location(u_cic_mem1) cic1_x cic1_y
+set pair_x [expr {$cic1_x + $width(u_cic_mem1)}]
+set pair_mouth [list [expr {$pair_x - $mouth_depth}] [expr {$cic1_y - $mouth_depth}] \
+    [expr {$pair_x + $mouth_depth}] [expr {[lindex $location(u_dl_mem0) 1] - $macro_halo}]]
+create_blockage -region $pair_mouth
+puts [format "comb pair mouth kept free: %.2f %.2f %.2f %.2f" {*}$pair_mouth]
+
 # End the rows short of every memory: wells closer than 5 um at a side, or 2.5 um above or below, break the kit's well rules
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo_y -row_min_width 15
 

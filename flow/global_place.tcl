@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage power_grid
+open_stage spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -density $place_density -timing_driven -routability_driven

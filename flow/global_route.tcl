@@ -12,8 +12,24 @@ foreach {layer share} $route_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 
-# Stop here if any overflow is left, since detailed routing would not converge
+# Stop here if any gcell edge is left over its capacity, reserve included. The router writes its report
+# only when there is congestion, so an old one is removed first.
+proc check_overflow {when} {
+    set report $::flow_dir/congestion.rpt
+    set edges 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set edges [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "figure overflow $when edges $edges"
+    if {$edges > 0} {
+        error "global route left $edges gcell edges over capacity $when (see $report)"
+    }
+}
+file delete -force $flow_dir/congestion.rpt
 global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt -verbose
+check_overflow first
 
 # Time on the global routes, with the constraints read again on these parasitics
 estimate_parasitics -global_routing
@@ -30,6 +46,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 }
 detailed_placement
 global_route -end_incremental
+check_overflow incremental
 estimate_parasitics -global_routing
 
 report_checks -path_delay max -group_path_count 10 -format end -digits 3

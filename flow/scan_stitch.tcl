@@ -47,6 +47,8 @@ proc net_of {iterm name} {
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    # Spare flip-flops stay out of the chains, with their inputs on tie cells
+    if {[string match "$spare_prefix*" [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set domain [clock_port [$inst findITerm CLK]]
     dict set flops $inst [list $domain $x $y]
@@ -153,9 +155,63 @@ proc serpentine {units columns} {
     return $ordered
 }
 
-set main_units   [units_of clk]
+# Take the flops of the channel between u_p_mem1 and u_wz_mem out of the columns, and stitch them as one
+# loop that leaves and returns at the mouth. In the columns, each chain that passed the channel ran a link
+# past u_wz_mem through the 10 um margin east of it, which is the channel's only other way out.
+proc macro_box {wrapper} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq "$wrapper.u_mem"} {
+            return [$inst getBBox]
+        }
+    }
+    error "no macro found in $wrapper"
+}
+set p1_box [macro_box u_p_mem1]
+set wz_box [macro_box u_wz_mem]
+set channel_x0  [$p1_box xMin]
+set channel_y0  [$p1_box yMax]
+set channel_y1  [$wz_box yMin]
+set channel_mid [expr {($channel_y0 + $channel_y1) / 2}]
+set main_units  {}
+set east_units  {}
+set west_units  {}
+foreach unit [units_of clk] {
+    lassign $unit x y
+    if {$x < $channel_x0 || $y < $channel_y0 || $y >= $channel_y1} {
+        lappend main_units $unit
+    } elseif {$y < $channel_mid} {
+        lappend east_units [list $x [lindex $unit 2]]
+    } else {
+        lappend west_units [list [expr {-$x}] [lindex $unit 2]]
+    }
+}
+set channel_order {}
+foreach item [concat [lsort -real -index 0 $east_units] [lsort -real -index 0 $west_units]] {
+    lappend channel_order {*}[lindex $item 1]
+}
+puts "channel flops stitched as one loop: [llength $channel_order]"
+
 set apb_units    [units_of pclk]
 set main_order   [serpentine $main_units [expr {2 * $scan_chains}]]
+
+# Join the loop after the flop nearest to the mouth
+if {[llength $channel_order]} {
+    set best 0
+    set best_distance 1e18
+    for {set i 0} {$i < [llength $main_order]} {incr i} {
+        lassign [lrange [dict get $flops [lindex $main_order $i]] 1 2] x y
+        set distance [expr {abs($x - $channel_x0) + abs($y - $channel_mid)}]
+        if {$distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+    }
+    while {[dict exists $follower [lindex $main_order $best]] &&
+           [lindex $main_order $best+1] eq [dict get $follower [lindex $main_order $best]]} {
+        incr best
+    }
+    set main_order [linsert $main_order [expr {$best + 1}] {*}$channel_order]
+}
 set apb_order    [serpentine $apb_units 2]
 set total [expr {[llength $main_order] + [llength $apb_order]}]
 if {$total != [dict size $flops]} {

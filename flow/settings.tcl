@@ -46,6 +46,8 @@ set pin_hor_layer     Metal3
 set pin_ver_layer     Metal2
 set pin_pitch         3.36
 set south_pin_pitch   5.76
+# Cells are kept out of the channel mouths this far on each side of the memories' inner edge line
+set mouth_depth       57.6
 
 # Power grid
 set rail_width        0.44
@@ -56,6 +58,30 @@ set top_strap_width   4.0
 set top_strap_pitch   80.0
 set macro_strap_width 2.2
 set macro_strap_pitch 20.0
+
+# Spare cells (specification, section Floorplan, spare cells). A group is two abutted rows:
+# the flip-flops with their tie cells, and the gates with theirs, each row with an antenna diode
+# that a metal-only change can join to a long wire. Each tie cell drives the inputs of the cells
+# next to it, at most spare_tie_fanout of them.
+set spare_prefix      spare_
+set spare_rows {
+    {sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_sdfrbpq_1 sg13g2_antennanp}
+    {sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_tielo sg13g2_a21oi_1 sg13g2_o21ai_1
+     sg13g2_tielo sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_tielo sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_nor2_1
+     sg13g2_tielo sg13g2_inv_1 sg13g2_inv_1 sg13g2_antennanp}
+}
+set spare_tie_cell    sg13g2_tielo
+set spare_tie_fanout  7
+# Groups stand on a diamond lattice: rows of groups spare_radius apart, groups twice that apart in a row,
+# alternate rows shifted by spare_radius, so that no point is farther than spare_radius (Manhattan)
+# from a lattice point. A point in a keep-out moves to the nearest legal place within half the radius.
+set spare_radius      190.0
+# The bound that the floorplan check holds, from the logic cells outside the macro channels to the nearest group
+set spare_reach       200.0
+# Groups the floorplan gives, held by the spare stage and the floorplan check
+set spare_groups      49
+# Gaps between macros narrower than this are macro channels, kept free of groups
+set macro_channel_gap 150.0
 
 # Placement
 set signal_layers     Metal2-Metal5

@@ -10,3 +10,7 @@ source $::env(FAULT_SCRIPT)
 
 write_db $::env(FAULT_OUTPUT)
 puts "fault: written to $::env(FAULT_OUTPUT)"
+if {[info exists ::env(FAULT_DEF)]} {
+    write_def $::env(FAULT_DEF)
+    puts "fault: written to $::env(FAULT_DEF)"
+}

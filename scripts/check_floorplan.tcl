@@ -319,7 +319,9 @@ set problems {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $scan_masters} {
+    if {[string match "$spare_prefix*" [$inst getName]]} {
+        continue
+    } elseif {$master in $scan_masters} {
         dict set flops [$inst getName] 0
     } elseif {[dict exists $scan_cells $master]} {
         lappend problems "[$inst getName] is no scan flop"
@@ -417,6 +419,7 @@ set fanout_limit 8
 foreach inst [$block getInsts] {
     set sce [$inst findITerm SCE]
     if {$sce eq "NULL" || [[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match "$spare_prefix*" [$inst getName]]} continue
     set net [$sce getNet]
     set inversions 0
     while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $inversions < 40} {
@@ -451,6 +454,139 @@ foreach net [$block getNets] {
     }
 }
 verdict "scan chains, lockup latch and scan enable tree" $problems
+
+# Spare cells: the planned groups, each with the full mix, placed FIXED, inputs on its own tie cells,
+# outputs open, off every clock net, and within reach of every logic cell outside the macro channels
+source $root/flow/channels.tcl
+set problems {}
+set mix {}
+foreach row_cells $spare_rows {
+    foreach master $row_cells {
+        dict incr mix $master
+    }
+}
+set groups {}
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "$spare_prefix*" $name]} continue
+    if {![regexp "^(${spare_prefix}g\\d+)_r\\d+_" $name - group]} {
+        lappend problems "$name has no group in its name"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    dict lappend groups $group $inst
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        lappend problems "$name is [$inst getPlacementStatus], not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$master ne $spare_tie_cell && $net ne "NULL"} {
+                lappend problems "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+            continue
+        }
+        set tied 0
+        if {$net ne "NULL"} {
+            if {[dict exists $clock_nets [$net getName]]} {
+                lappend problems "$name/[[$iterm getMTerm] getName] loads the clock net [$net getName]"
+            }
+            foreach other [$net getITerms] {
+                set driver [$other getInst]
+                if {[$other isOutputSignal] && [[$driver getMaster] getName] eq $spare_tie_cell &&
+                    [string match "${group}_*" [$driver getName]]} {
+                    set tied 1
+                }
+            }
+        }
+        if {!$tied} {
+            lappend problems "$name/[[$iterm getMTerm] getName] is not tied by a tie cell of its group"
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![string match "$spare_prefix*" [$net getName]]} continue
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $spare_tie_fanout} {
+        lappend problems "tie net [$net getName] has $loads loads, over $spare_tie_fanout"
+    }
+}
+if {[dict size $groups] != $spare_groups} {
+    lappend problems "found [dict size $groups] spare groups, not $spare_groups"
+}
+set centres {}
+dict for {group members} $groups {
+    set found {}
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    foreach inst $members {
+        dict incr found [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [um [$box xMin]])}]
+        set y0 [expr {min($y0, [um [$box yMin]])}]
+        set x1 [expr {max($x1, [um [$box xMax]])}]
+        set y1 [expr {max($y1, [um [$box yMax]])}]
+    }
+    foreach master [lsort -unique [concat [dict keys $mix] [dict keys $found]]] {
+        set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+        set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+        if {$want != $have} {
+            lappend problems "$group has $have $master, not $want"
+        }
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Distance from each logic cell to the nearest group centre
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+set channels [macro_channels $macros [list $core_x0 $core_y0 $core_x1 $core_y1]]
+set worst 0.0
+set worst_cell ""
+set channel_cells 0
+set channel_worst 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [string match "$spare_prefix*" $name] || [string match "sg13g2_fill*" [$master getName]] ||
+        [string match "sg13g2_decap*" [$master getName]] || [string match "sg13g2_antenna*" [$master getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+    set nearest 1e9
+    foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y))}]
+    }
+    if {[in_channel $x $y $channels]} {
+        incr channel_cells
+        set channel_worst [expr {max($channel_worst, $nearest)}]
+    } elseif {$nearest > $worst} {
+        set worst $nearest
+        set worst_cell $name
+    }
+}
+if {$worst > $spare_reach} {
+    lappend problems [format "logic cell %s lies %.1f um from the nearest spare group, over %.1f um" $worst_cell $worst $spare_reach]
+}
+puts [format "     %d spare groups; farthest logic cell outside the macro channels %.1f um from a group (%s)" \
+    [dict size $groups] $worst $worst_cell]
+puts [format "     %d logic cells in the macro channels, the farthest %.1f um from a group" $channel_cells $channel_worst]
+verdict "spare cells: count, mix, ties, open outputs, no clock load and reach" $problems
 
 # Routing layers
 set problems {}

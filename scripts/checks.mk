@@ -28,8 +28,8 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table
-.PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table
+.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table spare-reach
+.PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table
 
 # run_steps NAME,STEPS: run every step and count the results
 define run_steps
@@ -103,7 +103,7 @@ stage-table:
 
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy fault-macro-access)
+	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy fault-macro-access)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
 define expect_failure
@@ -143,6 +143,21 @@ fault-stage-table:
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/apply_fault.py tests/faults/stage_names_lost.fault $(STAGE_LAYOUT) $(FAULT_DIR)/layout.def
 	$(call expect_failure,stage-table STAGE_DEF=$(FAULT_DIR)/layout.def CHECK_DIR=$(FAULT_DIR),stages without timed registers)
+
+# Floorplan check on a copy of the placed layout with one spare group taken out
+fault-check-floorplan:
+	@mkdir -p $(FAULT_DIR)
+	@FAULT_INPUT=$(FLOW_DIR)/place.odb FAULT_SCRIPT=tests/faults/spare_group_missing.tcl FAULT_OUTPUT=$(FAULT_DIR)/place.odb \
+	FAULT_DEF=$(FAULT_DIR)/place.def $(PNR) scripts/apply_db_fault.tcl > $(FAULT_DIR)/apply_spares.log 2>&1 \
+	    || { tail -5 $(FAULT_DIR)/apply_spares.log; exit 1; }
+	$(call expect_failure,check-floorplan CHECK_DEF=$(FAULT_DIR)/place.def,found 45 spare groups)
+
+# Distance to a spare group against the delay a fix may add at the slow corner, from release 1.2's slacks
+SPARE_WORST_SLACK ?= 1.585
+SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xnor2_1
+spare-reach:
+	python3 scripts/spare_reach.py --lib $(LIB_SLOW) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    --cells $(SPARE_GATES) --flops sg13g2_sdfrbpq_1 --stage-table doc/stage_table.rst --worst-slack $(SPARE_WORST_SLACK)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(checks_previous_goal)

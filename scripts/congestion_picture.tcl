@@ -16,8 +16,9 @@ foreach {layer share} $route_adjustments {
 }
 global_route -allow_congestion
 
-# Draw the vertical usage over the cells, since the overflow was on vertical edges
-gui::set_heatmap Routing Direction VERTICAL
+# Draw the usage of one direction over the cells (CONGESTION_DIRECTION, vertical unless given)
+set direction [expr {[info exists ::env(CONGESTION_DIRECTION)] ? $::env(CONGESTION_DIRECTION) : "VERTICAL"}]
+gui::set_heatmap Routing Direction $direction
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing Alpha 230
 set options {}

@@ -12,6 +12,7 @@ LOCKUP_CELL = "sg13g2_dllrq_1"
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTER_PREFIX = "sg13g2_inv_"
 SCAN_FLOP_PREFIXES = ("sg13g2_sdfrbpq_", "sg13g2_sdfrbp_")
+SPARE_PREFIX = "spare_"
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 NET = rf"(?:{IDENTIFIER}\s*(?:\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+)"
@@ -149,7 +150,9 @@ def main():
     print(f"scan chains: reading {arguments.netlist}")
     cells, loads, aliases, resolve = read_netlist(arguments.netlist, arguments.top)
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith(SCAN_FLOP_PREFIXES)}
-    print(f"scan chains: {len(cells)} cells, {len(scan_flops)} scan flops")
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    scan_flops -= spares
+    print(f"scan chains: {len(cells)} cells, {len(scan_flops)} scan flops, {len(spares)} spare flip-flops left out")
 
     # Trace every chain from its input to its output
     lengths = []
@@ -162,7 +165,10 @@ def main():
         lengths.append(len(members))
         print(f"scan chains: chain {chain} length {len(members)}, lockup latches {lockups}, last {members[-1] if members else '-'}")
 
-    # Every scan flop must be in some chain
+    # Every scan flop must be in some chain, and no spare in any
+    stray = spares & chained
+    if stray:
+        sys.exit(f"scan chains: {len(stray)} spare flip-flops are in a chain, for example {sorted(stray)[0]}")
     missing = scan_flops - chained
     if missing:
         sys.exit(f"scan chains: {len(missing)} scan flops are in no chain, for example {sorted(missing)[0]}")

@@ -17,7 +17,9 @@ GROUPS = [
     ("FIR", (60, 200, 220), ("u_dec", "u_dl_mem0", "u_dl_mem1", "u_dl_mem2")),
     ("canceller", (240, 140, 40), ("u_rls", "u_p_mem0", "u_p_mem1", "u_wz_mem")),
     ("output and registers", (220, 80, 200), ("u_out", "u_regs", "u_apb", "u_init", "u_rst_clk", "u_rst_pclk")),
+    ("spare cells", (255, 255, 255), ()),
 ]
+SPARE_PREFIX = "spare_"
 UNPLACED = (150, 150, 150)
 BACKGROUND = (16, 16, 20)
 MACRO_FILL = (95, 95, 105)
@@ -88,6 +90,8 @@ def read_def(path):
 
 
 def group_of(name):
+    if name.startswith(SPARE_PREFIX):
+        return len(GROUPS) - 1
     prefix = name.split(".")[0]
     for index, (_, _, prefixes) in enumerate(GROUPS):
         if prefix in prefixes:

@@ -7,7 +7,7 @@ LAYOUT_DIR ?= $(FLOW_DIR)
 VIEW_DEF  ?= $(LAYOUT_DIR)/final.def
 
 VIEWS_FAULT_DIR := $(VIEWS_DIR)/faults
-COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).sdc
+COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN).sdc $(DESIGN)_spares.txt
 CLOCK_FIGURES   := $(VIEWS_DIR)/clock_figures.txt
 
 .PHONY: check-views fault-check-views views-commit clock-figures
