@@ -185,19 +185,19 @@ if {$core_width >= $north_width} {
 # Keep cells out of the mouth of the channel between u_p_mem1 and u_wz_mem, and along u_wz_mem's west edge
 # around its north-west corner, where the channel's wires turn north. Cells there carried nets across
 # the mouth and left its gcells one track over capacity (specification, section Floorplan, Channel mouth).
-lassign $location(u_p_mem1) p1_x p1_y
-lassign $location(u_wz_mem) wz_x wz_y
-set mouth_x [expr {max($p1_x, $wz_x)}]
-set mouth [list [expr {$mouth_x - $mouth_depth}] [expr {$p1_y + $height(u_p_mem1)}] \
-    [expr {$mouth_x + $mouth_depth}] [expr {$wz_y + $height(u_wz_mem) + $mouth_depth}]]
+lassign $location(u_p_mem1) lower_x lower_y
+lassign $location(u_wz_mem) upper_x upper_y
+set mouth_x [expr {max($lower_x, $upper_x)}]
+set mouth [list [expr {$mouth_x - $mouth_depth}] [expr {$lower_y + $height(u_p_mem1)}] \
+    [expr {$mouth_x + $mouth_depth}] [expr {$upper_y + $height(u_wz_mem) + $mouth_depth}]]
 create_blockage -region $mouth
 puts [format "channel mouth kept free: %.2f %.2f %.2f %.2f" {*}$mouth]
 
 # Keep cells out of the mouths at the east end of the comb-state pair in the same way: the comb gap and
 # the band above u_cic_mem0 open only there, and the wires of both turn around the pair's east end.
-lassign $location(u_cic_mem1) cic1_x cic1_y
-set pair_x [expr {$cic1_x + $width(u_cic_mem1)}]
-set pair_mouth [list [expr {$pair_x - $mouth_depth}] [expr {$cic1_y - $mouth_depth}] \
+lassign $location(u_cic_mem1) pair_x0 pair_y0
+set pair_x [expr {$pair_x0 + $width(u_cic_mem1)}]
+set pair_mouth [list [expr {$pair_x - $mouth_depth}] [expr {$pair_y0 - $mouth_depth}] \
     [expr {$pair_x + $mouth_depth}] [expr {[lindex $location(u_dl_mem0) 1] - $macro_halo}]]
 create_blockage -region $pair_mouth
 puts [format "comb pair mouth kept free: %.2f %.2f %.2f %.2f" {*}$pair_mouth]

@@ -79,9 +79,10 @@ set spare_radius      190.0
 # The bound that the floorplan check holds, from the logic cells outside the macro channels to the nearest group
 set spare_reach       200.0
 # Groups the floorplan gives, held by the spare stage and the floorplan check
-set spare_groups      49
-# Gaps between macros narrower than this are macro channels, kept free of groups
-set macro_channel_gap 150.0
+set spare_groups      57
+# Gaps narrower than this between macros, or between a macro and the core edge, are macro channels, kept
+# free of groups. The two 120 um gaps, which hold 3,275 logic cells, get groups outside their mouths.
+set macro_channel_gap 100.0
 
 # Placement
 set signal_layers     Metal2-Metal5
