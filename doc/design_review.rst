@@ -203,3 +203,54 @@ R33           The sign-off's power engine evaluates a macro's  moderate    None 
               than their accesses cost, and after the enable
               change of release 1.2 the gap grows.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+Release 1.3 spare cells and channel mouths
+------------------------------------------
+
+The plan of release 1.3's spare cells and channel mouths (specification,
+section Floorplan) was reviewed before the release layout, from the
+requirements and the changed plan alone, with the kit's Liberty and LEF
+files for the arithmetic. R34 to R43 are its findings, with the fix
+taken. R34 was tested against the sign-off's own check.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R34           A spare flip-flop with its clock pin tied low    serious     None needed. The sign-off's constraint check counts  make early (CI); sign-off
+              is an unclocked register pin to OpenSTA's                    0 register clock pins without a clock on the layout  constrained
+              check_setup, and the sign-off's constraint                   with 114 tied spare flip-flops, since a pin held at
+              check must be clean; case analysis, disabled                 a constant has no clock to miss. A clock-tree leaf
+              arcs and false paths leave the warning.                      would cost about 0.22 mW.
+R35           Groups kept out of every gap under 150 um leave  serious     Only gaps under 100 um are macro channels without    make check-floorplan
+              the 120 um gaps without one: capture registers               groups. The two 120 um gaps, with about 3,300 logic  (reach, channel cells)
+              in the channel between u_p_mem1 and u_wz_mem                 cells, take groups outside their mouths: 57 groups
+              lie 459 um or more from a group, over the s0                 instead of 49.
+              reach of 370 um.
+R36           The 200 um bound leaves 15 um to the 215 um      moderate    The specification states the delay model and these   make spare-reach
+              reach: a spare at the group's far end, a tapped              cases. The bound stays: 150 um would take 74
+              net with a far driver and the tapped net's                   groups, 2.7 % of the logic area, over the 1 to 2 %
+              other loads each use up the 0.5 ns reserve.                  planned. Each change is timed by its own sign-off.
+R37           The mouth blockage's relief is not shown: a      moderate    Trial layouts to global route decided the blockages  global route stops on any
+              cell between a fixed pin and logic beyond the                (runs/channel_mouth_r13.rst): the mouth alone left   overflow;
+              mouth keeps its crossing wherever it stands,                 2 edges, at the corner above u_wz_mem and in the     runs/channel_mouth_r13.rst
+              and the 10 um east exit is not sized.                        east margin; the two final blockages and the
+                                                                           channel's scan loop leave 0.
+R38           The plan does not say how equivalence, the       moderate    Measured: the sign-off's equiv, structure,           sign-off; make equiv (CI)
+              structure check, LVS and the power check treat               electrical and power checks pass with the spares
+              the spares' unmatched registers, constant                    in, and so does the placed netlist's equivalence
+              outputs and open pins.                                       proof (release record).
+R39           A spare register joined to an 818-flop chain     minor       The integration notes put a new register on chain 6  integration notes
+              gives 819 against 817.                                       or 7 (817 flip-flops).
+R40           A fix's long new wire on a spare input breaks    minor       Each row carries one sg13g2_antennanp, tied low      make check-floorplan (mix)
+              the antenna ratio (about 226 um on one layer),               like the inputs, which a change joins to the wire.
+              and the full rows leave no room for a diode.
+R41           Figures that do not recompute: spare logic per   minor       Recomputed for the final mix in the specification    specification
+              group, its share of the logic area, and the                  (239.5 of 293.9 um2 a group, 1.7 % and 2.1 %, start
+              starting utilization with the spares.                        58.0 %).
+R42           The 10 um margin east of u_wz_mem is missing     minor       None needed: u_wz_mem stands on the core's east      make check-floorplan
+              from the channel list.                                       edge, and the margin is the die margin outside the
+                                                                           core, where no cell stands.
+R43           The requirements ask that every cell serve the   minor       That rule is the RTL's. The spares are the layout's  spare list view
+              function, and the spares do not.                             provision for metal-only changes, and the
+                                                                           specification and the spare list say so.
+============  ===============================================  ==========  ===================================================  ==========================

@@ -705,7 +705,7 @@ strip, flush with the south-east corner (MX, pins up), and the multiplier
 lanes are placed above their seam. ``u_wz_mem`` sits in the band's east end
 119.4 um above the P strip, pins facing down toward the canceller and P1; the
 channel carries the pin wires of both macros, and 80 um left router
-markers at its mouth. The
+markers at its mouth (see *Channel mouths* below). The
 output queue, registers and APB slave sit above it at the east edge. Every
 macro has a 20 um hard keep-out on its pin side only, so neighbours in a
 strip can stand 10 um apart. Rows end 5 um short of every macro, because
@@ -728,6 +728,145 @@ edge. Clock, resets and test pins are on the south edge west of
 ``u_p_mem0``. Signal pins use Metal3 on the west and east edges (3.36 um
 apart) and Metal2 on the south edge. Nothing above Metal5 carries a
 signal.
+
+Channel mouths
+~~~~~~~~~~~~~~
+
+The channel between ``u_p_mem1`` and ``u_wz_mem`` is 119.4 um tall and
+ends at the core's east edge, so every wire between the channel and the
+rest of the block leaves through its west end (the mouth), or through the
+10 um die margin east of ``u_wz_mem`` and then north. Wires to the logic
+above ``u_wz_mem`` turn north at the mouth and pass its north-west corner.
+In release 1.2 the global route took 383 horizontal tracks across the
+mouth's 17 gcell rows, whose capacity after the router's reserve is 22 or
+23 tracks each, and left 9 gcell edges one track over, on the line of the
+two memories' west edges from the mouth to 60 um above ``u_wz_mem``. Of the
+387 nets that crossed the mouth, 43 had every pin within 57.6 um (eight
+gcells) of it on both sides. They belonged to cells that the placer had put
+in the mouth itself, and take about one tenth of its capacity.
+
+Cells are therefore kept out of a hard placement blockage from 57.6 um west
+to 57.6 um east of that line, from the top edge of ``u_p_mem1`` to 57.6 um
+above ``u_wz_mem``. The comb-state pair on the west edge forms the same
+shape: the comb gap, which holds the front-end pins, and the band above
+``u_cic_mem0`` open only at the pair's east end, so a second blockage of
+the same depth stands on both sides of that end, from 57.6 um below
+``u_cic_mem1`` to the halo of the north strip. The two blockages take about
+63,000 um2 of rows, 2.8 % of the rows' area. The flip-flops in the channel
+between ``u_p_mem1`` and ``u_wz_mem`` are stitched into the scan chains as
+one loop that leaves and returns at the mouth, so that no chain link passes
+``u_wz_mem`` through the die margin.
+
+The rest of each channel keeps the memories' pin cells: the tie cells of
+their unused pins and the registers that capture their read data or hold
+their write data. The trial layouts that led to these rules, and the
+overflow of each, are in runs/channel_mouth_r13.rst.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix found after the base layers are made go in
+as a change of the metal and via layers alone. They are placed in small
+groups before global placement, with a fixed placement, so that the
+placer and the legalizer work around them. Every spare cell is named
+``spare_gNN_rR_TYPE_K`` (group, row, cell type, position), so that a
+script, or the ``[frozen]`` table of a later change, finds them by the
+prefix ``spare_``. They carry no function of the block, and the list of
+every spare cell with its place is a hand-off view
+(``views/zapateado_dec_spares.txt``).
+
+A group holds the cells that the likely fixes of this block need, in the
+types that the netlist already uses:
+
+==================  =====  ====================================================
+Cell                Count  Fix it serves
+==================  =====  ====================================================
+sg13g2_inv_1        4      Invert a control bit. Two, at D and Q, change a
+                           register's reset value, because every register
+                           resets to 0.
+sg13g2_nand2_1      2      Gate a control bit, with an inverter for AND or OR
+sg13g2_nor2_1       2      Gate a control bit, with an inverter for AND or OR
+sg13g2_a21oi_1      1      Gate a bit with a second term
+sg13g2_o21ai_1      1      Gate a bit with a second term
+sg13g2_a22oi_1      1      Select between two terms (the netlist's commonest
+                           gate after the flip-flop)
+sg13g2_mux2_1       1      Put a mux on a data bit
+sg13g2_xnor2_1      1      Compare or flip a bit of a count or an address
+sg13g2_sdfrbpq_1    2      Add a register bit. The scan twin lets the change
+                           join it to a chain.
+sg13g2_antennanp    2      Protect a long new wire, one diode a row
+sg13g2_tielo        6      Hold the inputs low
+==================  =====  ====================================================
+
+The group is two abutted rows, each 38.88 um long: the flip-flops with
+two tie cells, and the gates with four, each row with its diode. It takes
+293.9 um2, of which 239.5 um2 are spare gates and flip-flops. Each tie
+cell drives the inputs of its row's cells next to it, at most seven (the
+Liberty fanout limit is 8), on wires of a few microns, 27 fF at most.
+Outputs are left open. A spare flip-flop has CLK, D, SCD, SCE and RESET_B
+tied low, so it is held in reset, is never clocked and puts no load on a
+clock tree. Its clock pin holds a constant, which the sign-off's
+constraint check accepts as no missing clock, and its D pin, with no
+arrival, is no endpoint. The scan stitching skips ``spare_*``, so the
+spare flip-flops stay out of the chains, and the scan checks count them
+out by name. Every spare cell and tie net is marked ``dont_touch``, so
+that no repair resizes, moves or removes them.
+
+Groups stand on a diamond lattice: rows of groups 190 um apart, groups
+380 um apart in a row, and alternate rows shifted by 190 um, so that no
+point lies more than 190 um (Manhattan) from a lattice point. A point that
+falls in a keep-out moves to the nearest legal place within 95 um, or is
+dropped. Where a dropped point leaves a row point more than 200 um from a
+group, a group is added there. The keep-outs are the macros, the halos and
+strip gaps, the channel mouths, and the narrow macro channels: gaps under
+100 um between two macros over the same columns or rows, or between a
+macro and the core edge (the strip gaps, the band between ``u_cic_mem0``
+and the north strip, and the core margins beside the north strip). The
+two 120 um gaps, the comb gap and the channel between ``u_p_mem1`` and
+``u_wz_mem``, hold about 3,300 logic cells (the CIC beside the front-end
+pins, and the memories' pin cells), so they take groups outside their
+mouths, since a fix there would otherwise have no group within 600 um.
+The lattice gives 40 groups and 17 are added, 57 in all: 1,311 cells and
+16,754 um2. The spare gates and flip-flops (13,652 um2) are 1.7 % of the
+other cells' area in the routed block, and the groups with their ties and
+diodes 2.1 %. With the spares the starting utilization rises from 57.6 %
+to 58.0 %.
+
+The distance to a group is set by the delay that a fix may add at the
+slow corner. A fix taps a net, runs a wire to the spare and a second wire
+from the spare back to the load. ``scripts/spare_reach.py`` (``make
+spare-reach``) takes the slow Liberty and the flow's signal wire (2.07
+Ohm and 0.173 fF a micron), with every pair of the mix's x1 gates as the
+tapped net's driver and the spare, an input slew of 0.2 ns, the wire's
+load at the far end and its Elmore delay, and gives the worst added delay:
+
+=============  ======  ======  ======  ======  ======
+Distance (um)  50      100     150     200     250
+=============  ======  ======  ======  ======  ======
+Added (ns)     0.505   0.648   0.836   1.027   1.220
+=============  ======  ======  ======  ======  ======
+
+The smallest setup slack of release 1.2 is 1.585 ns at the slow corner,
+and the smallest of a canceller stage 1.609 ns (``s2_``, in the stage
+table). With 0.5 ns kept for the change's own routing, the budget is
+1.085 ns, which the worst pair meets up to 215 um. So every logic cell
+outside the narrow channels must have a group centre within 200 um, which
+the floorplan check holds. A spare at the far end of its group adds 19 um,
+and a tapped net whose driver is already far from its loads slows more,
+by up to 0.2 ns, so the reserve covers these cases only in part. The other
+loads of the tapped net also slow, by up to 0.4 ns with 200 um of new
+wire. The reach is a planning figure; every change is timed by its own
+sign-off. In a stage with more slack the reach is longer, for example
+265 um in ``s5_`` and 370 um in ``s0_``.
+
+The groups follow the rows, not the units, because the placer decides
+where each unit lies. The spare list names, for each group, the unit of
+most of the logic cells to which it is the nearest group. In release 1.3,
+31 groups lie nearest mostly to the canceller's lanes and control, 8 to the
+CIC, 7 to the filter engine, 5 to the output queue, registers and APB
+slave, 4 to the front end, and 2 to no logic at all. The 475 logic cells
+that stand within a macro halo of a narrow channel can lie up to 332 um
+from a group.
 
 Power grid
 ----------

@@ -10,7 +10,7 @@ synth = "build/flow/lanes3/synth/synth.v"
 def = "build/flow/lanes3/final.def"
 gds = "build/flow/lanes3/final.gds"
 
-# Release 1.2 is a new layout in the floorplan of releases 1.0 and 1.1, whose outline and pins
+# Releases 1.2 and 1.3 are new layouts in the floorplan of releases 1.0 and 1.1, whose outline and pins
 # are the same. The start is release 1.0's routed layout, rebuilt from its commit by make base.
 [frozen]
 start = "build/release_1_0/tree/build/flow/lanes3/final.def"
@@ -94,12 +94,12 @@ max = 2457.12
 figure = "die_height_um"
 max = 1640.52
 
-# Committed hand-off views, written by make views
 # Workload power of release 1.2, at least 20 % below release 1.1's 19.40 mW
 [[goal]]
 figure = "power_mw"
 max = 15.5
 
+# Committed hand-off views, written by make views
 [[rebuilt]]
 committed = "views/zapateado_dec.lef"
 built = "build/views/zapateado_dec.lef"
@@ -115,6 +115,10 @@ built = "build/views/zapateado_dec_fast.lib"
 [[rebuilt]]
 committed = "views/zapateado_dec.sdc"
 built = "build/views/zapateado_dec.sdc"
+
+[[rebuilt]]
+committed = "views/zapateado_dec_spares.txt"
+built = "build/views/zapateado_dec_spares.txt"
 
 # The bench's bound on a transfer held open while pclk stops across rst_n (review row R15)
 [[fault]]
