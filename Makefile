@@ -175,7 +175,7 @@ $(VIEWS_DIR)/$(DESIGN).views.sdc: $(FUNC_SDC)
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).views.sdc flow/views.tcl
 	FLOW_DIR=$(LAYOUT_DIR) VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(abspath $(VIEWS_DIR)/$(DESIGN).views.sdc) \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
-$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(VIEW_DEF) scripts/spare_list.py
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(LAYOUT_DIR)/final.odb scripts/spare_list.py
 	mkdir -p $(VIEWS_DIR)
 	python3 scripts/spare_list.py --def $(VIEW_DEF) $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
