@@ -58,3 +58,14 @@ release_1_1,3,signoff,slow,41226,697849,2436.96,1617.84,59.9,1.421,0.000,0.064,0
 r12_block_update,3,signoff,slow,44712,779524,2436.96,1617.84,61.9,1.539,0.000,0.038,0.000,,0,release_1_2.rst
 r12_layout,3,signoff,slow,44217,780477,2436.96,1617.84,62.0,1.585,0.000,0.059,0.000,9,0,release_1_2.rst
 release_1_2,3,signoff,slow,44217,780477,2436.96,1617.84,62.0,1.585,0.000,0.059,0.000,9,0,release_1_2.rst
+r13_t1_mouth,3,global_route,slow,45717,798494,2436.96,1617.84,62.4,1.511,0.000,0.016,0.000,2,,channel_mouth_r13.rst
+r13_t2_channel_density,3,global_route,slow,,,2436.96,1617.84,,-6.769,,,,858,,channel_mouth_r13.rst
+r13_t3_west_strip,3,global_route,slow,45365,791995,2436.96,1617.84,62.3,1.370,0.000,0.008,0.000,2,,channel_mouth_r13.rst
+r13_t4_margin_adjust,3,global_route,slow,45722,798418,2436.96,1617.84,62.4,1.503,0.000,0.023,0.000,97,,channel_mouth_r13.rst
+r13_t5_strip_and_margins,3,global_route,slow,45447,792851,2436.96,1617.84,62.3,1.370,0.000,0.100,0.000,98,,channel_mouth_r13.rst
+r13_t6_corner,3,global_route,slow,45566,798247,2436.96,1617.84,62.4,1.608,0.000,0.100,0.000,1,,channel_mouth_r13.rst
+r13_t7_channel_loop,3,global_route,slow,,,2436.96,1617.84,,,,,,20,,channel_mouth_r13.rst
+r13_t8_margins_closed,3,global_route,slow,45449,796932,2436.96,1617.84,62.4,1.460,0.000,0.058,0.000,1,,channel_mouth_r13.rst
+r13_t8b_loop_margins_closed,3,global_route,slow,45815,802709,2436.96,1617.84,62.5,1.755,0.000,0.101,0.000,3,,channel_mouth_r13.rst
+r13_t9_pair_mouth,3,global_route,slow,45983,801453,2436.96,1617.84,62.5,1.530,0.000,0.021,0.000,0,,channel_mouth_r13.rst
+r13_layout,3,global_route,slow,46006,802369,2436.96,1617.84,62.5,1.373,0.000,0.032,0.000,0,,channel_mouth_r13.rst
