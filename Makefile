@@ -19,7 +19,7 @@ export MUL_LANES
 
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
-ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route fill final
+ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 .PHONY: all synth flow route gds picture views signoff base check-base fault-check-base $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
@@ -47,6 +47,7 @@ $(FLOW_DIR)/stamps/shift_hold.sum: STAMP_INPUTS = flow/shift_hold.tcl $(SHIFT_SD
 $(FLOW_DIR)/stamps/global_route.sum: STAMP_INPUTS = flow/global_route.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/antennas.sum: STAMP_INPUTS = flow/antennas.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/detail_route.sum: STAMP_INPUTS = flow/detail_route.tcl $(COMMON)
+$(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON)
 $(FLOW_DIR)/stamps/fill.sum: STAMP_INPUTS = flow/fill.tcl $(COMMON)
 $(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
 
@@ -96,6 +97,7 @@ shift_hold:   $(FLOW_DIR)/shift_hold.odb
 global_route: $(FLOW_DIR)/global_route.odb
 antennas:     $(FLOW_DIR)/antennas.odb
 detail_route: $(FLOW_DIR)/detail_route.odb
+route_repair: $(FLOW_DIR)/route_repair.odb
 fill:         $(FLOW_DIR)/fill.odb
 final:        $(FLOW_DIR)/final.odb
 
@@ -105,7 +107,8 @@ $(FLOW_DIR)/shift_hold.odb: $(FLOW_DIR)/clock_repair.odb $(FLOW_DIR)/stamps/shif
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/shift_hold.odb $(FLOW_DIR)/stamps/global_route.sum
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/stamps/antennas.sum
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/antennas.odb $(FLOW_DIR)/stamps/detail_route.sum
-$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/stamps/fill.sum
+$(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/stamps/route_repair.sum
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/route_repair.odb $(FLOW_DIR)/stamps/fill.sum
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/stamps/final.sum
 
 $(FLOW_DIR)/detail_route.odb:
@@ -113,7 +116,12 @@ $(FLOW_DIR)/detail_route.odb:
 	$(PNR_ROUTE) flow/detail_route.tcl $(PNR_LOG)
 	@grep -E "^(router markers|saved stage)" $(FLOW_DIR)/detail_route.log
 
-$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
+$(FLOW_DIR)/route_repair.odb:
+	@echo "stage route_repair"
+	$(PNR_ROUTE) flow/route_repair.tcl $(PNR_LOG)
+	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/route_repair.log
+
+$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
 	@echo "stage $*"
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true

@@ -1,0 +1,71 @@
+# Repair on the routed wires
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage detail_route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $route_layers
+foreach {layer share} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+set block [ord::get_db_block]
+
+# Time the routed wires as the final stage extracts them. A lone driver of a long wire that the
+# estimates before routing had passed read 2.59 ns of slew at sign-off against a limit of 2.51 ns.
+source $rc_script
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# Hold every placed cell, so that only the repair's buffers and resized cells move
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
+# Repair slew, load and fanout inside an incremental global route
+file delete -force $flow_dir/congestion.rpt
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+check_placement -verbose
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $flow_dir/congestion.rpt
+set edges 0
+if {[file exists $flow_dir/congestion.rpt]} {
+    set file [open $flow_dir/congestion.rpt]
+    set edges [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "figure overflow route_repair edges $edges"
+if {$edges > 0} {
+    error "the repair's global route left $edges gcell edges over capacity"
+}
+
+# Route the touched nets again and list what the router left
+detailed_route -bottom_routing_layer [lindex [split $route_layers -] 0] \
+    -top_routing_layer [lindex [split $route_layers -] 1] \
+    -output_drc $flow_dir/route_repair_drc.rpt -droute_time_limit $route_time_limit
+set markers 0
+if {[file exists $flow_dir/route_repair_drc.rpt]} {
+    set report [open $flow_dir/route_repair_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" $line]} { incr markers }
+    }
+    close $report
+}
+puts "router markers left: $markers"
+check_antennas -report_file $flow_dir/antennas_repair.txt
+
+# Time the wires once more as the final stage will
+extract_parasitics -ext_model_file $rcx_rules
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_stage_figures route_repair
+
+save_stage route_repair
