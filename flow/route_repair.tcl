@@ -27,10 +27,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew, load and fanout inside an incremental global route
+# Repair inside an incremental global route, with the slew margin of the earlier repairs but no load
+# margin. The wires are extracted now, and a load margin of 11 % or more buffered 12 nets, some on the
+# worst setup paths, where the sign-off of the same layout without this stage had found no load over
+# its limit.
 file delete -force $flow_dir/congestion.rpt
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 foreach inst $held {
