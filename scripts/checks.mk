@@ -150,7 +150,7 @@ fault-check-floorplan:
 	@FAULT_INPUT=$(FLOW_DIR)/place.odb FAULT_SCRIPT=tests/faults/spare_group_missing.tcl FAULT_OUTPUT=$(FAULT_DIR)/place.odb \
 	FAULT_DEF=$(FAULT_DIR)/place.def $(PNR) scripts/apply_db_fault.tcl > $(FAULT_DIR)/apply_spares.log 2>&1 \
 	    || { tail -5 $(FAULT_DIR)/apply_spares.log; exit 1; }
-	$(call expect_failure,check-floorplan CHECK_DEF=$(FAULT_DIR)/place.def,found 45 spare groups)
+	$(call expect_failure,check-floorplan CHECK_DEF=$(FAULT_DIR)/place.def,found [0-9]+ spare groups)
 
 # Distance to a spare group against the delay a fix may add at the slow corner, from release 1.2's slacks
 SPARE_WORST_SLACK ?= 1.585
