@@ -85,19 +85,21 @@ register mean, which is also the reference of the port budgets above.
 ======  =====  ==================================  ==========================  ============
 Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
 ======  =====  ==================================  ==========================  ============
-slow    clk    1.982 / 2.180 / 2.094               1.179 / 1.334               25.7
-slow    pclk   1.327 / 1.362 / 1.355               none                        17.9
-fast    clk    0.855 / 0.957 / 0.902               0.513 / 0.578               28.0
-fast    pclk   0.588 / 0.608 / 0.604               none                        20.3
+slow    clk    2.002 / 2.202 / 2.131               1.269 / 1.344               22.9
+slow    pclk   1.289 / 1.340 / 1.326               none                        35.7
+fast    clk    0.869 / 0.962 / 0.927               0.562 / 0.584               25.3
+fast    pclk   0.590 / 0.614 / 0.608               none                        38.1
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
 were measured by ``make clock-figures`` on the routed block of the
-release 1.2 run (README, Status). The tree of release 1.2 is new and about
-0.47 ns later at the slow corner than that of releases 1.0 and 1.1,
-because it uses smaller buffers and the CIC and the filter engine sit
-behind one more clock gate.
+release 1.3 run (README, Status). The trees of releases 1.2 and 1.3 are
+about 0.47 ns later at the slow corner than those of releases 1.0 and 1.1,
+because they use smaller buffers and the CIC and the filter engine sit
+behind one more clock gate. In release 1.3 the first pclk buffer stands
+farther from its pin, so the pclk port shows 35.7 fF at the slow corner
+(17.9 fF in release 1.2).
 
 Power
 -----
@@ -105,9 +107,18 @@ Power
 The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
 pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured 0.114 % (1.37 mV) at 7.78 mW with the grid fed over all
+sign-off measured 0.113 % (1.36 mV) at 8.06 mW with the grid fed over all
 its TopMetal1 straps, so nearly the whole 3% is left to the chip's grid
 down to the straps.
+
+For the chip's power budget, take 13.37 mW for the block in the workload
+(typical corner, 1.20 V, 25 C), not the sign-off's 8.06 mW. The sign-off's
+power engine prices each memory's enables as if they were independent,
+which undercounts the memories' accesses (review row R33); ``make
+macro-energy`` prices them from their joint enable states in the same run.
+At 13.37 mW the static drop inside the block scales to about 0.19 %
+(2.2 mV), an estimate from the sign-off's figure at 8.06 mW, since the
+drop was not analysed at that power.
 
 Test
 ----
@@ -117,9 +128,10 @@ Test
 at most. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with
 818 flip-flops in chains 0 to 5 and 817 in chains 6 and 7. Chain 7 ends in
 the 76 pclk flip-flops, behind the lockup latch ``u_scan_lockup``
-(sg13g2_dllrq_1, placed at x = 2382.2 um, y = 370.4 um, by the APB
+(sg13g2_dllrq_1, placed at x = 2415.8 um, y = 842.9 um, by the APB
 slave), so ``scan_out[7]`` is timed on pclk. Memory enables are held low
-during shift, so the memories keep their contents.
+during shift, so the memories keep their contents. The 114 spare
+flip-flops are in no chain.
 
 Metal fill and antennas
 -----------------------
@@ -129,9 +141,9 @@ which can fill Metal1 to TopMetal1 inside the block's outline where the
 merged GDS leaves room, and TopMetal2 over the whole block, which the
 block does not use. As an estimate, not a measurement, fill adds up to 10%
 to the wire capacitance of the signal nets, which lengthens the worst
-setup path by about 0.3 ns at the slow corner, against a slack of 1.585
+setup path by about 0.3 ns at the slow corner, against a slack of 1.452
 ns. Hold paths only become slower, but fill beside the clock tree can
-shift the skew by some picoseconds against a hold slack of 0.059 ns, so
+shift the skew by some picoseconds against a hold slack of 0.050 ns, so
 run the chip's timing with the block's SPEF after fill.
 
 The LEF carries antenna data for the chip router: the gate area on 108
@@ -140,24 +152,61 @@ have an antenna diode. The 13 inputs that the block never reads
 (``paddr[1:0]``, ``penable`` and 10 bits of ``pwdata``) carry no gate
 area, since nothing inside is connected to them.
 
+Spare cells
+-----------
+
+The block carries 57 groups of spare cells, so that a logic change
+found after the base layers are made can go in as a change of the metal and
+via layers alone. Each group holds two sg13g2_sdfrbpq_1 flip-flops, four
+inverters, two NAND2, two NOR2, one each of a21oi, o21ai, a22oi, mux2 and
+xnor2, two antenna diodes and six tie cells (specification, section
+Floorplan). Every cell is named ``spare_gNN_rR_TYPE_K``, is placed FIXED,
+and has its inputs on a tie-low net of its own row and its outputs open.
+The spare flip-flops are held in reset with their clock pins tied low, so
+they put no load on the clock trees, and they are in no scan chain.
+``views/zapateado_dec_spares.txt`` lists every spare cell with its type,
+place and orientation, and every group with its box and the unit whose
+logic lies nearest to it.
+
+A metal-only change uses the spares as follows:
+
+1. Take the group nearest to the logic to be changed. Every logic cell
+   outside the narrow macro channels has a group centre within 200 um,
+   within which the change's wires add at most about 1 ns at the slow
+   corner.
+2. Move the spare's inputs from the tie net to the functional nets, and
+   connect its output. A spare flip-flop also needs its CLK on a leaf net
+   of the clock tree near it (every tree net keeps one load free under the
+   fanout limit of 8) and its RESET_B on the reset net, or high through one
+   of the group's inverters.
+3. Put a new register into scan chain 6 or 7, which have 817 flip-flops,
+   so that the chains stay within one flip-flop of each other.
+4. If the antenna check fails on a long new wire, join the row's antenna
+   diode to it.
+5. Sign the change off with a ``[frozen]`` table that keeps
+   ``base_layers`` against the released layout and lists the spares it
+   used under ``except``, with the reason.
+
 Hand-off views
 --------------
 
 ``make views`` builds the GDS, the LEF, Liberty models at the slow and fast
-corners, the netlist, the SPEF and the SDC of the routed block under
+corners, the netlist, the SPEF, the SDC and the spare list of the routed block under
 ``build/views``, and checks them (``scripts/check_views.py``): the LEF's
 size is the die, its pins are the RTL's ports with the specification's
 sides, the supplies are on TopMetal1 and nothing lies on TopMetal2, and
 each Liberty model has every port with its timing arcs. The LEF, the two
-Liberty models and the SDC are committed under ``views/`` and the sign-off
-fails when they differ from the build. Each Liberty model was written in a
+Liberty models, the SDC and the spare list are committed under ``views/``
+and the sign-off fails when they differ from the build. Each Liberty model was written in a
 session with only its own corner loaded. The SRAM timing in them comes from
 the kit's SRAM views. The SDC names internal pins and cells, so it serves
 with the netlist, not with the Liberty models at the chip level.
 
-Release 1.2 is a new layout in the same outline, with every pin in the
-same place, so a chip floorplan made with release 1.0 or 1.1 stands. Its
-LEF differs from release 1.1's only in the pins' antenna data. The Liberty
-models change with the new clock tree, whose insertion delay is about
-0.5 ns longer at the slow corner (table above), so time the chip again with
-the new views.
+Releases 1.2 and 1.3 are new layouts in the same outline, with every pin
+in the same place, so a chip floorplan made with release 1.0 or 1.1
+stands. Release 1.3's LEF differs from release 1.2's only in the pins'
+antenna data. The Liberty models of release 1.2 changed with its new clock
+tree, whose insertion delay is about 0.5 ns longer at the slow corner than
+in releases 1.0 and 1.1, and those of release 1.3 with the new layout, so
+time the chip again with the new views. The spare list is new in release
+1.3.

@@ -828,8 +828,8 @@ pins, and the memories' pin cells), so they take groups outside their
 mouths, since a fix there would otherwise have no group within 600 um.
 The lattice gives 40 groups and 17 are added, 57 in all: 1,311 cells and
 16,754 um2. The spare gates and flip-flops (13,652 um2) are 1.7 % of the
-other cells' area in the routed block, and the groups with their ties and
-diodes 2.1 %. With the spares the starting utilization rises from 57.6 %
+other cells' area in the routed block of release 1.3 (785,744 um2), and
+the groups with their ties and diodes 2.1 %. With the spares the starting utilization rises from 57.6 %
 to 58.0 %.
 
 The distance to a group is set by the delay that a fix may add at the
@@ -856,8 +856,11 @@ and a tapped net whose driver is already far from its loads slows more,
 by up to 0.2 ns, so the reserve covers these cases only in part. The other
 loads of the tapped net also slow, by up to 0.4 ns with 200 um of new
 wire. The reach is a planning figure; every change is timed by its own
-sign-off. In a stage with more slack the reach is longer, for example
-265 um in ``s5_`` and 370 um in ``s0_``.
+sign-off. In a stage with more slack the reach is longer. With release
+1.3's own figures (smallest setup slack 1.452 ns, in stage ``s1_``, and
+its stage table) the same rule gives 180 um at the worst path and 195 to
+475 um by stage (``make spare-reach``). A fix at 200 um on the worst path
+then leaves 0.42 ns of slack, a little under the reserve.
 
 The groups follow the rows, not the units, because the placer decides
 where each unit lies. The spare list names, for each group, the unit of
@@ -912,7 +915,8 @@ ECO, so the floorplan, pins, clock tree and placement of release 1.0 stand
 in release 1.1. The third is the power recovery of release 1.2 (the CIC
 block update, the delay-line reads, the memory enables and the unit clock
 gates, commits a1596f0, dc4b54d and 52f9b9e), which is laid out afresh in the same
-outline, macro places, pins and pin order. An RTL change needs a reason from
+outline, macro places, pins and pin order. Release 1.3 lays the same RTL out
+again, with spare cells and the channel-mouth blockages. An RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and the outline
 stays as it is.
 

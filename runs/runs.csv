@@ -69,3 +69,6 @@ r13_t8_margins_closed,3,global_route,slow,45449,796932,2436.96,1617.84,62.4,1.46
 r13_t8b_loop_margins_closed,3,global_route,slow,45815,802709,2436.96,1617.84,62.5,1.755,0.000,0.101,0.000,3,,channel_mouth_r13.rst
 r13_t9_pair_mouth,3,global_route,slow,45983,801453,2436.96,1617.84,62.5,1.530,0.000,0.021,0.000,0,,channel_mouth_r13.rst
 r13_layout,3,global_route,slow,46006,802369,2436.96,1617.84,62.5,1.373,0.000,0.032,0.000,0,,channel_mouth_r13.rst
+r13_signoff_a,3,signoff,slow,46019,802440,2436.96,1617.84,62.5,1.452,0.000,0.050,0.000,0,0,release_1_3.rst
+r13_signoff_b,3,signoff,slow,46031,802540,2436.96,1617.84,62.5,1.227,0.000,0.050,0.000,0,0,release_1_3.rst
+release_1_3,3,signoff,slow,46025,802498,2436.96,1617.84,62.5,1.452,0.000,0.050,0.000,0,0,release_1_3.rst
