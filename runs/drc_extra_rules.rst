@@ -11,6 +11,7 @@ differs only in ``[decks] extra_rules = true``::
    signoff run build/extra/zapateado_dec_r8.toml --only drc --out build/signoff/drc_extra2
    signoff run build/extra/zapateado_dec_r11.toml --only drc --out build/signoff/drc_extra_r11
    signoff run build/extra/zapateado_dec_r12.toml --only drc --out build/signoff/drc_extra_r12
+   signoff run build/extra/zapateado_dec_r13.toml --only drc --out build/signoff/drc_extra_r13
 
 The first run read the GDS of the layout signed off at 8d76d0c, the second
 a copy of the final GDS of the layout of 6b6e333. The fresh-clone sign-off
@@ -20,7 +21,9 @@ release 1.1 (SHA-256 e3ceb23bf219..., the same in both fresh-clone runs of
 release 1.1) and took 4,864 s beside those runs. The fourth read a copy of
 the GDS of release 1.2 (SHA-256 65b8bf9fe6a7..., the same in the working
 copy's layout and the fresh-clone run of 8df4290) and took 4,551 s beside
-that run.
+that run. The fifth read a copy of the GDS of release 1.3 (SHA-256
+4dd7a8803cff..., the same in the working copy's layout and the fresh-clone
+run of dee69aa) and took 3,289 s beside that run.
 
 Results
 -------
@@ -33,6 +36,7 @@ drc_extra1             8d76d0c                862                    0
 drc_extra2             6b6e333                862                    0
 drc_extra_r11          release 1.1            862                    0
 drc_extra_r12          release 1.2            862                    0
+drc_extra_r13          release 1.3            862                    0
 =====================  =====================  =====================  ==============
 
 The extra rules are the 272 rules that the run with them adds to the 590

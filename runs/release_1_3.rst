@@ -246,7 +246,8 @@ What went unchecked
   demand lies.
 - The sign-off's power engine takes a macro's enables as independent
   (review row R33); the joint-state figure is the project's own.
-- The kit's extra DRC rules are outside the whole sign-off; they run on
-  their own on the release's GDS (*The kit's extra DRC rules*).
+- The kit's extra DRC rules are outside the whole sign-off. Run on their
+  own on the release's GDS (4dd7a8803cff...), 862 rules found no marker in
+  3,289 s (*The kit's extra DRC rules*).
 - No metal fill and no density check; the SRAMs are black boxes in DRC
   and LVS.
