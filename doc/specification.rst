@@ -751,8 +751,8 @@ above ``u_wz_mem``. The comb-state pair on the west edge forms the same
 shape: the comb gap, which holds the front-end pins, and the band above
 ``u_cic_mem0`` open only at the pair's east end, so a second blockage of
 the same depth stands on both sides of that end, from 57.6 um below
-``u_cic_mem1`` to the halo of the north strip. The two blockages take about
-63,000 um2 of rows, 2.8 % of the rows' area. The flip-flops in the channel
+``u_cic_mem1`` to the halo of the north strip. The two blockages take
+67,351 um2 of rows, 3.0 % of the rows' area. The flip-flops in the channel
 between ``u_p_mem1`` and ``u_wz_mem`` are stitched into the scan chains as
 one loop that leaves and returns at the mouth, so that no chain link passes
 ``u_wz_mem`` through the die margin.
@@ -829,8 +829,8 @@ mouths, since a fix there would otherwise have no group within 600 um.
 The lattice gives 40 groups and 17 are added, 57 in all: 1,311 cells and
 16,754 um2. The spare gates and flip-flops (13,652 um2) are 1.7 % of the
 other cells' area in the routed block of release 1.3 (785,744 um2), and
-the groups with their ties and diodes 2.1 %. With the spares the starting utilization rises from 57.6 %
-to 58.0 %.
+the groups with their ties and diodes 2.1 %. With the spares the starting
+utilization rises from 57.6 % to 58.0 %.
 
 The distance to a group is set by the delay that a fix may add at the
 slow corner. A fix taps a net, runs a wire to the spare and a second wire

@@ -92,7 +92,7 @@ edges.
 Figure                    Release 1.2  Release 1.3
 ========================  ===========  ============
 Overflowed gcell edges    9            0
-Rows kept free (um2)      0            about 63,000
+Rows kept free (um2)      0            67,351
 Setup at global route     +1.515 ns    +1.373 ns
 ========================  ===========  ============
 
