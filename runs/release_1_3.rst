@@ -98,6 +98,22 @@ just written::
 The clone's GDS (SHA-256 4dd7a8803cff...) and DEF (5784e6b121ae...) equal
 those of the working copy's layout.
 
+Commit 39de269 adds that ``runs/signoff.csv`` and records to the code of
+dee69aa and 240ef19. On a fresh clone of it, ``make -j2 signoff
+THREADS=8`` and then ``signoff run signoff/zapateado_dec.toml --release
+--out build/signoff/release`` gave, in 28 and 23 minutes::
+
+   SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
+   base: PASS 5 items equal the record
+   5 passed, 0 failed
+   with the macros at their joint states (6.223 mW): 13.374 mW
+
+   SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
+
+with the same GDS and DEF as before (4dd7a8803cff..., 5784e6b121ae...).
+``bash .ci/run`` passed on a clean clone of 23d0658, which marks the
+release, 12 steps of 12, in 13 minutes.
+
 Commit 240ef19 corrects the bad input of the floorplan check, which CI
 runs and ``make signoff`` does not (the fault stopped on the first tie
 net's ``dont_touch``, so the check had never seen its input); later
