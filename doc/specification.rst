@@ -420,6 +420,55 @@ weakly excited direction until k reaches its limit, and after δI for a
 regressor beyond that bound. The update after a reset starts again from
 δI.
 
+Correlated EOG regressors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The EOG channels of a cap often see the same eye movements. Two frontal
+electrodes above the eyes carry the same vertical EOG and differ mostly by
+their own noise, so in normal use two regressors can be correlated up to
+about 0.999, while a lateral electrode carries the horizontal EOG. The
+direction along the difference of the two correlated regressors is then
+excited only by that noise, and it lies off the axes of P.
+
+The canceller is held to a reference: an exponentially weighted RLS in
+double precision that takes the same x and d, starts from P = δI and
+w = 0, uses the same λ and the a priori error, and has no limit on P, k or
+w. With two EOG regressors correlated up to 0.999 and the third
+independent, with a steady or a slowly varying impedance, at m = 6, 10 and
+15, the canceller must meet these figures:
+
+================  ==========================================================
+Figure            Limit
+================  ==========================================================
+Artifact left     at most 1 dB above the reference's, before and after a
+                  step in the channel's coupling gains
+Follow time       at most twice the reference's, after that step
+P resets          none, in every such run and in one hour of signal at
+                  m = 10
+================  ==========================================================
+
+The *artifact left* is the power of ``e`` minus the channel's own EEG,
+taken over the later half of each part of a run (before and after the
+step). Each part is long enough for every unexcited diagonal to reach
+P_MAX and then for ten time constants of 2^m updates. One step of m
+changes the reference's misadjustment by about 3 dB, so 1 dB keeps the
+loss of the fixed-point canceller within a third of the setting's own
+step.
+
+The *follow time* is the number of updates after the step until the
+excess error ``(w - w_opt)ᵀ R (w - w_opt)`` first falls to a tenth of the
+step's own ``(w_before - w_opt)ᵀ R (w_before - w_opt)``, where ``w_opt``
+and ``w_before`` are the least-squares weights over the data after and
+before the step and ``R`` is the second moment of x after the step. If
+the forgetting stopped
+along an excited direction, the canceller would follow like an RLS with a
+growing window, whose follow time grows with the time since its start, so
+a factor of two separates the two cases.
+
+A P reset restarts a channel from δI, and the artifact comes back for
+about 2^m updates. One hour is a usual length of a recording, so a
+channel must not reset in that time.
+
 Products and lanes
 ~~~~~~~~~~~~~~~~~~
 
