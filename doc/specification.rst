@@ -281,7 +281,7 @@ x3          24      23          impedance level z0, shifted left by 8
 x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
                                 shifted left by 7
 w           24      20          range ±8
-P           32      16          δ = 2^27 (2048.0), P_MAX = 2^30 (16384.0)
+P           32      16          δ = 2^27 (2048.0), P_MAX = 3 x 2^26 (3072.0)
 π           32      16
 γ           32      16          λ = 2^16 - 2^(16-m)
 r           24      22          1/γ
@@ -379,9 +379,20 @@ indices whose diagonal is below P_MAX. Entries of directions that the
 regressors do not excite (steady impedance makes x4 = x5 = 0) stop growing
 at P_MAX, while the EOG entries and the impedance level keep their
 forgetting factor. An unexcited diagonal grows from δ to P_MAX in about
-2^m ln 8 updates. Scaling by a diagonal matrix on both sides keeps ``P``
-positive definite. Step 8 catches the case where rounding has made ``P``
-indefinite, so the gain never takes the wrong sign.
+2^m ln 1.5 updates (26 at m = 6). Scaling by a diagonal matrix on both
+sides keeps ``P`` positive definite. Step 8 catches the case where rounding
+has made ``P`` indefinite, so the gain never takes the wrong sign.
+
+P_MAX also bounds the gain. For a positive definite ``P`` and
+``s = xᵀ P x``, each gain obeys ``abs(k[i]) <= sqrt(P[i][i] s) / (λ + s)
+<= sqrt(P[i][i] / λ) / 2``. A diagonal below P_MAX grows by at most 1/λ
+in one update and one at or above it does not grow, so ``P[i][i] < P_MAX
+/ λ`` and ``abs(k[i]) < sqrt(P_MAX) / (2λ)``, which is 28.2 at m = 6. That
+leaves 12 % of the range of k (±32) for the roundings of π, r and k, so k
+never saturates. With a limit of 2^30 the bound was 65: a weakly excited
+direction then grew past 4096, k saturated along it,
+the update left ``P`` indefinite and the channel reset, 72 to 106 times in
+40 s of signal at m = 6 whatever the correlation of the EOG regressors.
 
 ``C_full[m] = round(2^24 / (2^m - 1))`` and
 ``C_half[m] = round(2^24 * (1/sqrt(1 - 2^-m) - 1))``:
@@ -414,10 +425,12 @@ and every m.
 A steady impedance therefore cannot make a channel loop between δI and a
 P reset. For a regressor in any direction the same bound reads abs(x)²
 below about √2, which covers every impedance word with EOG regressors
-whose squares sum to less than 0.41. A P reset can still happen after long
-operation, when ``P`` has come close to singular or has grown along a
-weakly excited direction until k reaches its limit, and after δI for a
-regressor beyond that bound. The update after a reset starts again from
+whose squares sum to less than 0.41. A P reset can still happen after δI
+for a regressor beyond that bound, and after long operation at m = 10 and
+above. There the scaling term ``rnd(t * C, 24)`` rounds to 0 for every
+entry below 2^23 / C (about 2^(m-1) LSB), so small entries of well excited
+directions lose their forgetting, ``P`` drifts from the exact update and
+can become indefinite. The update after a reset starts again from
 δI.
 
 Correlated EOG regressors
@@ -460,10 +473,15 @@ excess error ``(w - w_opt)ᵀ R (w - w_opt)`` first falls to a tenth of the
 step's own ``(w_before - w_opt)ᵀ R (w_before - w_opt)``, where ``w_opt``
 and ``w_before`` are the least-squares weights over the data after and
 before the step and ``R`` is the second moment of x after the step. If
-the forgetting stopped
-along an excited direction, the canceller would follow like an RLS with a
-growing window, whose follow time grows with the time since its start, so
-a factor of two separates the two cases.
+the forgetting stopped along an excited direction, the canceller would
+follow like an RLS with a growing window, whose follow time grows with the
+time since its start, so a factor of two separates the two cases. The
+follow time is judged only where the step stands clear of the weights' own
+wander, that is where the reference's mean excess error over the later
+half of the part after the step is below a tenth of the step's own. At
+m = 6 it is not: the weights follow each blink within a few 2^m updates
+and wander between blinks, so the artifact left after the step stands
+alone there.
 
 A P reset restarts a channel from δI, and the artifact comes back for
 about 2^m updates. One hour is a usual length of a recording, so a
