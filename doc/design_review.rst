@@ -189,8 +189,9 @@ R30           The saving was estimated by scaling the CIC      serious     B = 8
               delay-line lever had no figure.
 R31           Eight banks were counted as seven: with seven,   minor       Eight banks of 128 bits, written in the first cycle  bench, every run
               writing vector f at the start of pass f                      of their pass. Synthesis keeps 112 bits of each,     cycle-exact; bench
-              overwrites vector f - 7, which the channels                  because the bit of a channel's own update pass       errorphase
-              updated in pass f still need.                                always comes from the pass vector.
+              overwrites vector f - 7, which the channels                  because the bit of a channel's own update pass       errorphase; sign-off
+              updated in pass f still need.                                always comes from the pass vector.                   fault
+                                                                                                                                cic_early_vector_banked
 R32           Choosing the clock tree's cluster size by power  minor       The tree keeps clusters of 8 at most; the buffers    sign-off electrical and
               tends to 12 or 16 sinks a buffer, which meets                were chosen from the trunk's power at placement      clocks;
               the slew limit but breaks the library's fanout               within the slew and skew limits.                     runs/clock_tree_r12.rst

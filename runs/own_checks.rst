@@ -179,3 +179,50 @@ release 1.0 against the new RTL (``scripts/eco_points.py``); it and
 The bad input of ``eco-diff`` was given on the command line::
 
    python3 scripts/eco_points.py --report build/eco/equiv/report.json --expect eco/r23_points.txt
+
+Checks added after release 1.3
+------------------------------
+
+Two checks of the spare cells had never been seen failing: the test of
+``scripts/scan_chains.py`` for a spare flip-flop in a chain, and the three
+refusals of ``scripts/spare_list.py``. Each now has bad inputs made from
+what CI builds, the stitched netlist ``place.v`` and the placed DEF
+``place.def``. ``make fault-scan-chains-spare`` and ``make
+fault-spare-list`` first run the check on the input as built, which must
+pass, and then on each bad copy, which must fail with its own message. Both
+run in CI as part of ``check-faults``. The new targets ``scan-chains`` and
+``spare-list`` run the two scripts alone, with ``SCAN_NETLIST`` and
+``SPARE_DEF`` as their inputs.
+
+``tests/faults/scan_spare_in_chain.py`` gives the first spare
+``sg13g2_sdfrbpq_1`` of the netlist the scan input, scan enable and clock of
+the first chain flop whose scan input comes straight from another chain
+flop, and drives that scan input from the spare's Q. On the placed layout
+of release 1.3's commit that put ``spare_g00_r0_sdfrbpq_1_0`` between
+``u_regs.g_counter[0].count[8]`` and ``u_apb.ack``, and chain 7 grew from
+817 to 818 flops. ``tests/faults/spare_def_variants.py`` writes three
+copies of the placed DEF: without its 1,311 spare cells and 342 tie nets,
+with one spare flip-flop PLACED, and with the same flip-flop taken out of
+group g00.
+
+==================================  ===========  =====================================================
+Input                               Check        What it printed
+==================================  ===========  =====================================================
+the netlist as built                scan-chains  scan chains: lengths 818 818 818 818 818 818 817 817
+``scan_spare_in_chain.py``          scan-chains  scan chains: 1 spare flip-flops are in a chain, for
+                                                 example spare_g00_r0_sdfrbpq_1_0
+the DEF as built                    spare-list   spare list: 1311 cells in 57 groups
+``no_spares.def``                   spare-list   spare list: FAIL no cell named spare_* in
+                                                 build/checks/faults/spare_list/no_spares.def
+``spare_placed.def``                spare-list   spare list: FAIL spare_g00_r0_sdfrbpq_1_0 is PLACED,
+                                                 not FIXED
+``group_short.def``                 spare-list   spare list: FAIL groups differ in their cells: 2
+                                                 different mixes
+==================================  ===========  =====================================================
+
+The inputs were copies of ``place.v`` and ``place.def`` from a build of
+release 1.3's commit, whose RTL and flow are those of this tree, placed in
+``build/flow/lanes3`` so that the targets ran with their default inputs.
+The two targets took 7 s and 16 s. They also failed, as they must, on a
+missing netlist or DEF and on a DEF without spare cells given as the input
+as built. ``make ci`` was not run with them.

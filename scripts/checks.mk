@@ -20,6 +20,9 @@ XCHECK_FILES ?= $(RTL_FILES)
 OUTLINE_DB   ?= $(FLOW_DIR)/floorplan.odb
 BENCH_DIR    ?= build/signoff/design/bench
 STAGE_LAYOUT ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(FLOW_DIR)/place.def)
+SPARE_DEF    ?= $(FLOW_DIR)/place.def
+SPARE_LIST   ?= $(CHECK_DIR)/spares.txt
+SPARE_LEFS   ?= $(PICTURE_LEFS)
 
 KIT_REF    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -28,8 +31,9 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table spare-reach
+.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table spare-reach scan-chains spare-list
 .PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table
+.PHONY: fault-scan-chains-spare fault-spare-list
 
 # run_steps NAME,STEPS: run every step and count the results
 define run_steps
@@ -62,6 +66,11 @@ scan-sim:
 	    echo "scan-sim: FAIL (exit $$status, log $(CHECK_DIR)/scan/simulation.log)"; exit 1; \
 	fi
 	@echo "scan-sim: PASS"
+
+# Chains of the stitched netlist, without the shift
+scan-chains:
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-chains: FAIL $(SCAN_NETLIST) not yet built"; exit 1; }
+	$(CHECK_TIMEOUT) python3 scripts/scan_chains.py $(SCAN_NETLIST)
 
 # Four-state run of the RTL with no unknown control output after reset
 xcheck:
@@ -101,9 +110,15 @@ stage-table:
 	    echo "stage-table: FAIL (exit $$status)"; exit 1; \
 	fi
 
+# Spare cells of the placed layout, as the hand-off list gives them
+spare-list:
+	@test -f "$(SPARE_DEF)" || { echo "spare-list: FAIL $(SPARE_DEF) not yet built"; exit 1; }
+	@mkdir -p $(dir $(SPARE_LIST))
+	$(CHECK_TIMEOUT) python3 scripts/spare_list.py --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --out $(SPARE_LIST)
+
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy fault-macro-access)
+	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-proof-cic-block fault-macro-energy fault-macro-access)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
 define expect_failure
@@ -119,6 +134,16 @@ fault-scan-sim:
 	@mkdir -p $(FAULT_DIR)
 	python3 scripts/apply_fault.py tests/faults/scan_gate_test_low.fault $(SCAN_NETLIST) $(FAULT_DIR)/netlist.v
 	$(call expect_failure,scan-sim SCAN_NETLIST=$(FAULT_DIR)/netlist.v CHECK_DIR=$(FAULT_DIR),SCAN FAIL: chain)
+
+# Chain check on a copy of the stitched netlist with a spare flip-flop inside a chain
+fault-scan-chains-spare:
+	@mkdir -p $(FAULT_DIR)
+	@echo "$@: tracing the chains of $(SCAN_NETLIST) as built"
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-chains SCAN_NETLIST=$(SCAN_NETLIST) > $(FAULT_DIR)/$@.good.log 2>&1 \
+	    || { cat $(FAULT_DIR)/$@.good.log; echo "$@: FAIL the check refused the netlist as built"; exit 1; }
+	@grep "^scan chains: lengths" $(FAULT_DIR)/$@.good.log || { echo "$@: FAIL no chain lengths for the netlist as built"; exit 1; }
+	python3 tests/faults/scan_spare_in_chain.py $(SCAN_NETLIST) $(FAULT_DIR)/spare_chained.v
+	$(call expect_failure,scan-chains SCAN_NETLIST=$(FAULT_DIR)/spare_chained.v,spare flip-flops are in a chain)
 
 fault-xcheck:
 	@mkdir -p $(FAULT_DIR)
@@ -151,6 +176,21 @@ fault-check-floorplan:
 	FAULT_DEF=$(FAULT_DIR)/place.def $(PNR) scripts/apply_db_fault.tcl > $(FAULT_DIR)/apply_spares.log 2>&1 \
 	    || { tail -5 $(FAULT_DIR)/apply_spares.log; exit 1; }
 	$(call expect_failure,check-floorplan CHECK_DEF=$(FAULT_DIR)/place.def,found [0-9]+ spare groups)
+
+# Spare list on three copies of the placed layout: no spares, one spare PLACED, one group short of a cell
+fault-spare-list:
+	@mkdir -p $(FAULT_DIR)/spare_list
+	@echo "$@: listing the spares of $(SPARE_DEF) as built"
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory spare-list SPARE_DEF=$(SPARE_DEF) SPARE_LIST=$(FAULT_DIR)/spare_list/good.txt \
+	    > $(FAULT_DIR)/$@.good.log 2>&1 || { cat $(FAULT_DIR)/$@.good.log; echo "$@: FAIL the list refused the layout as built"; exit 1; }
+	@grep "^spare list: [0-9]* cells in [0-9]* groups" $(FAULT_DIR)/$@.good.log || { echo "$@: FAIL no spare count for the layout as built"; exit 1; }
+	python3 tests/faults/spare_def_variants.py $(SPARE_DEF) $(FAULT_DIR)/spare_list
+	@echo "$@: the copy without spare cells"
+	$(call expect_failure,spare-list SPARE_DEF=$(FAULT_DIR)/spare_list/no_spares.def SPARE_LIST=$(FAULT_DIR)/spare_list/no_spares.txt,FAIL no cell named spare_)
+	@echo "$@: the copy with one spare PLACED"
+	$(call expect_failure,spare-list SPARE_DEF=$(FAULT_DIR)/spare_list/spare_placed.def SPARE_LIST=$(FAULT_DIR)/spare_list/spare_placed.txt,FAIL spare_g[0-9]+_r[0-9]+_[a-z0-9_]+ is PLACED)
+	@echo "$@: the copy with one group short of a cell"
+	$(call expect_failure,spare-list SPARE_DEF=$(FAULT_DIR)/spare_list/group_short.def SPARE_LIST=$(FAULT_DIR)/spare_list/group_short.txt,FAIL groups differ in their cells: 2 different mixes)
 
 # Distance to a spare group against the delay a fix may add at the slow corner, from the release's slacks
 # (release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)

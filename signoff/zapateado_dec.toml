@@ -134,3 +134,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/cic_bank_flags_ignored.patch"
 fails = "bench"
+
+# An early vector written into its bank on arrival overwrites the bits of pass f - 7, which the updates
+# of pass f read after it (review row R31)
+[[fault]]
+patch = "tests/faults/cic_early_vector_banked.patch"
+fails = "bench"
