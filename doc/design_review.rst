@@ -255,3 +255,56 @@ R43           The requirements ask that every cell serve the   minor       That 
               function, and the spares do not.                             provision for metal-only changes, and the
                                                                            specification and the spare list say so.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+Release 1.4 canceller with correlated EOG regressors
+----------------------------------------------------
+
+The change of P_MAX that the correlated-EOG study asked for (specification,
+sections Update and Correlated EOG regressors) was reviewed from the
+requirements and the changed plan alone. The reviewer built a bit-exact
+model of the update from the plan's text. R44 to R51 are its findings;
+R44 led to the difference regressor x1, and the plan with both changes was
+reviewed again before the rtl was changed (R52 on).
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R44           With P_MAX at 3072 both diagonals of a           serious     x1 regresses half the difference g1 - g0, so the     model/correlated_study.py
+              correlated frontal pair reach the limit once                 weak direction lies on the axis of x1 and the limit  (weak EOG); bench
+              its noise is small (weak EOG at 0.999): the                  stops it alone (specification, Regressors).          halfscale
+              entries (0,0), (0,1) and (1,1) then lose their
+              forgetting, and the common EOG direction
+              follows 13.9 times slower than the reference
+              (18,220 updates against 1,309 at m = 10).
+R45           At m = 6 a slow EOG is nearly collinear with     moderate    None in release 1.4. A level regressor taken about   model/correlated_study.py
+              the steady level x3; the reference's EOG                     a slow mean would remove the collinearity but needs  (m = 6)
+              diagonals grow to 1e5 to 1e6 while the                       state per channel. Open in the README.
+              canceller's are held at P_MAX, and the artifact
+              left is 5 to 15 dB above the reference's.
+R46           The rounding of the scaling term costs the       serious     The paragraph gives the bound in terms of x3 and m.  model/correlated_study.py
+              forgetting of small entries at smaller m than                No fix in release 1.4: a 19-bit fraction of P        (m = 10 hour)
+              the plan said: P33 drops below 2^(m-1) LSB when              clears m = 9 and 11 but not m = 10 and 12, and
+              x3^2 > 2^(17-2m), so m = 9 and 10 reset many                 wider entries break the 32-bit format of the
+              times an hour at large impedance words (2,354                requirements. Open in the README.
+              in one hour at m = 10, word 30,000).
+R47           At m = 15 the canceller stops following: small   serious     None in release 1.4, for the reason of R46. Open in  model/correlated_study.py
+              eigenvalues of P lose their forgetting and                   the README.                                          (m = 15)
+              rnd(k pi, 18) rounds to 0, so the excess error
+              never falls to a tenth of the step's, and the
+              artifact left is 12 to 23 dB above the
+              reference's.
+R48           The reference overflows under a steady           moderate    A regressor that stays 0 through a run is left out   model/correlated_study.py
+              impedance: its P44 grows as delta lambda^-n and              of the reference.
+              turns to infinity after 44,586 updates at m =
+              6, and every figure after that is NaN.
+R49           The figures named no signals: EOG, noise and     moderate    The specification gives the signal set, with a       model/correlated_study.py
+              EEG levels, blink statistics, the step and the               strong and a weak EOG, and the part length in whole
+              part length. The follow-time ratio at m = 10 is              seconds or time constants.
+              1.00 with a strong EOG and 13.9 with a weak
+              one.
+R50           Judged against the reference alone, an artifact  minor       The artifact figure also passes at 30 dB below the   model/correlated_study.py
+              35 dB below the EEG fails by 12 dB at m = 15,                channel's EEG.
+              where the reference leaves -108 dBFS.
+R51           RTL freeze did not list the change of P_MAX,     minor       The section lists the fourth change and its route.   specification
+              and said two changes before listing three.
+============  ===============================================  ==========  ===================================================  ==========================

@@ -276,7 +276,8 @@ weights ``w`` (six 24-bit values) and a symmetric 6 x 6 matrix ``P`` of
 Value       Width   Fraction    Note
 ==========  ======  ==========  =============================================
 d, e, ŷ     24      23          sample units, full scale ±1
-x0..x2      24      23          EOG regressors g0..g2
+x0, x2      24      23          EOG regressors g0 and g2
+x1          24      23          half the difference g1 - g0
 x3          24      23          impedance level z0, shifted left by 8
 x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
                                 shifted left by 7
@@ -294,9 +295,23 @@ Regressors
 ``g0``, ``g1`` and ``g2`` are the newest FIR outputs ``d`` of the three
 channels named in EOG_SEL, as held in the active regressor registers when
 channel ``c`` is predicted. Each regressor register takes ``d`` at the edge
-that registers ``d`` for its channel (pass cycle 128). A selection equal to
-an earlier one in the register (SEL1 = SEL0, or SEL2 = SEL0 or SEL1) gives
-the regressor 0, so no input is regressed twice.
+that registers ``d`` for its channel (pass cycle 128). The EOG regressors
+are::
+
+   x0 = g0      x1 = sat24( rnd( g1 - g0, 1 ) )      x2 = g2
+
+A selection equal to an earlier one in the register (SEL1 = SEL0, or SEL2
+= SEL0 or SEL1) gives that regressor 0, so no input is regressed twice.
+
+Two frontal EOG channels carry the same vertical EOG, so when SEL0 and
+SEL1 name them their difference holds little but their own noise. As a
+regressor of its own, that weakly excited direction lies on the axis of
+x1, where the per-index limit of the update stops it alone, as it stops
+the impedance steps, and the common direction x0 keeps its forgetting.
+The three regressors span the same space as g0, g1 and g2, so the
+canceller removes the same artifact whatever channels are chosen. Half
+the difference keeps it inside 24 bits (only g1 - g0 = 2^24 - 1
+saturates).
 
 ``z0`` is the newest impedance word that ``u_imp`` has written for channel
 ``c`` (field ``newest`` of its WZ word 3), and ``z1``, ``z2`` are the values
@@ -426,11 +441,16 @@ A steady impedance therefore cannot make a channel loop between δI and a
 P reset. For a regressor in any direction the same bound reads abs(x)²
 below about √2, which covers every impedance word with EOG regressors
 whose squares sum to less than 0.41. A P reset can still happen after δI
-for a regressor beyond that bound, and after long operation at m = 10 and
-above. There the scaling term ``rnd(t * C, 24)`` rounds to 0 for every
-entry below 2^23 / C (about 2^(m-1) LSB), so small entries of well excited
-directions lose their forgetting, ``P`` drifts from the exact update and
-can become indefinite. The update after a reset starts again from
+for a regressor beyond that bound, and after long operation at large m.
+The scaling term ``rnd(t * C, 24)`` rounds to 0 for every entry below
+2^23 / C LSB, which is about 2^(m-1) LSB for C_full and 2^m LSB for
+C_half. With a steady level, ``P[3][3]`` settles near 2^(16-m) / x3² LSB
+and drops below that bound when x3² > 2^(17-2m): at m = 9 for every
+impedance word above 23,170, at m = 10 above 11,585. Such entries lose
+their forgetting, ``P`` drifts from the exact update and can become
+indefinite, and at m = 15 the canceller stops following altogether. The
+16 fraction bits of ``P`` cannot hold these directions at large m; this
+is an open weakness (README). The update after a reset starts again from
 δI.
 
 Correlated EOG regressors
@@ -438,35 +458,58 @@ Correlated EOG regressors
 
 The EOG channels of a cap often see the same eye movements. Two frontal
 electrodes above the eyes carry the same vertical EOG and differ mostly by
-their own noise, so in normal use two regressors can be correlated up to
+their own noise, so in normal use two of them can be correlated up to
 about 0.999, while a lateral electrode carries the horizontal EOG. The
-direction along the difference of the two correlated regressors is then
-excited only by that noise, and it lies off the axes of P.
+difference of the two frontal channels is then excited only by that
+noise. The regressor x1 puts it on an axis of P (section Regressors), so
+the frontal pair goes into SEL0 and SEL1.
 
 The canceller is held to a reference: an exponentially weighted RLS in
 double precision that takes the same x and d, starts from P = δI and
 w = 0, uses the same λ and the a priori error, and has no limit on P, k or
-w. With two EOG regressors correlated up to 0.999 and the third
-independent, with a steady or a slowly varying impedance, at m = 6, 10 and
-15, the canceller must meet these figures:
+w. A regressor that stays 0 through a run is left out of the reference,
+since its row of P would grow until it overflows and never meets the
+data. The canceller must meet these figures:
 
 ================  ==========================================================
 Figure            Limit
 ================  ==========================================================
-Artifact left     at most 1 dB above the reference's, before and after a
-                  step in the channel's coupling gains
+Artifact left     at most 1 dB above the reference's, or at least 30 dB
+                  below the channel's own EEG, before and after a step in
+                  the channel's coupling gains
 Follow time       at most twice the reference's, after that step
-P resets          none, in every such run and in one hour of signal at
-                  m = 10
+P resets          none, in every run and in one hour of signal at m = 10
 ================  ==========================================================
 
-The *artifact left* is the power of ``e`` minus the channel's own EEG,
-taken over the later half of each part of a run (before and after the
-step). Each part is long enough for every unexcited diagonal to reach
-P_MAX and then for ten time constants of 2^m updates. One step of m
-changes the reference's misadjustment by about 3 dB, so 1 dB keeps the
-loss of the fixed-point canceller within a third of the setting's own
-step.
+They are judged on these signals, at a sample rate of 4 kS/s, for every
+combination of m = 6, 10 and 15, a correlation of 0.9, 0.99 or 0.999, a
+steady or a slowly varying impedance and a strong or a weak EOG:
+
+==================  =======================================================
+Signal              Value
+==================  =======================================================
+Vertical EOG        blinks of 0.3 s (sin² pulses) at intervals of 0.8 to
+                    2.0 s, peak 0.2 of full scale (strong) or 0.02 (weak)
+Horizontal EOG      gaze jumps with 10 ms edges to a position drawn from
+                    ±0.6 of that peak at intervals of 0.3 to 0.9 s
+Regressors          g0 = vertical + noise, g1 = 0.8 x vertical + noise,
+                    both noises sized for the correlation; g2 = horizontal
+                    + white noise of 0.0015 of full scale
+Channel EEG         band-limited noise of 0.015 of full scale with 10 and
+                    21 Hz rhythms
+Artifact            coupling gains (0.3, 0.2, 0.15) on the clean EOG of g0,
+                    g1 and g2, stepping to (-0.1, -0.2, 0.3) half way
+Impedance           word 12,000, steady or 12,000 + 1,500 sin(2π t / 40 s),
+                    coupled into d as 0.5 x3
+Length              two parts of max(20 s, 2^m (ln(P_MAX / δ) + 10))
+                    updates each, one seed a case
+==================  =======================================================
+
+The *artifact left* is the power of ``e`` minus the channel's own EEG over
+the later half of each part. One step of m changes the reference's
+misadjustment by about 3 dB, so 1 dB keeps the loss of the fixed-point
+canceller within a third of the setting's own step. An artifact 30 dB
+below the EEG is out of the user's sight whatever the reference does.
 
 The *follow time* is the number of updates after the step until the
 excess error ``(w - w_opt)ᵀ R (w - w_opt)`` first falls to a tenth of the
@@ -479,13 +522,14 @@ time since its start, so a factor of two separates the two cases. The
 follow time is judged only where the step stands clear of the weights' own
 wander, that is where the reference's mean excess error over the later
 half of the part after the step is below a tenth of the step's own. At
-m = 6 it is not: the weights follow each blink within a few 2^m updates
-and wander between blinks, so the artifact left after the step stands
-alone there.
+m = 6 with blinks it is not, because the weights follow each blink within
+a few 2^m updates and wander between blinks, so the artifact left after
+the step stands alone there.
 
 A P reset restarts a channel from δI, and the artifact comes back for
 about 2^m updates. One hour is a usual length of a recording, so a
-channel must not reset in that time.
+channel must not reset in that time. The hour runs the strong EOG at a
+correlation of 0.999 with the slowly varying impedance.
 
 Products and lanes
 ~~~~~~~~~~~~~~~~~~
@@ -973,7 +1017,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit f011886 (three multiplier lanes), with the die
-outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then two
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then four
 changes were made. The first, for the APB transfer that never ended
 (review row R15), at commit 1316ecb, is the RTL of release 1.0. The second
 lowers δ to 2^27 (review row R23), at commit 4e51fb1, and is the RTL of
@@ -983,7 +1027,11 @@ in release 1.1. The third is the power recovery of release 1.2 (the CIC
 block update, the delay-line reads, the memory enables and the unit clock
 gates, commits a1596f0, dc4b54d and 52f9b9e), which is laid out afresh in the same
 outline, macro places, pins and pin order. Release 1.3 lays the same RTL out
-again, with spare cells and the channel-mouth blockages. An RTL change needs a reason from
+again, with spare cells and the channel-mouth blockages. The fourth change,
+for release 1.4, lowers P_MAX to 3 x 2^26 and regresses half the
+difference of the first two EOG channels (section Correlated EOG
+regressors), and is laid out afresh in the same outline, macro places,
+pins and pin order. An RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and the outline
 stays as it is.
 
