@@ -308,3 +308,44 @@ R50           Judged against the reference alone, an artifact  minor       The a
 R51           RTL freeze did not list the change of P_MAX,     minor       The section lists the fourth change and its route.   specification
               and said two changes before listing three.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+The plan with the difference regressor was reviewed again from the
+requirements and the changed plan alone, with a bit-exact model of the
+update built from the plan's text. R52 to R59 are its findings. R56 made
+the difference optional, under CTRL.DIFF.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R52           At m = 10, 8 of the 12 runs of the signal table  serious     None in release 1.4. It is the weakness of R46; the  model/correlated_study.py;
+              reset P (15 resets): the word 12,000 lies above              figure stays as the user needs it and stands open    signoff/pending
+              the bound of 11,585 under which P33 keeps its                (signoff/pending, README). A 19-bit fraction of P,
+              forgetting, and P becomes indefinite along the               which the lower P_MAX allows, was not tried.
+              level.
+R53           At m = 15 every run is more than 1 dB above the  serious     None in release 1.4, as R47. Open.                   model/correlated_study.py;
+              reference, with every coupling gain at 0 too,                                                                     signoff/pending
+              so the loss comes from the 16 fraction bits of
+              P.
+R54           The artifact left also measures EEG that the     moderate    The specification says so. The reference removes     specification
+              canceller removes: with every coupling gain at               the same EEG, so the figure compares like with
+              0 it reads -1.4 dB (reference -2.0 dB) of the                like; a separate EEG-loss figure is not kept.
+              EEG at m = 6, so the 30 dB floor seldom
+              applies.
+R55           The follow time is judged at m = 15 only: with   moderate    None. The rule is read from each run; with the       model/correlated_study.py
+              the reviewer's signals the reference's wander                specification's signals the wander at m = 10 is
+              is 0.14 to 3.5 of the step at m = 10.                        0.00 to 0.02 of the step for the strong EOG, so m =
+                                                                           10 is judged there.
+R56           Half the difference helps only a pair of about   moderate    The difference is taken only when CTRL.DIFF is 1     bench halfscale (DIFF =
+              equal gain: for g1 = a g0 plus noise the weak                (reset 0), and the specification says for which      1); the other runs (DIFF =
+              direction lies atan((1 - a) / 2) off the x1                  pairs; the claim that x0 always keeps its            0)
+              axis (42 degrees at a = -0.8), and below a =                 forgetting is gone.
+              1/3 x1 = g1 is closer. At m = 6 every EOG
+              diagonal still reaches P_MAX between blinks.
+R57           SEL1 = SEL0 read as zeroing g1 makes x1 =        minor       The specification says that SEL1 = SEL0 gives x1 =   bench midframe (EOG
+              rnd(-g0, 1), collinear with x0.                              0 whatever DIFF; the RTL and the model do so.        selections)
+R58           With DIFF = 1, w1 carries twice the coupling of  minor       Stated in the specification (Regressors).            specification
+              g1, so a coupling above 4 saturates.
+R59           The signal table left out the EEG band, rms or   minor       Each signal is now given with its level and form,    specification
+              peak, the noise split, the word's rounding and               and the length in updates.
+              gave the length in seconds.
+============  ===============================================  ==========  ===================================================  ==========================

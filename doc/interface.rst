@@ -89,7 +89,8 @@ Offset    Name           Type  Fields (reset value)
 ========  =============  ====  =======================================================
 0x000     ID             RO    31:0 0x5A7D_0001
 0x004     CTRL           RW    0 ENABLE (0); 1 RESTART, write 1 to request, reads 1
-                               until applied (0); 2 CHIP_ID (0)
+                               until applied (0); 2 CHIP_ID (0); 3 DIFF, regress half
+                               the difference of the SEL1 and SEL0 channels (0)
 0x008     EOG_SEL        RW    6:0 SEL0 (0); 14:8 SEL1 (1); 22:16 SEL2 (2)
 0x00C     LAMBDA_M       RW    3:0 M, legal 6..15 (10)
 0x010     STATUS         W1C   0 BEAT_ERR; 1 EARLY_VEC; 2 VEC_DROP; 3 SAMPLE_DROP;

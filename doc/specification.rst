@@ -277,7 +277,8 @@ Value       Width   Fraction    Note
 ==========  ======  ==========  =============================================
 d, e, ŷ     24      23          sample units, full scale ±1
 x0, x2      24      23          EOG regressors g0 and g2
-x1          24      23          half the difference g1 - g0
+x1          24      23          g1, or half the difference g1 - g0
+                                when CTRL.DIFF is 1
 x3          24      23          impedance level z0, shifted left by 8
 x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
                                 shifted left by 7
@@ -296,22 +297,30 @@ Regressors
 channels named in EOG_SEL, as held in the active regressor registers when
 channel ``c`` is predicted. Each regressor register takes ``d`` at the edge
 that registers ``d`` for its channel (pass cycle 128). The EOG regressors
-are::
+are ``x0 = g0``, ``x2 = g2`` and, with the frame setting DIFF of CTRL::
 
-   x0 = g0      x1 = sat24( rnd( g1 - g0, 1 ) )      x2 = g2
+   x1 = g1                              (DIFF = 0)
+   x1 = sat24( rnd( g1 - g0, 1 ) )      (DIFF = 1)
 
 A selection equal to an earlier one in the register (SEL1 = SEL0, or SEL2
-= SEL0 or SEL1) gives that regressor 0, so no input is regressed twice.
+= SEL0 or SEL1) gives that regressor 0 whatever DIFF, so no input is
+regressed twice.
 
 Two frontal EOG channels carry the same vertical EOG, so when SEL0 and
-SEL1 name them their difference holds little but their own noise. As a
-regressor of its own, that weakly excited direction lies on the axis of
-x1, where the per-index limit of the update stops it alone, as it stops
-the impedance steps, and the common direction x0 keeps its forgetting.
-The three regressors span the same space as g0, g1 and g2, so the
-canceller removes the same artifact whatever channels are chosen. Half
-the difference keeps it inside 24 bits (only g1 - g0 = 2^24 - 1
-saturates).
+SEL1 name them their difference holds little but their own noise. With
+DIFF = 1 that weakly excited direction lies on the axis of x1, where the
+per-index limit of the update stops it alone, as it stops the impedance
+steps, and the direction common to the pair keeps its forgetting while
+the EOG excites it. The three regressors span the same space as g0, g1 and
+g2, so the canceller removes the same artifact. Half the difference keeps
+it inside 24 bits (only g1 - g0 = 2^24 - 1 saturates). w1 then carries
+twice the coupling of g1 and w0 the sum of both couplings, so a coupling
+of g1 beyond 4 saturates w1.
+
+DIFF suits a pair of about equal gain. For g1 = a g0 plus noise, the
+weakly excited direction lies atan((1 - a) / 2) off the axis of x1 (5.7°
+at a = 0.8). Below a = 1/3, and for a quiet or unrelated SEL1 channel,
+x1 = g1 lies closer to it, so leave DIFF at 0 there.
 
 ``z0`` is the newest impedance word that ``u_imp`` has written for channel
 ``c`` (field ``newest`` of its WZ word 3), and ``z1``, ``z2`` are the values
@@ -461,8 +470,8 @@ electrodes above the eyes carry the same vertical EOG and differ mostly by
 their own noise, so in normal use two of them can be correlated up to
 about 0.999, while a lateral electrode carries the horizontal EOG. The
 difference of the two frontal channels is then excited only by that
-noise. The regressor x1 puts it on an axis of P (section Regressors), so
-the frontal pair goes into SEL0 and SEL1.
+noise. With CTRL.DIFF = 1 the regressor x1 puts it on an axis of P
+(section Regressors), so the frontal pair goes into SEL0 and SEL1.
 
 The canceller is held to a reference: an exponentially weighted RLS in
 double precision that takes the same x and d, starts from P = δI and
@@ -493,20 +502,26 @@ Vertical EOG        blinks of 0.3 s (sin² pulses) at intervals of 0.8 to
 Horizontal EOG      gaze jumps with 10 ms edges to a position drawn from
                     ±0.6 of that peak at intervals of 0.3 to 0.9 s
 Regressors          g0 = vertical + noise, g1 = 0.8 x vertical + noise,
-                    both noises sized for the correlation; g2 = horizontal
-                    + white noise of 0.0015 of full scale
-Channel EEG         band-limited noise of 0.015 of full scale with 10 and
-                    21 Hz rhythms
+                    two equal white noises sized for the correlation over
+                    the run; g2 = horizontal + white noise of 0.0015 of
+                    full scale rms; DIFF = 1 from release 1.4 on
+Channel EEG         white noise of 0.015 of full scale rms averaged over
+                    two samples, plus sines of 0.012 at 10 Hz and 0.006 at
+                    21 Hz
 Artifact            coupling gains (0.3, 0.2, 0.15) on the clean EOG of g0,
                     g1 and g2, stepping to (-0.1, -0.2, 0.3) half way
-Impedance           word 12,000, steady or 12,000 + 1,500 sin(2π t / 40 s),
-                    coupled into d as 0.5 x3
-Length              two parts of max(20 s, 2^m (ln(P_MAX / δ) + 10))
-                    updates each, one seed a case
+Impedance           word 12,000, steady or 12,000 + 1,500 sin(2π t / 40 s)
+                    rounded to a whole word each update, coupled into d
+                    as 0.5 x3
+Length              two parts of max(80,000, 2^m (ln 8 + 10)) updates
+                    each, one seed a case
 ==================  =======================================================
 
 The *artifact left* is the power of ``e`` minus the channel's own EEG over
-the later half of each part. One step of m changes the reference's
+the later half of each part. It also holds the EEG that the update
+removes through its misadjustment, since the level x3 and the EOG
+regressors follow the EEG's slow part; the reference removes the same, so
+the figure compares like with like. One step of m changes the reference's
 misadjustment by about 3 dB, so 1 dB keeps the loss of the fixed-point
 canceller within a third of the setting's own step. An artifact 30 dB
 below the EEG is out of the user's sight whatever the reference does.
@@ -561,9 +576,9 @@ in this order:
 2. If the staged EOG_SEL differs from the following selection, the second
    regressor set starts following the staged one.
 3. If no selection is pending (following equals active), the staged
-   ENABLE, LAMBDA_M, CHIP_ID and any restart request are applied. A
-   restart request, or ENABLE changing from 0 to 1, restarts every channel
-   in this frame. While a selection is pending these settings wait, so a
+   ENABLE, LAMBDA_M, CHIP_ID, DIFF and any restart request are applied. A
+   restart request, ENABLE changing from 0 to 1 or DIFF changing restarts
+   every channel in this frame. While a selection is pending these settings wait, so a
    restart written with a new EOG_SEL takes effect with the switch.
 
 The second regressor set follows its selection exactly like the active
