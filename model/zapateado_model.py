@@ -23,7 +23,7 @@ PREDICT_EDGE = 6
 UPDATE_EDGE = 190
 
 DELTA = 1 << 27
-P_MAX = 1 << 30
+P_MAX = 3 << 26
 QUEUE_DEPTH = 4
 FIFO_DEPTH = 4
 
@@ -205,11 +205,13 @@ class Core:
         self.staged_enable = 0
         self.restart_request = 0
         self.staged_chip = 0
+        self.staged_diff = 0
         self.staged_sel = RESET_SEL
         self.staged_m = RESET_M
         self.frame_enable = 0
         self.frame_m = RESET_M
         self.frame_chip = 0
+        self.frame_diff = 0
         self.frame_restart = False
         self.active_sel = RESET_SEL
         self.following_sel = RESET_SEL
@@ -356,8 +358,13 @@ class Core:
 
     def regressors(self):
         sel = self.active_sel
-        return [0 if sel[i] in sel[:i] else self.active_regs[i]
-                for i in range(3)]
+        g = [0 if sel[i] in sel[:i] else self.active_regs[i]
+             for i in range(3)]
+
+        # half the difference of the first two, so that a correlated pair's weak direction is an axis
+        if self.frame_diff and sel[1] != sel[0]:
+            g[1] = sat(rnd(self.active_regs[1] - self.active_regs[0], 1), 24)
+        return g
 
     # prediction and tap write for channel c
     def predict(self, c):
@@ -402,11 +409,13 @@ class Core:
             self.following_sel = self.staged_sel
         if self.following_sel == self.active_sel:
             if self.restart_request or (self.staged_enable
-                                        and not self.frame_enable):
+                                        and not self.frame_enable) \
+                    or self.staged_diff != self.frame_diff:
                 restart = True
             self.frame_enable = self.staged_enable
             self.frame_m = self.staged_m
             self.frame_chip = self.staged_chip
+            self.frame_diff = self.staged_diff
             self.restart_request = 0
         self.frame_restart = restart
 
@@ -432,6 +441,7 @@ class Core:
             self.staged_enable = data & 1
             self.restart_request |= (data >> 1) & 1
             self.staged_chip = (data >> 2) & 1
+            self.staged_diff = (data >> 3) & 1
         elif address == EOG_SEL:
             sel = (data & 127, (data >> 8) & 127, (data >> 16) & 127)
             self.staged_sel = sel
@@ -457,7 +467,7 @@ class Core:
             return ID_VALUE
         if address == CTRL:
             return (self.staged_enable | (self.restart_request << 1)
-                    | (self.staged_chip << 2))
+                    | (self.staged_chip << 2) | (self.staged_diff << 3))
         if address == EOG_SEL:
             a, b, c = self.staged_sel
             return a | (b << 8) | (c << 16)

@@ -30,6 +30,7 @@ module reg_file (
     output logic        cfg_enable,
     output logic [3:0]  cfg_m,
     output logic        cfg_chip_id,
+    output logic        cfg_diff,
     output logic        cfg_restart,
     output logic [6:0]  active_sel0,
     output logic [6:0]  active_sel1,
@@ -75,6 +76,7 @@ module reg_file (
     // Stage CTRL
     logic staged_enable;
     logic staged_chip_id;
+    logic staged_diff;
     logic staged_restart;
     logic gclk_ctrl;
 
@@ -90,9 +92,11 @@ module reg_file (
         if (!rst_n) begin
             staged_enable  <= 1'b0;
             staged_chip_id <= 1'b0;
+            staged_diff    <= 1'b0;
         end else begin
             staged_enable  <= reg_wdata[0];
             staged_chip_id <= reg_wdata[2];
+            staged_diff    <= reg_wdata[3];
         end
     end
 
@@ -168,7 +172,7 @@ module reg_file (
 
     // Apply the other settings only when no selection is pending
     assign apply_staged    = (next_follow_sel == next_active_sel);
-    assign restart_request = staged_restart | (staged_enable & ~cfg_enable);
+    assign restart_request = staged_restart | (staged_enable & ~cfg_enable) | (staged_diff ^ cfg_diff);
     assign next_restart    = (follow_sel != active_sel) | (apply_staged & restart_request);
 
     clock_gate u_cg_frame (
@@ -196,10 +200,12 @@ module reg_file (
             cfg_enable  <= 1'b0;
             cfg_m       <= M_RESET;
             cfg_chip_id <= 1'b0;
+            cfg_diff    <= 1'b0;
         end else if (apply_staged) begin
             cfg_enable  <= staged_enable;
             cfg_m       <= staged_m;
             cfg_chip_id <= staged_chip_id;
+            cfg_diff    <= staged_diff;
         end
     end
 
@@ -299,6 +305,7 @@ module reg_file (
                 reg_rdata[0] = staged_enable;
                 reg_rdata[1] = staged_restart;
                 reg_rdata[2] = staged_chip_id;
+                reg_rdata[3] = staged_diff;
             end
             ADDR_EOG_SEL: begin
                 reg_rdata[6:0]   = staged_sel[6:0];

@@ -13,6 +13,7 @@ module rls_canceller #(
     input  logic        cfg_enable,
     input  logic [3:0]  cfg_m,
     input  logic        cfg_chip_id,
+    input  logic        cfg_diff,
     input  logic        cfg_restart,
     input  logic [6:0]  active_sel0,
     input  logic [6:0]  active_sel1,
@@ -46,7 +47,7 @@ module rls_canceller #(
 
     // Arithmetic constants
     localparam logic signed [31:0] P_DELTA = 32'sh0800_0000;
-    localparam logic signed [31:0] P_MAX = 32'sh4000_0000;
+    localparam logic signed [31:0] P_MAX = 32'sh0C00_0000;
     localparam int SHIFT_PREDICT = 20;
     localparam int SHIFT_PI = 23;
     localparam int SHIFT_Q = 23;
@@ -354,6 +355,11 @@ module rls_canceller #(
         .gclk(gclk_next_settings)
     );
 
+    // Half the difference of the first two EOG regressors, so that a correlated pair's weak direction is an axis of P
+    logic [23:0] eog_half_difference;
+
+    assign eog_half_difference = saturate24(round_shift(64'(signed'(active_regressor[1])) - 64'(signed'(active_regressor[0])), 1));
+
     // Capture the settings and EOG regressors
     // A selection equal to an earlier one gives the regressor 0.
     always_ff @(posedge gclk_next_settings or negedge rst_n) begin
@@ -371,7 +377,7 @@ module rls_canceller #(
             s0_next_m <= cfg_m;
             s0_next_chip_id <= cfg_chip_id;
             s0_next_eog[0] <= active_regressor[0];
-            s0_next_eog[1] <= (active_sel1 == active_sel0) ? 24'd0 : active_regressor[1];
+            s0_next_eog[1] <= (active_sel1 == active_sel0) ? 24'd0 : (cfg_diff ? eog_half_difference : active_regressor[1]);
             s0_next_eog[2] <= ((active_sel2 == active_sel0) | (active_sel2 == active_sel1)) ? 24'd0 : active_regressor[2];
         end
     end

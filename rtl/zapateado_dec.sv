@@ -220,6 +220,7 @@ module zapateado_dec #(
     logic        cfg_enable;
     logic [3:0]  cfg_m;
     logic        cfg_chip_id;
+    logic        cfg_diff;
     logic        cfg_restart;
     logic [6:0]  active_sel0;
     logic [6:0]  active_sel1;
@@ -259,6 +260,7 @@ module zapateado_dec #(
         .cfg_enable  (cfg_enable),
         .cfg_m       (cfg_m),
         .cfg_chip_id (cfg_chip_id),
+        .cfg_diff    (cfg_diff),
         .cfg_restart (cfg_restart),
         .active_sel0 (active_sel0),
         .active_sel1 (active_sel1),
@@ -336,6 +338,7 @@ module zapateado_dec #(
         .cfg_enable     (cfg_enable),
         .cfg_m          (cfg_m),
         .cfg_chip_id    (cfg_chip_id),
+        .cfg_diff       (cfg_diff),
         .cfg_restart    (cfg_restart),
         .active_sel0    (active_sel0),
         .active_sel1    (active_sel1),

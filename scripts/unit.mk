@@ -63,13 +63,18 @@ endif
 	if [ $$failed -ne 0 ]; then echo "unit-rls: FAIL $$failed runs"; exit 1; fi
 	@echo "unit-rls: PASS"
 
-# unit_expect_failure TARGET,PATTERN: the target fails, and its output holds the pattern
+# A comma in a pattern must be written as $(comma), or the call splits it.
+comma := ,
+
+# unit_expect_failure TARGET,PATTERN[,PATTERN]: the target fails, and its output holds every pattern
 define unit_expect_failure
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) > $(UNIT_FAULT_DIR)/$@.log 2>&1; then \
 	    cat $(UNIT_FAULT_DIR)/$@.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
 	fi; \
 	cat $(UNIT_FAULT_DIR)/$@.log; \
-	grep -q -E "$(2)" $(UNIT_FAULT_DIR)/$@.log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	for pattern in "$(2)" $(if $(3),"$(3)"); do \
+	    grep -q -E "$$pattern" $(UNIT_FAULT_DIR)/$@.log || { echo "$@: FAIL the check failed for another reason, no line matches: $$pattern"; exit 1; }; \
+	done; \
 	echo "$@: the check failed as it must"
 endef
 
@@ -77,19 +82,20 @@ endef
 fault-unit-rls:
 	@mkdir -p $(UNIT_FAULT_DIR)/no_p_reset
 	python3 scripts/apply_fault.py tests/faults/rls_no_p_reset.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/no_p_reset,slot 2 channel 2: ev_p_reset high in 0 cycles, expected 1)
+	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/no_p_reset/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/no_p_reset,slot 2 channel 2: ev_p_reset high in 0 cycles$(comma) expected 1)
 
 # The sign-off's surviving mutant of the P-reset event
 mutant-unit-rls:
 	@mkdir -p $(UNIT_FAULT_DIR)/event_bypassed
 	python3 scripts/apply_fault.py tests/faults/rls_p_reset_event_bypassed.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/event_bypassed,slot 1 channel 1: ev_p_reset high in 1 cycles, expected 0)
+	$(call unit_expect_failure,unit-rls RLS_CASES=resets RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/event_bypassed/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/event_bypassed,slot 1 channel 1: ev_p_reset high in 1 cycles$(comma) expected 0)
 
 # Step 7 scaling the entries at P_MAX in a copy of the canceller
+# pmax_m6 must fail after the reach of P_MAX, and pmax_m10, which is loaded above it, in its first write.
 fault-unit-pmax:
 	@mkdir -p $(UNIT_FAULT_DIR)/pmax_ignored
 	python3 scripts/apply_fault.py tests/faults/unit_pmax_ignored.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 267 channel 9 cycle [0-9]+: P11 moved from 40f91b25 to [0-9a-f]+ after reaching P_MAX)
+	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 53 channel 9 cycle [0-9]+: P11 moved from 0c0c49d2 to [0-9a-f]+ after reaching P_MAX,slot 1 channel 9 cycle [0-9]+: P11 moved from 3e8f126c to [0-9a-f]+ in its first write)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(unit_previous_goal)

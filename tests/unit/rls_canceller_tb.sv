@@ -13,7 +13,7 @@ module rls_canceller_tb #(
     localparam int FAIL_LINES = 40;
     localparam int SLOT_LINES = 32;
     localparam int PROGRESS_SLOTS = 100;
-    localparam logic signed [31:0] P_MAX = 32'sh4000_0000;
+    localparam logic signed [31:0] P_MAX = 32'sh0C00_0000;
 
     // Ports
     logic        clk = 1'b0;
@@ -26,6 +26,7 @@ module rls_canceller_tb #(
     logic        cfg_enable = 1'b1;
     logic [3:0]  cfg_m = '0;
     logic        cfg_chip_id = 1'b0;
+    logic        cfg_diff = 1'b0;
     logic        cfg_restart = 1'b0;
     logic [6:0]  sel0 = '0;
     logic [6:0]  sel1 = '0;
@@ -66,6 +67,7 @@ module rls_canceller_tb #(
         .cfg_enable  (cfg_enable),
         .cfg_m       (cfg_m),
         .cfg_chip_id (cfg_chip_id),
+        .cfg_diff    (cfg_diff),
         .cfg_restart (cfg_restart),
         .active_sel0 (sel0),
         .active_sel1 (sel1),
@@ -160,6 +162,7 @@ module rls_canceller_tb #(
         int          update;
         logic [31:0] value;
         int          after;
+        bit          from_start;
     } hold_t;
 
     typedef struct {
@@ -267,7 +270,7 @@ module rls_canceller_tb #(
                 wz_expected.push_back('{a, b, c, x, y, flag == "may", 1'b0});
             end else if (!stimulus && kind == "HOLD") begin
                 fields = $sscanf(line, "HOLD %d %d %d %d", a, b, c, e) - 4;
-                holds.push_back('{a, b, c, e, -1, 0, 32'd0, 0});
+                holds.push_back('{a, b, c, e, -1, 0, 32'd0, 0, 1'b0});
             end else if (!stimulus && kind == "MOVE") begin
                 fields = $sscanf(line, "MOVE %d %d %d", a, b, c) - 3;
                 moves.push_back('{a, b, c, 0, 0});
@@ -339,11 +342,14 @@ module rls_canceller_tb #(
     endfunction
 
     // Check the P_MAX limit on every P write of the watched channels
+    // An entry loaded at or above P_MAX reaches it in its first write, which
+    // must then leave the loaded word as it was.
     function automatic void check_limits(int slot, int slot_cycle);
         int                 chan = int'(p_addr) / 8;
         int                 word = int'(p_addr) % 8;
         logic signed [31:0] value;
         logic signed [31:0] old;
+        logic signed [31:0] replaced;
 
         if (word == 0) begin
             channel_updates[chan] = channel_updates.exists(chan) ? channel_updates[chan] + 1 : 1;
@@ -354,13 +360,24 @@ module rls_canceller_tb #(
                 continue;
             end
             value = entry_word(holds[index].entry, p0_wdata, p1_wdata);
+            replaced = entry_word(holds[index].entry, p0_memory[p_addr], p1_memory[p_addr]);
             if (holds[index].reached < 0) begin
                 if (value >= P_MAX) begin
                     holds[index].reached = slot;
                     holds[index].update = channel_updates[chan];
                     holds[index].value = value;
-                    $display("rls_unit: slot %0d channel %0d: %s reached P_MAX at %h in update %0d, cycle %0d of the run",
-                             slot, chan, entry_name(holds[index].entry), value, channel_updates[chan], cycle);
+                    holds[index].from_start = (replaced >= P_MAX);
+                    if (holds[index].from_start) begin
+                        $display("rls_unit: slot %0d channel %0d: %s loaded at P_MAX, written %h over %h in update %0d, cycle %0d of the run",
+                                 slot, chan, entry_name(holds[index].entry), value, replaced, channel_updates[chan], cycle);
+                        if (value !== replaced) begin
+                            fail($sformatf("%s: %s moved from %h to %h in its first write, loaded at P_MAX", where(slot, slot_cycle),
+                                           entry_name(holds[index].entry), replaced, value));
+                        end
+                    end else begin
+                        $display("rls_unit: slot %0d channel %0d: %s reached P_MAX at %h in update %0d, cycle %0d of the run",
+                                 slot, chan, entry_name(holds[index].entry), value, channel_updates[chan], cycle);
+                    end
                     if (slot != holds[index].slot) begin
                         fail($sformatf("%s: %s reached P_MAX, expected in slot %0d", where(slot, slot_cycle),
                                        entry_name(holds[index].entry), holds[index].slot));
@@ -393,6 +410,8 @@ module rls_canceller_tb #(
     endfunction
 
     function automatic void close_limits();
+        string how;
+
         foreach (holds[index]) begin
             if (holds[index].reached < 0) begin
                 fail($sformatf("channel %0d: %s never reached P_MAX, expected in slot %0d", holds[index].chan,
@@ -401,8 +420,12 @@ module rls_canceller_tb #(
                 fail($sformatf("channel %0d: %s held in %0d updates after reaching P_MAX, expected %0d", holds[index].chan,
                                entry_name(holds[index].entry), holds[index].after, holds[index].held));
             end else begin
-                $display("rls_unit: channel %0d: %s reached P_MAX in slot %0d (update %0d) and held at %h through %0d updates",
-                         holds[index].chan, entry_name(holds[index].entry), holds[index].reached, holds[index].update,
+                how = "reached";
+                if (holds[index].from_start) begin
+                    how = "loaded at";
+                end
+                $display("rls_unit: channel %0d: %s %s P_MAX in slot %0d (update %0d) and held at %h through %0d updates",
+                         holds[index].chan, entry_name(holds[index].entry), how, holds[index].reached, holds[index].update,
                          holds[index].value, holds[index].after);
             end
         end
