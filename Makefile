@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -126,40 +126,73 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
 
-# Release 1.0, the start of the frozen check: the release commit's own tree, laid out again at
-# 8 threads, which repeats its layout exactly; check-base compares it with the release record
-RELEASE_BASE := b5035a1
-BASE_DIR     := build/release_1_0
-BASE_FLOW    := $(BASE_DIR)/tree/build/flow/lanes3
+# An earlier release laid out again from its commit's own tree at 8 threads, which repeats its layout
+# exactly; check-base compares it with the release record. Release 1.3 is the start of release 1.4's
+# metal-only change and of the frozen check; make base BASE_RELEASE=1_0 rebuilds release 1.0.
+BASE_RELEASE ?= 1_3
+RELEASE_COMMIT_1_0 := b5035a1
+RELEASE_COMMIT_1_3 := 39de269
+BASE_DIR  := build/release_$(BASE_RELEASE)
+BASE_FLOW := $(BASE_DIR)/tree/build/flow/lanes3
 base: $(BASE_FLOW)/final.gds
 	@$(MAKE) --no-print-directory check-base
 $(BASE_FLOW)/final.gds:
 	rm -rf $(BASE_DIR)/tree
 	mkdir -p $(BASE_DIR)/tree
-	git archive $(RELEASE_BASE) | tar -x -C $(BASE_DIR)/tree
-	@echo "base: laying out release 1.0 ($(RELEASE_BASE)) in $(BASE_DIR)/tree"
+	git archive $(RELEASE_COMMIT_$(BASE_RELEASE)) | tar -x -C $(BASE_DIR)/tree
+	@echo "base: laying out release $(subst _,.,$(BASE_RELEASE)) ($(RELEASE_COMMIT_$(BASE_RELEASE))) in $(BASE_DIR)/tree"
 	cd $(BASE_DIR)/tree && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=8 ROUTE_THREADS=8 \
 	    FLOW_DIR=build/flow/lanes3 MUL_LANES=3 > ../base.log 2>&1 || (tail -30 ../base.log; exit 1)
 check-base:
-	python3 scripts/check_base.py --record eco/release_1_0.txt --flow $(BASE_FLOW)
+	python3 scripts/check_base.py --record eco/release_$(BASE_RELEASE).txt --flow $(BASE_FLOW)
 
 # The check against a record with one figure changed, which must fail
 fault-check-base: $(BASE_FLOW)/final.gds
 	@mkdir -p build/checks/faults
-	python3 scripts/apply_fault.py tests/faults/base_hold_changed.fault eco/release_1_0.txt build/checks/faults/release_1_0.txt
-	@if python3 scripts/check_base.py --record build/checks/faults/release_1_0.txt --flow $(BASE_FLOW) > build/checks/faults/base.log 2>&1; then \
+	python3 scripts/apply_fault.py tests/faults/base_hold_changed_$(BASE_RELEASE).fault eco/release_$(BASE_RELEASE).txt build/checks/faults/release.txt
+	@if python3 scripts/check_base.py --record build/checks/faults/release.txt --flow $(BASE_FLOW) > build/checks/faults/base.log 2>&1; then \
 	    cat build/checks/faults/base.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
 	fi; \
 	grep FAIL build/checks/faults/base.log; \
-	grep -q "recorded slow hold wns 0.094" build/checks/faults/base.log || { echo "$@: FAIL the changed figure was not found"; exit 1; }; \
+	grep -q "recorded $$(sed -n 's/^replace: //p' tests/faults/base_hold_changed_$(BASE_RELEASE).fault)" build/checks/faults/base.log \
+	    || { echo "$@: FAIL the changed figure was not found"; exit 1; }; \
 	echo "$@: the check failed as it must"
+
+# A trial of the spare cells: the P_MAX part of release 1.4 as a metal-only change of ECO_EDITS on the
+# routed release 1.3, then its final database (runs/spare_trial_r14.rst). Release 1.4 itself is laid out
+# afresh, since its difference regressor does not fit the spares.
+ECO_DIR   := build/flow/spare_trial
+ECO_EDITS := eco/r14_p_max.tcl
+spare-trial: $(ECO_DIR)/final.odb
+$(ECO_DIR)/stamps/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $(STAMP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_DIR)/stamps/eco.sum: STAMP_INPUTS = $(ECO_EDITS) flow/eco.tcl $(COMMON) eco/release_1_3.txt
+$(ECO_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
+$(ECO_DIR)/fill.odb: $(BASE_FLOW)/final.gds $(ECO_DIR)/stamps/eco.sum
+	@echo "stage eco: $(ECO_EDITS) on $(BASE_FLOW)/final.odb"
+	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(BASE_FLOW)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	    $(PNR_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+	@grep -E "^(eco:|router markers|saved stage)" $(ECO_DIR)/eco.log
+$(ECO_DIR)/final.odb: $(ECO_DIR)/fill.odb $(ECO_DIR)/stamps/final.sum
+	@echo "stage final of $(ECO_DIR)"
+	FLOW_DIR=$(ECO_DIR) $(PNR) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -30 $(ECO_DIR)/final.log; exit 1)
+	@grep -E "^(figure|saved stage)" $(ECO_DIR)/final.log
+
+# Timing and wire length of each path through a used spare, against the reach of the plan
+spare-trial-timing: $(ECO_DIR)/final.odb
+	@FLOW_DIR=$(ECO_DIR) SPARE_REACH=$$(sed -n 's/^set spare_reach *//p' flow/settings.tcl) $(PNR) scripts/eco_timing.tcl > $(ECO_DIR)/eco_timing.log 2>&1; \
+	status=$$?; \
+	grep -E "^eco timing|ERROR" $(ECO_DIR)/eco_timing.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^eco timing: PASS" $(ECO_DIR)/eco_timing.log; then echo "spare-trial-timing: FAIL (exit $$status)"; exit 1; fi
 
 # The shipped layout
 LAYOUT_DIR := $(FLOW_DIR)
 
 # GDS with the cells' and memories' own layouts
 gds: $(LAYOUT_DIR)/final.gds
-$(LAYOUT_DIR)/final.gds: %/final.gds: %/final.odb flow/merge_gds.py
+$(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --config $*/final.stream --def $*/final.def --top $(DESIGN) --out $@.new
 	mv $@.new $@
 
@@ -193,7 +226,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
-# then the rebuilt release 1.0 against its record, the project's own checks on the bench logs, the
+# then the rebuilt release 1.3 (the start of the frozen check) against its record, the project's own checks on the bench logs, the
 # power breakdown of the sign-off's table, and the workload power with the macros priced from their
 # joint pin states, which the sign-off's engine takes as independent.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
