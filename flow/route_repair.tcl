@@ -34,6 +34,42 @@ foreach inst [$block getInsts] {
 file delete -force $flow_dir/congestion.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+
+# The memories' constant pins (the P memories' write masks) hang on buffer trees that the repair
+# leaves alone, since no edge ever runs there, while the sign-off holds them to the pins' slew limit
+# at 1.12 times the extracted capacitance. Release 1.4's layout left 0.645 ns against 0.595 ns on
+# three mask pins behind an inv_1. Drive every such net from a size-4 cell, free to move a little.
+set db [ord::get_db]
+set constant_drivers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || [sta::pin_sim_logic_value $pin] ni {0 1}} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend constant_drivers [[$other getInst] getName]
+            }
+        }
+    }
+}
+set resized 0
+foreach name [lsort -unique $constant_drivers] {
+    set inst [$block findInst $name]
+    if {![regexp {^(sg13g2_(inv|buf))_[12]$} [[$inst getMaster] getName] -> base]} continue
+    $inst swapMaster [$db findMaster ${base}_4]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    incr resized
+}
+puts "figure constant memory nets [llength [lsort -unique $constant_drivers]] drivers, $resized resized to size 4"
 detailed_placement
 check_placement -verbose
 foreach inst $held {
