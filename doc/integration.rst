@@ -17,7 +17,12 @@ Start-up
    with PSLVERR. Poll ID until it reads 0x5A7D_0001 without an error.
 4. Write EOG_SEL, LAMBDA_M and CHIP_ID, then CTRL.ENABLE = 1. The
    settings take effect at the next frame boundary, and the canceller
-   starts from a restart of every channel.
+   starts from a restart of every channel. If SEL0 and SEL1 name two
+   frontal electrodes that carry the same vertical EOG, set CTRL.DIFF = 1
+   with ENABLE, so that the canceller regresses half their difference and
+   keeps tracking the eye movements they share (specification, sections
+   Regressors and Correlated EOG regressors). Leave DIFF at 0 for a pair
+   of clearly unequal gain or when SEL1 is quiet.
 5. Start the front end. The first sample leaves the sample port about 132
    cycles after the first complete vector.
 
@@ -165,8 +170,11 @@ and has its inputs on a tie-low net of its own row and its outputs open.
 The spare flip-flops are held in reset with their clock pins tied low, so
 they put no load on the clock trees, and they are in no scan chain.
 ``views/zapateado_dec_spares.txt`` lists every spare cell with its type,
-place and orientation, and every group with its box and the unit whose
-logic lies nearest to it.
+place, orientation and whether a change uses it, and every group with its
+box and the unit whose logic lies nearest to it. Release 1.4 is a new
+layout and uses none; a trial of its P_MAX change on release 1.3 used 18
+spares with more than 7 ns to spare on every path through them
+(``runs/spare_trial_r14.rst``).
 
 A metal-only change uses the spares as follows:
 
@@ -202,11 +210,12 @@ session with only its own corner loaded. The SRAM timing in them comes from
 the kit's SRAM views. The SDC names internal pins and cells, so it serves
 with the netlist, not with the Liberty models at the chip level.
 
-Releases 1.2 and 1.3 are new layouts in the same outline, with every pin
-in the same place, so a chip floorplan made with release 1.0 or 1.1
-stands. Release 1.3's LEF differs from release 1.2's only in the pins'
-antenna data. The Liberty models of release 1.2 changed with its new clock
+Releases 1.2, 1.3 and 1.4 are new layouts in the same outline, with every
+pin in the same place, so a chip floorplan made with release 1.0 or 1.1
+stands. The LEFs of releases 1.3 and 1.4 differ from release 1.2's only
+in the pins' antenna data. The Liberty models of release 1.2 changed with its new clock
 tree, whose insertion delay is about 0.5 ns longer at the slow corner than
 in releases 1.0 and 1.1, and those of release 1.3 with the new layout, so
 time the chip again with the new views. The spare list is new in release
-1.3.
+1.3. Release 1.4 adds CTRL.DIFF, a bit that reads 0 after reset, so
+software written for earlier releases runs unchanged.
