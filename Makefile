@@ -271,7 +271,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events bench-halfscale flow equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -290,3 +290,4 @@ clean:
 -include scripts/energy.mk
 -include scripts/unit.mk
 -include scripts/probes.mk
+-include scripts/bench.mk

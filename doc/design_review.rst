@@ -148,9 +148,12 @@ R25           Bench runs timed to an internal event pass       moderate    A pro
               of the RTL, and the bench may not look inside                reached.
               the design.
 R26           With delta at 2^27 the top-level bench can no    moderate    The unit testbench reaches P_MAX and holds it at m   make unit-rls;
-              longer reach P_MAX (133 updates at m = 6), so                = 6 (from delta I) and m = 10, in both simulators.   fault-unit-pmax
-              the limit and the half scaling of update step 7              The half scaling stays uncovered at the top level.
-              lost their port-level test.
+              longer reach P_MAX (133 updates at m = 6), so                = 6 (from delta I) and m = 10, in both simulators.   fault-unit-pmax; make
+              the limit and the half scaling of update step 7              Since release 1.4 the top-level run halfscale        bench-halfscale,
+              lost their port-level test.                                  (P_MAX in 26 updates at m = 6, then impedance        fault-bench-pmax and
+                                                                           steps) shows the half scaling at the sample port     probe-events (CI)
+                                                                           and reads P_RESETS and STATUS; it is outside the
+                                                                           sign-off's twelve runs.
 R27           A gate that the engineering change took from     minor       The change gates the data with the register's        make eco-equiv; sign-off
               the register of init_busy inverted the                       output directly. The equivalence check found the     equiv and rtl
               memories' data during initialization: synthesis              fault in the first patched layout.

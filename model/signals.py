@@ -52,6 +52,15 @@ def eeg(rng, count, rate, channels, level=0.03):
     return noise
 
 
+def noise(rng, count, rate, level=1.0, bandwidth=1000.0):
+    """White noise through a running mean, about the given bandwidth wide,
+    scaled to the level as its standard deviation."""
+    values = rng.standard_normal(count)
+    width = max(1, int(rate / (2 * bandwidth)))
+    values = np.convolve(values, np.ones(width) / width, mode="same")
+    return level * values / max(values.std(), 1e-12)
+
+
 def blink(t, onset, width=0.3):
     """Smooth blink bump of unit height."""
     phase = np.clip((t - onset) / width, 0.0, 1.0)

@@ -11,7 +11,7 @@ PROBE_FAULT_DIR := $(PROBE_DIR)/faults
 PROBE_TIMEOUT   := timeout 300
 
 # Inputs of the probe, each of which can be given on the command line
-PROBE_RUNS  ?= steps fullscale levels resets impedance
+PROBE_RUNS  ?= steps fullscale levels resets impedance halfscale
 PROBE_CASES ?= tests/cases
 PROBE_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

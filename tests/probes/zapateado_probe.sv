@@ -13,6 +13,10 @@ module zapateado_probe;
   localparam int CUTOFF_CHANNEL = 60;
   localparam int CUTOFF_CYCLE = 119;
   localparam int EVENT_SLOT_CYCLE = 189;
+  localparam int LANES = 3;
+  localparam logic signed [31:0] P_MAX = 32'sh0C00_0000;
+  localparam int C_HALF_M6 = 132628;
+  localparam logic [4:0] DIAGONAL_ENTRIES [6] = '{5'd0, 5'd6, 5'd11, 5'd15, 5'd18, 5'd20};
 
   zapateado_tb bench ();
 
@@ -55,6 +59,9 @@ module zapateado_probe;
   int cutoff_written = -1;
   int level_restarts = -1;
   int level_updates = -1;
+  int half_update = -1;
+  int held_update = -1;
+  int limit_reached = -1;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -82,11 +89,16 @@ module zapateado_probe;
       "impedance": begin
         cutoff_written = add_event("word accepted at the cutoff edge written before the read", 1);
       end
+      "halfscale": begin
+        half_update = add_event("update with an entry scaled by C_half", 856);
+        held_update = add_event("update with an entry scaled by 0", 856);
+        limit_reached = add_event("diagonal reaching P_MAX", 664);
+      end
       default: ;
     endcase
     if (names.size() == 0) fail($sformatf("no events known for run '%s'", test_name));
-    if (bench.dut.MUL_LANES != 3) fail($sformatf("lane of entry 14 taken for 3 lanes, the design has %0d",
-                                                 bench.dut.MUL_LANES));
+    if (bench.dut.MUL_LANES != LANES) fail($sformatf("the probe follows %0d lanes, the design has %0d", LANES,
+                                                     bench.dut.MUL_LANES));
   end
 
   // steps: rst_n pulse in entry 14's update
@@ -209,6 +221,57 @@ module zapateado_probe;
         cutoff_word = bench.fe_imp_data;
         cutoff_pending = 1'b1;
       end
+    end
+  end
+
+  // halfscale: the scale factor of every entry, and diagonals that reach the limit
+  int slot_number = 0;
+  int half_slot = -1;
+  int held_slot = -1;
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_rls.d_valid) slot_number++;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_scale
+    always @(posedge bench.clk) begin
+      if (half_update >= 0 && bench.dut.u_rls.g_lane[lane].s0_valid
+          && bench.dut.u_rls.g_lane[lane].s0_kind == 3'(KIND_SCALE)) begin
+        if (bench.dut.u_rls.s0_m != 4'd6)
+          fail($sformatf("scale product at m = %0d, the run keeps m = 6", bench.dut.u_rls.s0_m));
+        if (bench.dut.u_rls.g_lane[lane].below_i != bench.dut.u_rls.g_lane[lane].below_j) begin
+          if (bench.dut.u_rls.g_lane[lane].scale_factor != 21'(C_HALF_M6))
+            fail($sformatf("entry %0d of channel %0d scaled by %0d, not C_half",
+                           bench.dut.u_rls.g_lane[lane].s0_entry, bench.dut.u_rls.s0_chan_p,
+                           bench.dut.u_rls.g_lane[lane].scale_factor));
+          else if (half_slot != slot_number) begin
+            half_slot = slot_number;
+            seen(half_update, $sformatf("channel %0d, entry %0d", bench.dut.u_rls.s0_chan_p,
+                                        bench.dut.u_rls.g_lane[lane].s0_entry));
+          end
+        end
+        if (!bench.dut.u_rls.g_lane[lane].below_i && !bench.dut.u_rls.g_lane[lane].below_j) begin
+          if (bench.dut.u_rls.g_lane[lane].scale_factor != '0)
+            fail($sformatf("entry %0d of channel %0d scaled by %0d, not 0",
+                           bench.dut.u_rls.g_lane[lane].s0_entry, bench.dut.u_rls.s0_chan_p,
+                           bench.dut.u_rls.g_lane[lane].scale_factor));
+          else if (held_slot != slot_number) begin
+            held_slot = slot_number;
+            seen(held_update, $sformatf("channel %0d, entry %0d", bench.dut.u_rls.s0_chan_p,
+                                        bench.dut.u_rls.g_lane[lane].s0_entry));
+          end
+        end
+      end
+
+      // diagonal read below the limit, scaled to it or above
+      if (limit_reached >= 0 && bench.dut.u_rls.lane_entry_write[lane]
+          && bench.dut.u_rls.g_lane[lane].result_kind == 3'(KIND_SCALE)
+          && bench.dut.u_rls.lane_entry[lane] inside {DIAGONAL_ENTRIES}
+          && bench.dut.u_rls.below_flags[bench.dut.u_rls.lane_index[lane]]
+          && $signed(bench.dut.u_rls.lane_result[lane]) >= P_MAX)
+        seen(limit_reached, $sformatf("channel %0d, entry %0d, value %0d", bench.dut.u_rls.s0_chan_p,
+                                      bench.dut.u_rls.lane_entry[lane],
+                                      $signed(bench.dut.u_rls.lane_result[lane])));
     end
   end
 
