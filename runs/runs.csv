@@ -72,3 +72,9 @@ r13_layout,3,global_route,slow,46006,802369,2436.96,1617.84,62.5,1.373,0.000,0.0
 r13_signoff_a,3,signoff,slow,46019,802440,2436.96,1617.84,62.5,1.452,0.000,0.050,0.000,0,0,release_1_3.rst
 r13_signoff_b,3,signoff,slow,46031,802540,2436.96,1617.84,62.5,1.227,0.000,0.050,0.000,0,0,release_1_3.rst
 release_1_3,3,signoff,slow,46025,802498,2436.96,1617.84,62.5,1.452,0.000,0.050,0.000,0,0,release_1_3.rst
+r14_spare_trial,3,eco,slow,46025,802498,2436.96,1617.84,62.5,1.514,0.000,0.054,0.000,0,0,spare_trial_r14.rst
+r14_layout,3,global_route,slow,46240,805521,2436.96,1617.84,62.6,1.242,0.000,0.048,0.000,0,,release_1_4.rst
+r14_signoff_a,3,final,slow,46270,805712,2436.96,1617.84,62.6,1.440,0.000,0.061,0.000,0,,release_1_4.rst
+release_1_4,3,signoff,slow,46270,805799,2436.96,1617.84,62.6,1.396,0.000,0.065,0.000,0,0,release_1_4.rst
+correlated_study_r13,3,model,,,,,,,,,,,,,correlated_eog_study.rst
+correlated_study_r14,3,model,,,,,,,,,,,,,correlated_eog_study.rst
