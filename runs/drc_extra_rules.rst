@@ -12,6 +12,7 @@ differs only in ``[decks] extra_rules = true``::
    signoff run build/extra/zapateado_dec_r11.toml --only drc --out build/signoff/drc_extra_r11
    signoff run build/extra/zapateado_dec_r12.toml --only drc --out build/signoff/drc_extra_r12
    signoff run build/extra/zapateado_dec_r13.toml --only drc --out build/signoff/drc_extra_r13
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/extra14
 
 The first run read the GDS of the layout signed off at 8d76d0c, the second
 a copy of the final GDS of the layout of 6b6e333. The fresh-clone sign-off
@@ -23,7 +24,10 @@ the GDS of release 1.2 (SHA-256 65b8bf9fe6a7..., the same in the working
 copy's layout and the fresh-clone run of 8df4290) and took 4,551 s beside
 that run. The fifth read a copy of the GDS of release 1.3 (SHA-256
 4dd7a8803cff..., the same in the working copy's layout and the fresh-clone
-run of dee69aa) and took 3,289 s beside that run.
+run of dee69aa) and took 3,289 s beside that run. The sixth read the GDS
+of release 1.4 in the working copy (SHA-256 4a51f610d3a8..., the same in
+the fresh-clone runs of 2d0499b and 0821e16) and took 3,414 s beside
+them.
 
 Results
 -------
@@ -37,6 +41,7 @@ drc_extra2             6b6e333                862                    0
 drc_extra_r11          release 1.1            862                    0
 drc_extra_r12          release 1.2            862                    0
 drc_extra_r13          release 1.3            862                    0
+extra14                release 1.4            862                    0
 =====================  =====================  =====================  ==============
 
 The extra rules are the 272 rules that the run with them adds to the 590

@@ -94,6 +94,13 @@ build/signoff/release14`` on the same clone, with the project's own row
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
 
+A fresh clone of 0821e16 (which marks release 1.4) passed ``make -j2
+signoff THREADS=8`` (32 checks, the record 18 of 18, own checks 5 of 5,
+the rebuilt release 1.3 equal to its record) in 32 minutes and the release
+run again in 26, with the same GDS (SHA-256 4a51f610d3a8...) and DEF
+(f6921f6fcc1d...). ``bash .ci/run`` passed on clean clones of 02fac71 and
+0821e16 (13 steps) in 17 and 19 minutes.
+
 Before and after
 ----------------
 
@@ -125,7 +132,9 @@ Spare cells used, left                     0, 1,311           0, 1,311
 =========================================  =================  =================
 
 The LEF's size and pins equal release 1.3's; only the pins' antenna data
-differ. The frozen check found ports, pins, pin order and outline equal to
+differ. The kit's extra DRC rules (862 rules with the main ones), which the
+sign-off leaves out above 10,000 cells, found no marker on the release GDS
+in a run of their own (``runs/drc_extra_rules.rst``). The frozen check found ports, pins, pin order and outline equal to
 release 1.3's.
 
 What went unchecked
@@ -138,6 +147,4 @@ What went unchecked
 - The correlated-EOG figures at m = 10 and 15 are missed, in both
   releases (study record). At m = 10, the reset value of LAMBDA_M, an
   impedance word above 11,585 makes P reset tens of times an hour.
-- The kit's extra DRC rules were not run on this GDS; the sign-off leaves
-  them out above 10,000 cells.
 - The spares were used only in the trial, which was not signed off.
