@@ -30,7 +30,10 @@ OLD_GAINS = (0.3, 0.2, 0.15)
 NEW_GAINS = (-0.1, -0.2, 0.3)
 
 # the releases' limit of P and use of the CTRL bit DIFF
-RELEASES = {"1.3": (1 << 30, 0), "1.4": (P_MAX, 1), "1.4-diff0": (P_MAX, 0)}
+RELEASES = {"1.3": (1 << 30, 0), "1.4": (P_MAX, 1), "1.4-diff0": (P_MAX, 0),
+            "p19": (P_MAX << 3, 1)}
+# fraction bits of P in each release; p19 is a study of release 1.4 with three more, not a design
+P_FRACTION = {"1.3": 16, "1.4": 16, "1.4-diff0": 16, "p19": 19}
 FLOOR_DB = 30.0
 
 # impedance word and its coupling into d (a weight on x3)
@@ -163,6 +166,35 @@ def db(power):
     return 10 * math.log10(max(power, 1e-30) / FULL_SCALE ** 2)
 
 
+# study variant: P with 19 fraction bits in its 32-bit entries (P_MAX 3072.0 is 3 x 2^29), pi and the gain at
+# release 1.4's scale, so that only the stored entries and their subtraction and scaling gain three bits
+def rls_update_p19(p, w, x, e, m, p_max):
+    diagonal = [p[index] for index in P_DIAGONAL]
+    if min(diagonal) <= 0:
+        return zm.p_identity(), list(w), True
+    pi = [zm.sat(zm.rnd(sum(p[zm.P_INDEX[i][j]] * x[j] for j in range(6)), 26), 32) for i in range(6)]
+    q = sum(a * b for a, b in zip(x, pi))
+    if q < 0:
+        return zm.p_identity(), list(w), True
+    gamma = zm.sat(lambda_of(m) + zm.rnd(q, 23), 32)
+    r = zm.reciprocal(gamma)
+    k = [zm.sat(zm.rnd(r * v, 20), 24) for v in pi]
+    w = [zm.sat(wi + zm.rnd(ki * e, 21), 24) for wi, ki in zip(w, k)]
+    below = [value < p_max for value in diagonal]
+    full, half = zm.C_FULL[m], zm.C_HALF[m]
+    new_p = [0] * 21
+    for index, (i, j) in enumerate(zm.P_PAIRS):
+        t = zm.sat(p[index] - zm.rnd(k[i] * pi[j], 15), 32)
+        if below[i] and below[j]:
+            scale = full
+        elif below[i] or below[j]:
+            scale = half
+        else:
+            scale = 0
+        new_p[index] = zm.sat(t + zm.rnd(t * scale, 24), 32)
+    return new_p, w, False
+
+
 # one run of model and reference
 def run_case(case):
     started = time.time()
@@ -173,9 +205,12 @@ def run_case(case):
     regressors, impedance, d, eeg, measured = make_signals(case, count, step)
 
     p_max, diff = RELEASES[case["release"]]
-    saved = zm.rls_update
+    saved = zm.rls_update, zm.DELTA
+    fraction = P_FRACTION[case["release"]]
     if case.get("rule") == "global stop":
         zm.rls_update = long_checks.global_stop
+    elif fraction == 19:
+        zm.rls_update, zm.DELTA = rls_update_p19, zm.DELTA << 3
     try:
         canceller = long_checks.Canceller(m, int(impedance[0]), p_max)
         if diff:
@@ -210,9 +245,9 @@ def run_case(case):
             if n and n % report_every == 0:
                 print(f"  {case['name']}: {n / RATE:.0f} s of {count / RATE:.0f} s, "
                       f"P resets {len(resets)}, {time.time() - started:.0f} s", flush=True)
-        p_end = [v / 65536.0 for v in core.read_p(TARGET)]
+        p_end = [v / float(1 << fraction) for v in core.read_p(TARGET)]
     finally:
-        zm.rls_update = saved
+        zm.rls_update, zm.DELTA = saved
 
     # artifact left over the later half of each part
     residual_model = (e_model - eeg).astype(float)
@@ -306,11 +341,11 @@ HEADER = (f"{'case':<22} {'m':>3} {'corr':>8} {'left1':>8} {'ref-1':>6} {'left2'
           f"{'lim2':>6} {'eeg':>6} {'time s':>6}")
 
 
-def cases(quick, release):
+def cases(quick, release, ms=(6, 10, 15)):
     made = []
     seed = 10
     for level in ("strong", "weak"):
-        for m in (6, 10, 15):
+        for m in ms:
             for impedance in ("steady", "varying"):
                 for correlation in (0.9, 0.99, 0.999):
                     seed += 1
@@ -330,6 +365,8 @@ def main():
                         help="seconds of signal of the long run at m = 10 (0 leaves it out)")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--only", help="run the cases whose name holds this text")
+    parser.add_argument("--m", type=int, nargs="+", choices=range(6, 16), default=[6, 10, 15],
+                        help="values of m of the signal table (the hour is run with the default only)")
     parser.add_argument("--release", choices=sorted(RELEASES), default="1.4",
                         help="run the model with that release's limit of P and regressor x1")
     parser.add_argument("--white", action="store_true",
@@ -347,10 +384,10 @@ def main():
                  "impedance": impedance, "correlation": 0.999, "seed": 44, "release": args.release}
                 for impedance in ("steady", "varying")]
     else:
-        todo = cases(args.quick, args.release)
+        todo = cases(args.quick, args.release, args.m)
         if args.only:
             todo = [case for case in todo if args.only in case["name"]]
-        if args.hour and not args.quick and not args.only:
+        if args.hour and not args.quick and not args.only and args.m == [6, 10, 15]:
             part = int(args.hour * RATE / 2)
             todo.insert(0, {"name": "hour_strong_m10_varying_0.999", "m": 10, "impedance": "varying",
                             "level": "strong", "correlation": 0.999, "seed": 7, "part": part,

@@ -179,6 +179,62 @@ slower follow of the review's own model was not reproduced here.
 fails as it must (artifact left +13.2 dB, follow time 63,162 against
 1,229 updates).
 
+A 19-bit fraction of P (model only)
+-----------------------------------
+
+Causes 2 and 3 come from the 16 fraction bits of P. With P_MAX at 3072.0
+and P below P_MAX / λ (3121 at m = 6), the 32-bit entries have room for
+three more fraction bits. The variant ``p19`` of the study keeps release
+1.4 (P_MAX 3072.0, DIFF = 1) and stores P with 19 fraction bits: δ =
+2^30 and P_MAX = 3 x 2^29 in its LSB, π = sat32(rnd(P x, 26)) so that π,
+q, γ, r and k keep their scale, and t = sat32(P - rnd(k π, 15)). The
+scaling term keeps ``rnd(t C, 24)``, which now rounds to 0 only for
+entries eight times smaller in value, so P33 keeps its forgetting at m =
+10 for every impedance word. It is a study of the model only; the RTL and
+the specification are unchanged.
+
+Commands (8 and 6 processes, on the tree of this record's commit)::
+
+   python3 model/correlated_study.py --release p19                  # 36 runs and the hour, 28 min
+   python3 model/correlated_study.py --release p19 --m 9 11 12      # 36 runs, 2 min
+   python3 model/correlated_study.py --release 1.4 --m 9 11 12      # the same with release 1.4
+
+==========  ===================  ===================
+m           1.4 runs met         p19 runs met
+==========  ===================  ===================
+6           12 of 12             12 of 12
+9           12 of 12             12 of 12
+10          6 of 12              12 of 12
+11          2 of 12              11 of 12
+12          5 of 12              1 of 12
+15          1 of 12              9 of 12
+hour, m=10  missed (68 resets)   met (0 resets)
+==========  ===================  ===================
+
+- At m = 10 every run and the hour meet the figures: no P reset (release
+  1.4: 68 in the hour), the artifact left 0.12 dB below the reference's in
+  the hour and at most 0.56 dB above it in the runs, the follow ratio 1.00
+  in the hour.
+- At m = 11 one run misses (weak EOG, varying word, 0.999: +1.14 dB);
+  release 1.4 resets 3 to 15 times a run in ten of them.
+- At m = 15 three runs miss: the strong EOG at 0.9 resets 8 times with a
+  steady and with a varying word, and the strong EOG at 0.999 with a
+  steady word leaves +1.21 dB. The artifact left of the other nine is
+  within 1 dB of the reference's or more than 30 dB under the EEG (up to
+  +2.0 dB with the weak EOG at -62 dBFS); release 1.4 left 2.4 to 6.5 dB
+  above the reference's in 11 of 12.
+- At m = 12 the variant is worse than release 1.4: 11 of 12 runs miss,
+  with 1 to 6 resets a run and up to +7.1 dB, where release 1.4 misses 7.
+  The cause was not traced.
+
+The variant was not built into release 1.4, for two reasons. It does not
+settle the figures: m = 12 gets worse and m = 15 still misses, so the
+change to P's format is not yet known to be the whole fix. And the locked
+unit stimuli hold P in the 16-bit-fraction format: ``pmax_m10`` starts
+from a saved P state and reaches P_MAX in update 2129 only in that format,
+so a change of format changes what a locked stimulus tests. The variant's
+figures stand here for the next change of the update.
+
 What was not checked
 --------------------
 
@@ -186,7 +242,7 @@ What was not checked
   registers directly, without the decimator, the modulator's noise or the
   other 127 channels.
 - The figures at m = 10 and 15 are missed (signoff/pending, README). A
-  19-bit fraction of P, which the lower P_MAX leaves room for, cleared
-  some of the m = 10 cases in the second review's own model; it was not
-  tried here.
-- m = 7, 8, 9 and 11 to 14 were not run.
+  19-bit fraction of P was run in the model only (section above); it was
+  not run in the RTL or the bench.
+- m = 9, 11 and 12 were run for release 1.4 and the variant only, without
+  the hour; m = 7, 8, 13 and 14 were not run.

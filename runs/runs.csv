@@ -78,4 +78,7 @@ r14_signoff_a,3,final,slow,46270,805712,2436.96,1617.84,62.6,1.440,0.000,0.061,0
 release_1_4,3,signoff,slow,46270,805799,2436.96,1617.84,62.6,1.396,0.000,0.065,0.000,0,0,release_1_4.rst
 correlated_study_r13,3,model,,,,,,,,,,,,,correlated_eog_study.rst
 correlated_study_r14,3,model,,,,,,,,,,,,,correlated_eog_study.rst
+correlated_study_r14_m9_12,3,model,,,,,,,,,,,,,correlated_eog_study.rst
+correlated_study_p19,3,model,,,,,,,,,,,,,correlated_eog_study.rst
+correlated_study_p19_m9_12,3,model,,,,,,,,,,,,,correlated_eog_study.rst
 release_1_4_confirm,3,signoff,slow,46270,805799,2436.96,1617.84,62.6,1.396,0.000,0.065,0.000,0,0,release_1_4.rst
