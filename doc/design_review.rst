@@ -324,7 +324,7 @@ R52           At m = 10, 8 of the 12 runs of the signal table  serious     None 
               reset P (15 resets): the word 12,000 lies above              figure stays as the user needs it and stands open    signoff/pending
               the bound of 11,585 under which P33 keeps its                (signoff/pending, README). A 19-bit fraction of P,
               forgetting, and P becomes indefinite along the               which the lower P_MAX allows, was run in the model
-              level.                                                       only: m = 10 met, m = 12 worse (study
+              level.                                                       only: m = 10 met, m = 12 not (study
                                                                            record, section A 19-bit fraction of P).
 R53           At m = 15 every run is more than 1 dB above the  serious     None in release 1.4, as R47. Open.                   model/correlated_study.py;
               reference, with every coupling gain at 0 too,                                                                     signoff/pending

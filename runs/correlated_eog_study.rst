@@ -225,11 +225,38 @@ hour, m=10  missed (68 resets)   met (0 resets)
   above the reference's in 11 of 12.
 - At m = 12 the variant is worse than release 1.4: 11 of 12 runs miss,
   with 1 to 6 resets a run and up to +7.1 dB, where release 1.4 misses 7.
-  The cause was not traced.
+  ``model/correlated_trace.py`` shows the cause (below).
+
+``model/correlated_trace.py`` reruns one case of a study command with the
+update wrapped, and prints the cause of each P reset with the diagonal and
+the regressor before it (it fails on a case name the command does not
+make)::
+
+   python3 model/correlated_trace.py p19 strong_m12_steady_0.99 --m 9 11 12
+   python3 model/correlated_trace.py p19 weak_m12_steady_0.99 --m 9 11 12
+   python3 model/correlated_trace.py 1.4 weak_m12_steady_0.999 --m 9 11 12
+   python3 model/correlated_trace.py 1.4 strong_m12_varying_0.99 --m 9 11 12
+
+In both formats the resets at m = 12 are those of cause 2. Of the 4 resets
+of the variant's strong steady 0.99 run, 3 are q < 0 and one a zero
+diagonal, with P33 at 0 to 0.0014 (0 to 750 LSB of 2^-19); its weak steady
+0.99 run resets 6 times on q < 0 with P33 at 0.0008 to 0.0020 (410 to
+1,040 LSB). Release 1.4's weak steady 0.999 run resets 6 times on q < 0
+with P33 at 0.0031 to 0.0040 (200 to 260 LSB of 2^-16). Every one lies
+under 2^(m-1) = 2,048 LSB, where the scaling term is 0. The variant's
+bound on the level is x3² > 2^(20-2m) instead of 2^(17-2m): every word at
+m = 10, words above 16,384 at m = 11 and above 8,192 at m = 12, so the
+study's word of 12,000 is over the bound at m = 12 in both formats. Three
+more fraction bits move the bound by 1.5 in m and do not remove cause 2;
+which of two runs under the bound resets more depends on the rounding's
+path, and with one seed a case the counts 7 and 11 of 12 do not rank the
+formats at m = 12. A scaling term that does not round to 0 for small
+entries (for example one that carries its remainder) is what the next
+change of the update has to study.
 
 The variant was not built into release 1.4, for two reasons. It does not
-settle the figures: m = 12 gets worse and m = 15 still misses, so the
-change to P's format is not yet known to be the whole fix. And the locked
+settle the figures: cause 2 stays at m = 12 and m = 15 still misses, so
+the change to P's format is not the whole fix. And the locked
 unit stimuli hold P in the 16-bit-fraction format: ``pmax_m10`` starts
 from a saved P state and reaches P_MAX in update 2129 only in that format,
 so a change of format changes what a locked stimulus tests. The variant's
