@@ -284,6 +284,7 @@ x4, x5      24      22          impedance steps z0 - z1 and z1 - z2,
                                 shifted left by 7
 w           24      20          range ±8
 P           32      16          δ = 2^27 (2048.0), P_MAX = 3 x 2^26 (3072.0)
+ρ           16      32          remainder of each stored entry of P
 π           32      16
 γ           32      16          λ = 2^16 - 2^(16-m)
 r           24      22          1/γ
@@ -373,8 +374,9 @@ Update
 The update of channel ``c`` runs in its own slot, after the output, and
 writes ``w`` back at slot cycles 190 to 192. A bypassed channel is not
 updated and nothing of it is written except its impedance taps. A
-restarted channel starts its update from P = δI and w = 0, whatever the
-memories hold. Otherwise, with ``P`` as read and ``w`` as carried:
+restarted channel starts its update from P = δI, ρ = 0 and w = 0,
+whatever the memories hold. Otherwise, with ``P`` and ``ρ`` as read and
+``w`` as carried:
 
 1. *Check.* If any diagonal entry ``P[i][i]`` is 0 or negative, go to
    step 8.
@@ -387,16 +389,30 @@ memories hold. Otherwise, with ``P`` as read and ``w`` as carried:
    a restoring divider, one quotient bit a cycle.
 6. ``k[i] = sat24( rnd( r * π[i], 20 ) )`` and
    ``w[i] = sat24( w[i] + rnd( k[i] * e, 21 ) )``.
-7. For every stored entry, i <= j::
+7. For every stored entry, i <= j, with its exact value
+   ``E = P[i][j] * 2^16 + ρ[i][j]`` (32 fraction bits)::
 
-      t        = sat32( P[i][j] - rnd( k[i] * π[j], 18 ) )
-      P[i][j]  = sat32( t + rnd( t * C, 24 ) )
+      T        = sat48( E - rnd( k[i] * π[j], 2 ) )
+      E'       = sat48( T + rnd( T * C, 24 ) )
+      P[i][j]  = sat32( floor( (E' + 2^15) / 2^16 ) )
+      ρ[i][j]  = E' mod 2^16, read as a signed 16-bit value
 
    where ``C`` is ``C_full[m]`` if both ``P[i][i]`` and ``P[j][j]`` (as
    read) are below P_MAX, ``C_half[m]`` if exactly one is, and 0 if
-   neither is. Then write ``P`` and ``w`` back. End.
-8. *P reset.* Write ``P = δI``, leave ``w`` unchanged, set STATUS.P_RESET
-   and count the event in P_RESETS.
+   neither is. Unless P[i][j] saturates, ``E' = P[i][j] * 2^16 + ρ[i][j]``
+   and ρ lies in -2^15 .. 2^15 - 1. Then write ``P``, ``ρ`` and ``w``
+   back. End.
+8. *P reset.* Write ``P = δI`` and ``ρ = 0``, leave ``w`` unchanged, set
+   STATUS.P_RESET and count the event in P_RESETS.
+
+Steps 1 to 6 and the limit P_MAX see only the 32-bit entries ``P``. The
+remainder ρ carries what the rounding of step 7 leaves below the LSB of P
+into the next update, so the subtraction and the scaling act on P with 32
+fraction bits and a small entry keeps its forgetting. Up to release 1.4
+step 7 was ``t = sat32(P - rnd(k π, 18))`` and ``P = sat32(t + rnd(t C,
+24))``: the scaling term was 0 for every entry below about 2^(m-1) LSB,
+which stopped the forgetting of the well excited directions at large m
+(section Correlated EOG regressors).
 
 The scaling divides entry (i, j) by ``sqrt(λ)`` for each of its two
 indices whose diagonal is below P_MAX. Entries of directions that the
@@ -450,17 +466,19 @@ A steady impedance therefore cannot make a channel loop between δI and a
 P reset. For a regressor in any direction the same bound reads abs(x)²
 below about √2, which covers every impedance word with EOG regressors
 whose squares sum to less than 0.41. A P reset can still happen after δI
-for a regressor beyond that bound, and after long operation at large m.
-The scaling term ``rnd(t * C, 24)`` rounds to 0 for every entry below
-2^23 / C LSB, which is about 2^(m-1) LSB for C_full and 2^m LSB for
-C_half. With a steady level, ``P[3][3]`` settles near 2^(16-m) / x3² LSB
-and drops below that bound when x3² > 2^(17-2m): at m = 9 for every
-impedance word above 23,170, at m = 10 above 11,585. Such entries lose
-their forgetting, ``P`` drifts from the exact update and can become
-indefinite, and at m = 15 the canceller stops following altogether. The
-16 fraction bits of ``P`` cannot hold these directions at large m; this
-is an open weakness (README). The update after a reset starts again from
-δI.
+for a regressor beyond that bound.
+
+In long operation the scaling term ``rnd(T * C, 24)`` rounds to 0 for an
+exact value E below 2^23 / C, about 2^(m-1) LSB of 2^-32 for C_full and
+2^m for C_half. With a steady level, ``P[3][3]`` settles near 2^-m / x3²,
+which is 2^(32-m) / x3² LSB of E and stays above that bound while x3² <
+2^(33-2m). At m = 15 the bound is x3² < 8, and abs(x3) is below 1 for
+every impedance word, so with a steady word the level keeps its
+forgetting at every m and every word, and ``P`` follows the exact update
+to within the roundings of π and k. Without ρ, the bound was x3² <
+2^(17-2m): at m = 10 every word above 11,585 lost its forgetting, P
+became indefinite about once a minute, and at m = 15 the canceller
+stopped following.
 
 Correlated EOG regressors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,11 +506,14 @@ Artifact left     at most 1 dB above the reference's, or at least 30 dB
                   the channel's coupling gains
 Follow time       at most twice the reference's, after that step
 P resets          none, in every run and in one hour of signal at m = 10
+                  and one at m = 15
 ================  ==========================================================
 
 They are judged on these signals, at a sample rate of 4 kS/s, for every
-combination of m = 6, 10 and 15, a correlation of 0.9, 0.99 or 0.999, a
-steady or a slowly varying impedance and a strong or a weak EOG:
+combination of m from 6 to 15, a correlation of 0.9, 0.99 or 0.999, a
+steady or a slowly varying impedance and a strong or a weak EOG. Up to
+release 1.4 they were judged at m = 6, 10 and 15 and in the hour at m =
+10 only. Every figure holds in both hours too.
 
 ==================  =======================================================
 Signal              Value
@@ -543,14 +564,17 @@ the step stands alone there.
 
 A P reset restarts a channel from δI, and the artifact comes back for
 about 2^m updates. One hour is a usual length of a recording, so a
-channel must not reset in that time. The hour runs the strong EOG at a
+channel must not reset in that time. Each hour runs the strong EOG at a
 correlation of 0.999 with the slowly varying impedance.
 
 Products and lanes
 ~~~~~~~~~~~~~~~~~~
 
 A slot takes 102 products of at most 32 by 24 bits: 6 for the prediction,
-36 for π, 6 for q, 6 for k, 6 for w and 42 for the P update. The
+36 for π, 6 for q, 6 for k, 6 for w and 42 for the P update. The scaling
+product ``T * C`` of step 7 takes the upper 32 bits of T (an arithmetic
+shift right by 16) through the lane and adds the product of its lower 16
+bits (unsigned) with C, which the lane forms beside it. The
 ``MUL_LANES`` parameter (1 to 3) sets the number of multiplier lanes, each
 pipelined in two stages. The update's dependency chain (P read, π, q, γ,
 r, k, w and P, write-back) fits in the slot at every lane count, and the
@@ -686,8 +710,25 @@ P
 The stored entries are numbered row by row, (0,0), (0,1) ... (0,5),
 (1,1) ... (5,5), as 0 to 20. Word ``k`` (0 to 5) of channel ``c``, at
 address ``8c + k`` of both macros, holds entries 4k and 4k + 1 in
-u_p_mem0 (bits 31:0 and 63:32) and 4k + 2 and 4k + 3 in u_p_mem1. Entries
-21 to 23 and words 6 and 7 are unused and 0.
+u_p_mem0 (bits 31:0 and 63:32) and 4k + 2 and 4k + 3 in u_p_mem1.
+
+The remainders ρ of entries 0 to 20 fill the rest in 16-bit fields. Field
+``f`` (0 to 7) of a word lies in bits ``16f + 15 .. 16f`` of u_p_mem0 for
+f < 4 and in bits ``16(f - 4) + 15 .. 16(f - 4)`` of u_p_mem1 for f >= 4:
+
+==========  ===============  ================================
+Word        Fields           Contents
+==========  ===============  ================================
+0 to 4      0 to 7           entries 4k to 4k + 3
+5           0, 1             entry 20
+5           2 to 6           ρ of entries 16 to 20
+5           7                unused, 0
+6           0 to 7           ρ of entries 0 to 7
+7           0 to 7           ρ of entries 8 to 15
+==========  ===============  ================================
+
+An update reads words 0 to 7 of its channel and writes all eight back.
+Up to release 1.4 only words 0 to 5 were read and written.
 
 WZ
 ~~
@@ -710,7 +751,8 @@ Initial contents
 
 After every ``rst_n``, ``mem_init`` writes all eight macros in parallel,
 one address a cycle, 1024 cycles: every word 0, except P, whose diagonal
-entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 2^27. Initialization ends
+entries (numbers 0, 6, 11, 15, 18 and 20) are δ = 2^27, so every ρ starts
+at 0. Initialization ends
 at edge T_INIT = 1026 after the first edge at which ``rst_n`` is sampled
 high: two edges for the reset synchronizer, 1024 for the memories.
 
@@ -1049,6 +1091,12 @@ regressors), and is laid out afresh in the same outline, macro places,
 pins and pin order. An RTL change needs a reason from
 a report, a review or a failing test, named in its commit, and the outline
 stays as it is.
+
+The fifth change, for release 1.5, carries the remainder ρ of each entry
+of P below its LSB through the update (section Update), so that the
+canceller keeps its forgetting at every legal m. It adds words 6 and 7 of
+each channel to the P memories' reads and writes and is laid out afresh
+in the same outline, macro places, pins and pin order.
 
 Level
 -----
