@@ -353,3 +353,43 @@ R59           The signal table left out the EEG band, rms or   minor       Each 
               peak, the noise split, the word's rounding and               and the length in updates.
               gave the length in seconds.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+The remainder of each entry of P (release 1.5, specification, section
+Update) was reviewed from the requirements and the changed plan alone,
+with a bit-exact model of the update and of the P words built from the
+plan's text. That model and the project's agree on 20,000 random updates
+(2,287 of them P resets, with saturated and limit values among the
+entries) and on the eight words of 500 random states. R60 to R68 are its
+findings.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R60           A run that starts with the impedance taps at 0   moderate    The specification says that each run fills the taps  model/correlated_study.py
+              has x4 and x5 nonzero in its first two                       with two bypassed predictions before the canceller
+              updates, so the reference keeps them and its                 is enabled, as the study does, so a steady word
+              P overflows after 44,857 updates at m = 6.                   gives x4 = x5 = 0 from the first update.
+R61           The reference's form was not given: the plain    moderate    The specification gives the symmetrized update,      model/correlated_study.py
+              update P = (P - k πᵀ) / λ loses symmetry and                 which the study's reference uses.
+              diverges at m = 10 (+16.7 dB left against the
+              canceller's -51.5 dB), so any canceller passes.
+R62           The level does not keep its forgetting for       minor       The claim is limited to words above that bound;      specification
+              every word: at m = 6 and word 60, P33 is held                below it P33 sits at P_MAX like an unexcited
+              at P_MAX (3088.4 against 4660.3).                            direction.
+R63           The split of E' rounds half up, where the        minor       Kept: ties away from zero would need ρ = +2^15 for   model/test_model.py
+              requirements ask for ties away from zero                     a negative tie. The specification names it as the
+              (E' = -32,768 gives P = 0, not -1).                          one exception; ρ keeps the exact value.
+R64           At E' from 2^47 - 2^15 to 2^47 - 1 the pair (P,  minor       None. A diagonal stays below P_MAX / λ (3121.6,      model/test_model.py
+              ρ) holds 2^16 less than E'.                                  about 2^43.6 in units of E), and an entry of a
+                                                                           positive definite P below the larger diagonal;
+                                                                           the specification states the identity only where
+                                                                           P does not saturate.
+R65           The requirements give P as 21 entries of 32      minor       None. The entries stay 32 bits in words 0 to 5 and   specification
+              bits; with ρ each is 48 bits.                                are all that steps 1 to 6 and the limit see; ρ uses
+                                                                           bits of the same two macros that were unused.
+R66           The access table still gave 6 reads and 4        minor       The specification gives release 1.5's 8 reads and    make macro-energy
+              writes of P a pass.                                          5.3 writes a pass, and the access limits follow.
+R67           RTL freeze said four changes and listed five.    minor       Corrected.                                           specification
+R68           abs(x3) is not below 1 for every word: the word  minor       The text says at most 1; the bound x3² < 8 holds.    specification
+              -32,768 gives x3 = -1.
+============  ===============================================  ==========  ===================================================  ==========================

@@ -400,8 +400,10 @@ whatever the memories hold. Otherwise, with ``P`` and ``ρ`` as read and
    where ``C`` is ``C_full[m]`` if both ``P[i][i]`` and ``P[j][j]`` (as
    read) are below P_MAX, ``C_half[m]`` if exactly one is, and 0 if
    neither is. Unless P[i][j] saturates, ``E' = P[i][j] * 2^16 + ρ[i][j]``
-   and ρ lies in -2^15 .. 2^15 - 1. Then write ``P``, ``ρ`` and ``w``
-   back. End.
+   and ρ lies in -2^15 .. 2^15 - 1. The split rounds half up, and not
+   ties away from zero as every other rounding does, so that ρ always
+   fits 16 bits; it loses nothing, since ρ keeps the exact value. Then
+   write ``P``, ``ρ`` and ``w`` back. End.
 8. *P reset.* Write ``P = δI`` and ``ρ = 0``, leave ``w`` unchanged, set
    STATUS.P_RESET and count the event in P_RESETS.
 
@@ -472,10 +474,13 @@ In long operation the scaling term ``rnd(T * C, 24)`` rounds to 0 for an
 exact value E below 2^23 / C, about 2^(m-1) LSB of 2^-32 for C_full and
 2^m for C_half. With a steady level, ``P[3][3]`` settles near 2^-m / x3²,
 which is 2^(32-m) / x3² LSB of E and stays above that bound while x3² <
-2^(33-2m). At m = 15 the bound is x3² < 8, and abs(x3) is below 1 for
-every impedance word, so with a steady word the level keeps its
-forgetting at every m and every word, and ``P`` follows the exact update
-to within the roundings of π and k. Without ρ, the bound was x3² <
+2^(33-2m). At m = 15 the bound is x3² < 8, and abs(x3) is at most 1 for
+every impedance word (exactly 1 at -32,768), so with a steady word the
+level keeps its forgetting at every m, and ``P`` follows the exact update
+to within the roundings of π and k. For a word so small that 2^-m / x3²
+lies above P_MAX (abs(word) below about 74 at m = 6, 19 at m = 10 and 4
+at m = 15), P[3][3] reaches P_MAX and the per-index limit holds it there,
+as it holds an unexcited direction. Without ρ, the bound was x3² <
 2^(17-2m): at m = 10 every word above 11,585 lost its forgetting, P
 became indefinite about once a minute, and at m = 15 the canceller
 stopped following.
@@ -494,9 +499,14 @@ noise. With CTRL.DIFF = 1 the regressor x1 puts it on an axis of P
 The canceller is held to a reference: an exponentially weighted RLS in
 double precision that takes the same x and d, starts from P = δI and
 w = 0, uses the same λ and the a priori error, and has no limit on P, k or
-w. A regressor that stays 0 through a run is left out of the reference,
-since its row of P would grow until it overflows and never meets the
-data. The canceller must meet these figures:
+w. Its update is ``P = (P - k πᵀ) / λ`` followed by ``P = (P + Pᵀ) / 2``,
+since without the second step rounding makes P lose its symmetry and the
+reference diverges at m = 10. A regressor that stays 0 through a run is
+left out of the reference, since its row of P would grow until it
+overflows and never meets the data. Each run lets two bypassed
+predictions fill the impedance taps with the first word before the
+canceller is enabled, so a steady word gives x4 = x5 = 0 from the first
+update. The canceller must meet these figures:
 
 ================  ==========================================================
 Figure            Limit
@@ -655,6 +665,10 @@ u_dl_mem1/2     14            1              6             1
 u_p_mem0/1      6             4              6             4
 u_wz_mem        4             3.3            4             3.3
 ==============  ============  =============  ============  =============
+
+Release 1.5 reads and writes words 6 and 7 of P too: u_p_mem0/1 take 8
+reads and 5.3 writes a pass over the workload run (an update reads and
+writes 8 words, and a bypassed channel writes none).
 
 ==============  =================================  ========================
 Instance        Macro                              Use
@@ -1074,7 +1088,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit f011886 (three multiplier lanes), with the die
-outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then four
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then five
 changes were made. The first, for the APB transfer that never ended
 (review row R15), at commit 1316ecb, is the RTL of release 1.0. The second
 lowers δ to 2^27 (review row R23), at commit 4e51fb1, and is the RTL of
