@@ -31,9 +31,11 @@ NEW_GAINS = (-0.1, -0.2, 0.3)
 
 # the releases' limit of P and use of the CTRL bit DIFF
 RELEASES = {"1.3": (1 << 30, 0), "1.4": (P_MAX, 1), "1.4-diff0": (P_MAX, 0),
-            "p19": (P_MAX << 3, 1)}
+            "p19": (P_MAX << 3, 1), "scale": (P_MAX, 1), "carry": (P_MAX, 1), "carry19": (P_MAX << 3, 1)}
 # fraction bits of P in each release; p19 is a study of release 1.4 with three more, not a design
-P_FRACTION = {"1.3": 16, "1.4": 16, "1.4-diff0": 16, "p19": 19}
+P_FRACTION = {"1.3": 16, "1.4": 16, "1.4-diff0": 16, "p19": 19, "scale": None, "carry": 16, "carry19": 19}
+# bits of the remainder that candidates carry and carry19 keep for each entry
+CARRY_BITS = {"carry19": 13}
 FLOOR_DB = 30.0
 
 # impedance word and its coupling into d (a weight on x3)
@@ -43,6 +45,8 @@ IMPEDANCE_PERIOD_S = 40.0
 IMPEDANCE_GAIN = 0.5
 
 MIN_PART_S = 20.0
+# seeds of the long runs at m = 10 (the one of release 1.4's record) and m = 15
+HOUR_SEEDS = {10: 7, 15: 8}
 FOLLOW_SHARE = 0.1
 
 # P is read for its diagonals every eighth update, to save time
@@ -195,6 +199,97 @@ def rls_update_p19(p, w, x, e, m, p_max):
     return new_p, w, False
 
 
+# candidate scale: P held as P x 2^(m - 6), that is with 10 + m fraction bits, so that its fraction bits follow
+# m; delta = 2^27 and P_MAX = 3 x 2^26 stay in that LSB (2048 x 2^(6 - m) and 3072 x 2^(6 - m) in value); pi in P's
+# scale, the gain k in release 1.4's scale; at m = 6 it is release 1.4
+def rls_update_scale(p, w, x, e, m, p_max):
+    diagonal = [p[index] for index in P_DIAGONAL]
+    if min(diagonal) <= 0:
+        return zm.p_identity(), list(w), True
+    pi = [zm.sat(zm.rnd(sum(p[zm.P_INDEX[i][j]] * x[j] for j in range(6)), 23), 32) for i in range(6)]
+    q = sum(a * b for a, b in zip(x, pi))
+    if q < 0:
+        return zm.p_identity(), list(w), True
+    gamma = zm.sat(lambda_of(m) + zm.rnd(q, 17 + m), 32)
+    r = zm.reciprocal(gamma)
+    k = [zm.sat(zm.rnd(r * v, 14 + m), 24) for v in pi]
+    w = [zm.sat(wi + zm.rnd(ki * e, 21), 24) for wi, ki in zip(w, k)]
+    below = [value < p_max for value in diagonal]
+    full, half = zm.C_FULL[m], zm.C_HALF[m]
+    new_p = [0] * 21
+    for index, (i, j) in enumerate(zm.P_PAIRS):
+        t = zm.sat(p[index] - zm.rnd(k[i] * pi[j], 18), 32)
+        scale = full if below[i] and below[j] else half if below[i] or below[j] else 0
+        new_p[index] = zm.sat(t + zm.rnd(t * scale, 24), 32)
+    return new_p, w, False
+
+
+# release 1.4's update, which the model carried before the remainder of release 1.5
+def rls_update_r14(p, w, x, e, m, p_max):
+    diagonal = [p[index] for index in P_DIAGONAL]
+    if min(diagonal) <= 0:
+        return zm.p_identity(), list(w), True
+    pi = [zm.sat(zm.rnd(sum(p[zm.P_INDEX[i][j]] * x[j] for j in range(6)), 23), 32) for i in range(6)]
+    q = sum(a * b for a, b in zip(x, pi))
+    if q < 0:
+        return zm.p_identity(), list(w), True
+    gamma = zm.sat(lambda_of(m) + zm.rnd(q, 23), 32)
+    r = zm.reciprocal(gamma)
+    k = [zm.sat(zm.rnd(r * v, 20), 24) for v in pi]
+    w = [zm.sat(wi + zm.rnd(ki * e, 21), 24) for wi, ki in zip(w, k)]
+    below = [value < p_max for value in diagonal]
+    full, half = zm.C_FULL[m], zm.C_HALF[m]
+    new_p = [0] * 21
+    for index, (i, j) in enumerate(zm.P_PAIRS):
+        t = zm.sat(p[index] - zm.rnd(k[i] * pi[j], 18), 32)
+        scale = full if below[i] and below[j] else half if below[i] or below[j] else 0
+        new_p[index] = zm.sat(t + zm.rnd(t * scale, 24), 32)
+    return new_p, w, False
+
+
+# candidate carry is the model's own update (release 1.5): each entry keeps a signed 16-bit remainder rho below its
+# LSB. carry19 does the same with p19's 19 fraction bits and a 13-bit remainder; the study updates one channel, so
+# its remainders are kept here.
+CARRY_STATE = {"rho": [0] * 21}
+
+
+def make_carry(fraction, bits):
+    pi_shift = 23 + fraction - 16
+    t_shift = 18 + 16 - fraction - bits
+    low = 1 << bits
+
+    def update(p, w, x, e, m, p_max):
+        rho = CARRY_STATE["rho"]
+        diagonal = [p[index] for index in P_DIAGONAL]
+        if min(diagonal) <= 0:
+            CARRY_STATE["rho"] = [0] * 21
+            return zm.p_identity(), list(w), True
+        pi = [zm.sat(zm.rnd(sum(p[zm.P_INDEX[i][j]] * x[j] for j in range(6)), pi_shift), 32) for i in range(6)]
+        q = sum(a * b for a, b in zip(x, pi))
+        if q < 0:
+            CARRY_STATE["rho"] = [0] * 21
+            return zm.p_identity(), list(w), True
+        gamma = zm.sat(lambda_of(m) + zm.rnd(q, 23), 32)
+        r = zm.reciprocal(gamma)
+        k = [zm.sat(zm.rnd(r * v, 20), 24) for v in pi]
+        w = [zm.sat(wi + zm.rnd(ki * e, 21), 24) for wi, ki in zip(w, k)]
+        below = [value < p_max for value in diagonal]
+        full, half = zm.C_FULL[m], zm.C_HALF[m]
+        new_p = [0] * 21
+        new_rho = [0] * 21
+        for index, (i, j) in enumerate(zm.P_PAIRS):
+            product = k[i] * pi[j]
+            drop = zm.rnd(product, t_shift) if t_shift > 0 else product << -t_shift
+            t = zm.sat(p[index] * low + rho[index] - drop, 32 + bits)
+            scale = full if below[i] and below[j] else half if below[i] or below[j] else 0
+            exact = zm.sat(t + zm.rnd(t * scale, 24), 32 + bits)
+            new_p[index] = zm.sat((exact + (low >> 1)) >> bits, 32)
+            new_rho[index] = zm.signed(exact, bits)
+        CARRY_STATE["rho"] = new_rho
+        return new_p, w, False
+    return update
+
+
 # one run of model and reference
 def run_case(case):
     started = time.time()
@@ -206,9 +301,20 @@ def run_case(case):
 
     p_max, diff = RELEASES[case["release"]]
     saved = zm.rls_update, zm.DELTA
-    fraction = P_FRACTION[case["release"]]
+    fraction = P_FRACTION[case["release"]] or 10 + m
     if case.get("rule") == "global stop":
+        long_checks.RLS_UPDATE = rls_update_r14 if case["release"] != "carry" else saved[0]
         zm.rls_update = long_checks.global_stop
+    elif case["release"] in ("1.3", "1.4", "1.4-diff0"):
+        zm.rls_update = rls_update_r14
+    elif case["release"] == "carry":
+        pass
+    elif case["release"] == "scale":
+        zm.rls_update = rls_update_scale
+    elif case["release"] == "carry19":
+        CARRY_STATE["rho"] = [0] * 21
+        zm.rls_update = make_carry(fraction, CARRY_BITS[case["release"]])
+        zm.DELTA = zm.DELTA << (fraction - 16)
     elif fraction == 19:
         zm.rls_update, zm.DELTA = rls_update_p19, zm.DELTA << 3
     try:
@@ -367,6 +473,8 @@ def main():
     parser.add_argument("--only", help="run the cases whose name holds this text")
     parser.add_argument("--m", type=int, nargs="+", choices=range(6, 16), default=[6, 10, 15],
                         help="values of m of the signal table (the hour is run with the default only)")
+    parser.add_argument("--hours", type=int, nargs="*", choices=sorted(HOUR_SEEDS),
+                        help="values of m of the long runs (default: 10 with the default --m, else none)")
     parser.add_argument("--release", choices=sorted(RELEASES), default="1.4",
                         help="run the model with that release's limit of P and regressor x1")
     parser.add_argument("--white", action="store_true",
@@ -387,11 +495,13 @@ def main():
         todo = cases(args.quick, args.release, args.m)
         if args.only:
             todo = [case for case in todo if args.only in case["name"]]
-        if args.hour and not args.quick and not args.only and args.m == [6, 10, 15]:
+        hours = args.hours if args.hours is not None else [10] if args.m == [6, 10, 15] else []
+        if args.hour and not args.quick and not args.only:
             part = int(args.hour * RATE / 2)
-            todo.insert(0, {"name": "hour_strong_m10_varying_0.999", "m": 10, "impedance": "varying",
-                            "level": "strong", "correlation": 0.999, "seed": 7, "part": part,
-                            "release": args.release})
+            for m in reversed(hours):
+                todo.insert(0, {"name": f"hour_strong_m{m}_varying_0.999", "m": m, "impedance": "varying",
+                                "level": "strong", "correlation": 0.999, "seed": HOUR_SEEDS[m], "part": part,
+                                "release": args.release})
     print(f"correlated study: release {args.release} model, {len(todo)} runs on {args.jobs} processes", flush=True)
     print("left: artifact left in dB of full scale over the later half of each part; ref-N: the "
           "reference's minus the model's; follow: updates to a tenth of the step's excess error; "

@@ -22,6 +22,8 @@ def main():
     if not found:
         print(f"FAIL no case {args.case}")
         return 1
+    if fraction is None:
+        fraction = 10 + found[0]["m"]
     causes = []
 
     def traced(update):
@@ -35,10 +37,17 @@ def main():
             return result
         return step
 
-    if fraction == 19:
+    if args.release == "p19":
         cs.rls_update_p19 = traced(cs.rls_update_p19)
-    else:
+    elif args.release == "scale":
+        cs.rls_update_scale = traced(cs.rls_update_scale)
+    elif args.release == "carry":
         zm.rls_update = traced(zm.rls_update)
+    elif args.release in ("1.3", "1.4", "1.4-diff0"):
+        cs.rls_update_r14 = traced(cs.rls_update_r14)
+    else:
+        print(f"FAIL no trace for release {args.release}")
+        return 1
     result = cs.run_case(found[0])
     print(f"{args.release} {args.case}: {len(result['resets'])} P resets at updates {result['resets']}")
     for cause, diagonal, x in causes[:args.shown]:

@@ -168,6 +168,44 @@ def test_p_reset_on_indefinite_p():
     assert new_p == p_identity() and w == weights
 
 
+def test_remainder_keeps_forgetting():
+    # an entry of 100 LSB grows by 1/lambda an update at m = 15 only through its remainder
+    p = p_identity()
+    level = zm.P_INDEX[3][3]
+    p[level] = 100
+    for _ in range(1 << 15):
+        p, _, reset = rls_update(p, [0] * 6, [0] * 6, 0, 15)
+        assert not reset
+    exact = 100 * (1 + zm.C_FULL[15] / 2 ** 24) ** (1 << 15)
+    assert abs(p[level] - exact) < 1, (p[level], exact)
+
+
+def test_remainder_split_and_words():
+    rng = random.Random(11)
+    core = Core()
+    for _ in range(200):
+        state = [rng.randrange(-(1 << 31), 1 << 31) for _ in range(21)] + \
+                [rng.randrange(-(1 << 15), 1 << 15) for _ in range(21)]
+        core.write_p(7, state)
+        assert core.read_p(7) == state
+    assert core.read_p(6) == p_identity()
+
+    # every update leaves P * 2^16 + rho, with rho in range, unless P saturates
+    for _ in range(2000):
+        p = p_identity()
+        for index in range(21):
+            p[index] = rng.randrange(1, 1 << 28) if index in zm.P_DIAGONAL else rng.randrange(-(1 << 20), 1 << 20)
+            p[zm.RHO + index] = rng.randrange(-(1 << 15), 1 << 15)
+        x = [rng.randrange(-(1 << 23), 1 << 23) >> rng.randrange(13) for _ in range(6)]
+        new_p, _, reset = rls_update(p, [0] * 6, x, rng.randrange(-1000, 1000), rng.randrange(6, 16))
+        if reset:
+            continue
+        for index in range(21):
+            rho = new_p[zm.RHO + index]
+            assert -(1 << 15) <= rho < 1 << 15
+            assert abs(new_p[index]) < (1 << 31) - 1
+
+
 # ports
 def test_latency_and_frame():
     stim = Stimulus()

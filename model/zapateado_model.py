@@ -65,6 +65,7 @@ M16 = (1 << 16) - 1
 M21 = (1 << 21) - 1
 M24 = (1 << 24) - 1
 M32 = (1 << 32) - 1
+RHO_BITS = 16
 
 
 def rnd(value, shift):
@@ -79,6 +80,10 @@ def sat(value, bits):
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# 16-bit field of each remainder among the 64 of a channel's words 0 to 7, eight a word
+RHO_FIELDS = [48 + n if n < 16 else 42 + (n - 16) for n in range(21)]
 
 
 def lambda_of(m):
@@ -98,11 +103,23 @@ for _i in range(6):
         P_PAIRS.append((_i, _j))
 P_DIAGONAL = [P_INDEX[i][i] for i in range(6)]
 
+# A P state is 42 values: entries 0 to 20, then their remainders rho. A state of 21 entries has rho = 0.
+RHO = 21
+
 
 def p_identity():
-    p = [0] * 21
+    p = [0] * 42
     for index in P_DIAGONAL:
         p[index] = DELTA
+    return p
+
+
+def p_state(p):
+    p = list(p)
+    if len(p) == RHO:
+        p += [0] * RHO
+    if len(p) != 2 * RHO:
+        raise ValueError(f"a P state holds 21 or 42 values, not {len(p)}")
     return p
 
 
@@ -111,7 +128,8 @@ def predict_value(w, x):
 
 
 def rls_update(p, w, x, e, m, p_max=P_MAX):
-    """Return (P, w, reset) after one update with error e."""
+    """Return (P state, w, reset) after one update with error e."""
+    p = p_state(p)
     diagonal = [p[index] for index in P_DIAGONAL]
 
     # check the diagonal
@@ -131,19 +149,22 @@ def rls_update(p, w, x, e, m, p_max=P_MAX):
     k = [sat(rnd(r * v, 20), 24) for v in pi]
     w = [sat(wi + rnd(ki * e, 21), 24) for wi, ki in zip(w, k)]
 
-    # scale P below the limit only
+    # subtract and scale the exact values, below the limit only
     below = [value < p_max for value in diagonal]
     full, half = C_FULL[m], C_HALF[m]
-    new_p = [0] * 21
+    new_p = [0] * 42
     for index, (i, j) in enumerate(P_PAIRS):
-        t = sat(p[index] - rnd(k[i] * pi[j], 18), 32)
+        exact = (p[index] << RHO_BITS) + p[RHO + index]
+        t = sat(exact - rnd(k[i] * pi[j], 2), 48)
         if below[i] and below[j]:
             scale = full
         elif below[i] or below[j]:
             scale = half
         else:
             scale = 0
-        new_p[index] = sat(t + rnd(t * scale, 24), 32)
+        exact = sat(t + rnd(t * scale, 24), 48)
+        new_p[index] = sat((exact + (1 << (RHO_BITS - 1))) >> RHO_BITS, 32)
+        new_p[RHO + index] = signed(exact, RHO_BITS)
     return new_p, w, False
 
 
@@ -310,23 +331,27 @@ class Core:
             d = sat(rnd(sum(a * b for a, b in zip(h3, taps)), 14), 24)
         return d
 
-    # P words
+    # P words: entries in words 0 to 5, remainders in 16-bit fields of words 5 to 7
     def read_p(self, c):
-        p = []
-        for k in range(6):
+        fields = []
+        for k in range(8):
             for memory in self.p_mem:
                 word = memory.read(8 * c + k)
-                p.append(signed(word, 32))
-                p.append(signed(word >> 32, 32))
-        return p[:21]
+                fields += [(word >> (16 * f)) & M16 for f in range(4)]
+        p = [signed(fields[2 * n] | (fields[2 * n + 1] << 16), 32) for n in range(21)]
+        return p + [signed(fields[RHO_FIELDS[n]], RHO_BITS) for n in range(21)]
 
     def write_p(self, c, p):
-        entries = list(p) + [0, 0, 0]
-        for k in range(6):
+        p = p_state(p)
+        fields = [0] * 64
+        for n in range(21):
+            fields[2 * n] = p[n] & M16
+            fields[2 * n + 1] = (p[n] >> 16) & M16
+            fields[RHO_FIELDS[n]] = p[RHO + n] & M16
+        for k in range(8):
             for half, memory in enumerate(self.p_mem):
-                low = entries[4 * k + 2 * half] & M32
-                high = entries[4 * k + 2 * half + 1] & M32
-                memory.write(8 * c + k, low | (high << 32))
+                base = 8 * k + 4 * half
+                memory.write(8 * c + k, sum(fields[base + f] << (16 * f) for f in range(4)))
 
     # weight and impedance words
     def read_w(self, c):
