@@ -53,8 +53,9 @@ module rls_canceller #(
     localparam int SHIFT_Q = 23;
     localparam int SHIFT_GAIN = 20;
     localparam int SHIFT_WEIGHT = 21;
-    localparam int SHIFT_T = 18;
+    localparam int SHIFT_T = 2;
     localparam int SHIFT_SCALE = 24;
+    localparam int RHO_BITS = 16;
 
     // Tables indexed by m. The register file never gives an m below 6, so
     // entries 0 to 5 are filled with 0.
@@ -91,7 +92,7 @@ module rls_canceller #(
     localparam int UPDATE_OPS = 27;
     localparam int UPDATE_GROUPS = (UPDATE_OPS + MUL_LANES - 1) / MUL_LANES;
     localparam int SCALE_GROUPS = (21 + MUL_LANES - 1) / MUL_LANES;
-    localparam int TAG_WIDTH = 43;
+    localparam int TAG_WIDTH = 60;
     localparam logic [1:0] SUM_PI = 2'd0;
     localparam logic [1:0] SUM_Q = 2'd1;
     localparam logic [1:0] SUM_PREDICT = 2'd2;
@@ -183,6 +184,16 @@ module rls_canceller #(
             return 32'h8000_0000;
         end
         return value[31:0];
+    endfunction
+
+    function automatic logic [47:0] saturate48(input logic signed [63:0] value);
+        if (value > 64'sh0000_7FFF_FFFF_FFFF) begin
+            return 48'h7FFF_FFFF_FFFF;
+        end
+        if (value < -64'sh0000_8000_0000_0000) begin
+            return 48'h8000_0000_0000;
+        end
+        return value[47:0];
     endfunction
 
     function automatic logic [23:0] saturate24(input logic signed [63:0] value);
@@ -572,7 +583,7 @@ module rls_canceller #(
             PHASE_GAIN: last_group = s0_group == 6'(ROW_GROUPS - 1);
             PHASE_UPDATE: last_group = s0_group == 6'(UPDATE_GROUPS - 1);
             PHASE_SCALE: last_group = s0_group == 6'(SCALE_GROUPS - 1);
-            PHASE_WRITE: last_group = s0_group == 6'd5;
+            PHASE_WRITE: last_group = s0_group == 6'd7;
             default: last_group = 1'b1;
         endcase
     end
@@ -746,6 +757,7 @@ module rls_canceller #(
 
     // Values read by the lanes
     logic [31:0] entry_value [32];
+    logic [15:0] rho_value [32];
     logic [31:0] pi_value [8];
     logic [23:0] gain_value [8];
     logic [23:0] weight_value [8];
@@ -760,6 +772,7 @@ module rls_canceller #(
 
     // Lane results
     logic [31:0] lane_result [MUL_LANES];
+    logic [15:0] lane_rho [MUL_LANES];
     logic lane_entry_write [MUL_LANES];
     logic lane_gain_write [MUL_LANES];
     logic lane_weight_write [MUL_LANES];
@@ -852,15 +865,27 @@ module rls_canceller #(
 
         // Select the operands
         logic [31:0] entry_read;
+        logic [15:0] rho_read;
         logic [31:0] pi_read;
         logic below_i;
         logic below_j;
         logic [20:0] scale_factor;
         logic [31:0] operand_a;
         logic [23:0] operand_b;
-        logic [31:0] addend;
+        logic [15:0] operand_low;
+        logic [48:0] addend;
 
         assign entry_read = entry_value[s0_entry];
+
+        // Take remainders only from the lane's own entries, the only ones its subtraction and scaling see
+        always_comb begin
+            rho_read = '0;
+            for (int entry = lane; entry < 21; entry += MUL_LANES) begin
+                if (s0_entry == 5'(entry)) begin
+                    rho_read = rho_value[entry];
+                end
+            end
+        end
         assign pi_read = pi_value[(s0_kind == KIND_T) ? s0_j : s0_i];
         assign below_i = below_flags[s0_i];
         assign below_j = below_flags[s0_j];
@@ -896,18 +921,22 @@ module rls_canceller #(
             endcase
         end
 
+            // Subtract from the exact value P 2^16 + rho, and scale t as the subtraction left it
         always_comb begin
             case (s0_kind)
-                KIND_WEIGHT: addend = 32'(signed'(weight_value[s0_i]));
-                KIND_T: addend = entry_read;
-                KIND_SCALE: addend = entry_read;
+                KIND_WEIGHT: addend = 49'(signed'(weight_value[s0_i]));
+                KIND_T: addend = {33'(signed'(entry_read)) - 33'(rho_read[15]), rho_read};
+                KIND_SCALE: addend = {entry_read[31], entry_read, rho_read};
                 default: addend = '0;
             endcase
         end
 
+        assign operand_low = (s0_kind == KIND_SCALE) ? rho_read : 16'd0;
+
         logic s1_valid;
         logic signed [31:0] s1_a;
         logic signed [23:0] s1_b;
+        logic [15:0] s1_low;
         logic [TAG_WIDTH-1:0] s1_tag;
         logic gclk_s1;
 
@@ -923,6 +952,7 @@ module rls_canceller #(
         always_ff @(posedge gclk_s1) begin
             s1_a <= operand_a;
             s1_b <= operand_b;
+            s1_low <= operand_low;
             s1_tag <= {addend, s0_entry, s0_i, s0_kind};
         end
 
@@ -937,6 +967,7 @@ module rls_canceller #(
         // Multiply
         logic s3_valid;
         logic signed [55:0] s3_product;
+        logic [36:0] s3_low;
         logic [TAG_WIDTH-1:0] s3_tag;
         kind_t product_kind;
 
@@ -949,9 +980,11 @@ module rls_canceller #(
             .s1_valid(s1_valid),
             .s1_a(s1_a),
             .s1_b(s1_b),
+            .s1_low(s1_low),
             .s1_tag(s1_tag),
             .s3_valid(s3_valid),
             .s3_product(s3_product),
+            .s3_low(s3_low),
             .s3_tag(s3_tag)
         );
 
@@ -962,33 +995,39 @@ module rls_canceller #(
         // Round each product of the update
         logic elementwise;
         logic signed [56:0] round_bias;
+        logic [37:0] low_biased;
         logic signed [56:0] biased;
-        logic signed [39:0] rounded;
+        logic signed [54:0] rounded;
 
         assign elementwise = s3_valid & ~lane_summed[lane];
 
+        // The scaling product is t_high C 2^16 + t_low C, so its rounding
+        // bias and sign go into the low part, which carries into the high
+        // part shifted down by 16.
+        assign low_biased = 38'(s3_low) + (38'd1 << (SHIFT_SCALE - 1)) - 38'(s3_product[55]);
+
         always_comb begin
             case (product_kind)
-                KIND_GAIN: round_bias = 57'sd1 <<< (SHIFT_GAIN - 1);
-                KIND_WEIGHT: round_bias = 57'sd1 <<< (SHIFT_WEIGHT - 1);
-                KIND_T: round_bias = 57'sd1 <<< (SHIFT_T - 1);
-                default: round_bias = 57'sd1 <<< (SHIFT_SCALE - 1);
+                KIND_GAIN: round_bias = (57'sd1 <<< (SHIFT_GAIN - 1)) - 57'(s3_product[55]);
+                KIND_WEIGHT: round_bias = (57'sd1 <<< (SHIFT_WEIGHT - 1)) - 57'(s3_product[55]);
+                KIND_T: round_bias = (57'sd1 <<< (SHIFT_T - 1)) - 57'(s3_product[55]);
+                default: round_bias = 57'(low_biased[37:RHO_BITS]);
             endcase
         end
 
-        assign biased = 57'(s3_product) + round_bias - 57'(s3_product[55]);
+        assign biased = 57'(s3_product) + round_bias;
 
         always_comb begin
             case (product_kind)
-                KIND_GAIN: rounded = 40'(biased >>> SHIFT_GAIN);
-                KIND_WEIGHT: rounded = 40'(biased >>> SHIFT_WEIGHT);
-                KIND_T: rounded = 40'(biased >>> SHIFT_T);
-                default: rounded = 40'(biased >>> SHIFT_SCALE);
+                KIND_GAIN: rounded = 55'(biased >>> SHIFT_GAIN);
+                KIND_WEIGHT: rounded = 55'(biased >>> SHIFT_WEIGHT);
+                KIND_T: rounded = 55'(biased >>> SHIFT_T);
+                default: rounded = 55'(biased >>> (SHIFT_SCALE - RHO_BITS));
             endcase
         end
 
         logic s4_valid;
-        logic signed [39:0] s4_rounded;
+        logic signed [54:0] s4_rounded;
         logic [TAG_WIDTH-1:0] s4_tag;
         logic gclk_s4;
 
@@ -1015,20 +1054,34 @@ module rls_canceller #(
 
         // Add, saturate and hand back
         kind_t result_kind;
-        logic signed [31:0] result_addend;
-        logic signed [40:0] result_sum;
+        logic signed [48:0] result_addend;
+        logic signed [56:0] result_sum;
+        logic [47:0] result_exact;
+        logic [31:0] result_high;
 
         assign result_kind = kind_t'(s4_tag[2:0]);
-        assign result_addend = s4_tag[42:11];
-        assign result_sum = (result_kind == KIND_T) ? 41'(result_addend) - 41'(s4_rounded) : 41'(result_addend) + 41'(s4_rounded);
+        assign result_addend = s4_tag[59:11];
+        assign result_sum = (result_kind == KIND_T) ? 57'(result_addend) - 57'(s4_rounded) : 57'(result_addend) + 57'(s4_rounded);
+        assign result_exact = saturate48(64'(result_sum));
 
+        // Round the scaled value to its 32-bit entry, half up, so rho is its low 16 bits as a signed value
         always_comb begin
-            if ((result_kind == KIND_GAIN) | (result_kind == KIND_WEIGHT)) begin
-                lane_result[lane] = 32'(signed'(saturate24(64'(result_sum))));
+            if (result_exact[47:16] == 32'h7FFF_FFFF) begin
+                result_high = 32'h7FFF_FFFF;
             end else begin
-                lane_result[lane] = saturate32(64'(result_sum));
+                result_high = result_exact[47:16] + 32'(result_exact[15]);
             end
         end
+
+        always_comb begin
+            case (result_kind)
+                KIND_GAIN, KIND_WEIGHT: lane_result[lane] = 32'(signed'(saturate24(64'(result_sum))));
+                KIND_T: lane_result[lane] = result_exact[47:16];
+                default: lane_result[lane] = result_high;
+            endcase
+        end
+
+        assign lane_rho[lane] = result_exact[15:0];
 
         assign lane_entry_write[lane] = s4_valid & ((result_kind == KIND_T) | (result_kind == KIND_SCALE));
         assign lane_gain_write[lane] = s4_valid & (result_kind == KIND_GAIN);
@@ -1304,7 +1357,7 @@ module rls_canceller #(
         .gclk(gclk_p_port)
     );
 
-    // Read words 0 to 5 from the slot start, then write them back
+    // Read words 0 to 7 from the slot start, then write them back
     always_ff @(posedge gclk_p_port or negedge rst_n) begin
         if (!rst_n) begin
             s0_p_enable <= 1'b0;
@@ -1318,7 +1371,7 @@ module rls_canceller #(
             s0_p_enable <= 1'b1;
             s0_p_write <= 1'b1;
             s0_p_addr <= {s0_chan_p, s0_group[2:0]};
-        end else if (p_reading & (s0_p_addr[2:0] != 3'd5)) begin
+        end else if (p_reading & (s0_p_addr[2:0] != 3'd7)) begin
             s0_p_addr <= s0_p_addr + 10'd1;
         end else begin
             s0_p_enable <= 1'b0;
@@ -1403,6 +1456,39 @@ module rls_canceller #(
     // Entries 21 to 31 only fill out the index range
     for (genvar entry = 21; entry < 32; entry++) begin : g_entry_fill
         assign entry_value[entry] = '0;
+        assign rho_value[entry] = '0;
+    end
+
+    // Remainders of the entries, in 16-bit fields of words 5 to 7
+    for (genvar entry = 0; entry < 21; entry++) begin : g_rho
+        localparam int WORD = (entry < 16) ? 6 + entry / 8 : 5;
+        localparam int FIELD = (entry < 16) ? entry % 8 : entry - 14;
+        localparam int OWNER = entry % MUL_LANES;
+        logic capture_load;
+        logic lane_load;
+        logic [15:0] s5_rho;
+        logic gclk_rho;
+
+        assign capture_load = s0_p_capture_valid & (s0_p_capture_word == 3'(WORD));
+        assign lane_load = lane_entry_write[OWNER] & (lane_entry[OWNER] == 5'(entry));
+
+        clock_gate u_cg_rho (
+            .clk(clk),
+            .rst_n(rst_n),
+            .enable(capture_load | lane_load),
+            .scan_en(scan_en),
+            .gclk(gclk_rho)
+        );
+
+        always_ff @(posedge gclk_rho) begin
+            if (capture_load) begin
+                s5_rho <= s0_restart ? 16'd0 : s0_p_capture[16 * FIELD +: 16];
+            end else begin
+                s5_rho <= lane_rho[OWNER];
+            end
+        end
+
+        assign rho_value[entry] = s5_rho;
     end
 
     // Check the diagonal as read
@@ -1444,6 +1530,7 @@ module rls_canceller #(
 
     assign p_reset = s1_p_check_fail | s6_q_negative;
 
+    // A P reset writes delta I with every remainder 0
     always_comb begin
         write_word = '0;
         for (int position = 0; position < 4; position++) begin
@@ -1453,6 +1540,14 @@ module rls_canceller #(
                 end else begin
                     write_word[32 * position +: 32] = entry_value[4 * int'(s0_group[2:0]) + position];
                 end
+            end
+        end
+        for (int field = 0; field < 8; field++) begin
+            if (~p_reset & (s0_group[2:0] == 3'd5) & (field >= 2) & (field <= 6)) begin
+                write_word[16 * field +: 16] = rho_value[14 + field];
+            end
+            if (~p_reset & (s0_group[2:1] == 2'b11)) begin
+                write_word[16 * field +: 16] = rho_value[8 * int'(s0_group[0]) + field];
             end
         end
     end
