@@ -284,3 +284,59 @@ Not checked
   The four-state run covers that.
 - The bench was not run in Verilator itself, only in the simulator's
   two-state build, which takes Verilator's options.
+
+Release 1.5: two stretches of the correlated-EOG study
+------------------------------------------------------
+
+Release 1.5 carries a 16-bit remainder of each entry of P through the
+update. Two cases start from the state that release 1.4's model reaches in
+the correlated-EOG study shortly before it resets P, with P in release
+1.4's format (ρ = 0), and feed the study's regressors and ``d`` from there
+(*Unit testbenches*, section Cases).
+
+=============  =====================  ===========  =======================  ==========
+Case           Study run              Start        Release 1.4              1.5
+=============  =====================  ===========  =======================  ==========
+``reset_m10``  hour at m = 10         update       P reset in update        no reset
+               (seed 7), word held    26,400       29,676 (slot 13,107)
+               at 13,291
+``reset_m15``  strong_m15_steady_     update       P reset in update        no reset
+               0.99 (seed 24)         68,500       70,004 (slot 6,019), as
+                                                   in the study
+=============  =====================  ===========  =======================  ==========
+
+In the hour the word climbs by about 100 in those 3,285 updates; the case
+holds it at its value at the start, so x4 = x5 = 0 after the first
+updates. Release 1.4's P is indefinite by update 26,500 at m = 10 and by
+68,700 at m = 15; from a later start release 1.5 resets too, so each case
+takes the latest start with a positive definite P that shows the
+difference. A start about 2,000 updates before the reset, as first
+planned, gives no positive definite start at m = 10; the case starts
+3,277 updates before it. With g2 held at 0 (channel 11 without slots)
+neither case reset in release 1.4, so channel 11 has a slot of its own,
+run with ENABLE 0.
+
+Runs, three lanes, four-state and two-state simulation:
+
+==========================================================  ==============================================  ======
+Run                                                         Result                                          Time
+==========================================================  ==============================================  ======
+``make unit-rls`` (working tree of release 1.5)             PASS, 5 cases, the new ones with 0 P resets     45 s
+cases written by ``--r14`` on release 1.4's                 PASS, bit-exact with release 1.4's model,       40 s
+``rls_canceller.sv`` and ``rls_lane.sv`` (commit 2a44c28)   1 P reset in each case (``EV 13107 1``,
+                                                            ``EV 6019 1``)
+the committed cases on release 1.4's RTL (a bad input)      FAIL in all 4 runs (39,404 and 15,949           37 s
+                                                            mismatches)
+==========================================================  ==============================================  ======
+
+The stimulus files are the same for both releases; only the expected
+values differ. ``--r14`` writes a case with release 1.4's update and its
+write of P words 0 to 5, and for ``resets``, ``pmax_m6`` and ``pmax_m10``
+it gives back the files of commit 2a44c28 byte for byte.
+
+The three earlier cases reach the same events as before: the three P
+resets of ``resets``, P11, P22, P44 and P55 at P_MAX in slot 51 of
+``pmax_m6`` and in update 2129 of ``pmax_m10``. Their expected values
+change with the remainder (every P write now covers words 0 to 7), and the
+stimulus of ``pmax_m10`` changes in its loaded state only, whose words 6
+and 7 carry the remainders that the model leaves after 2,105 updates.

@@ -21,7 +21,7 @@ UNIT_CELLS   := $(UNIT_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # Inputs of the canceller's bench, each of which can be given on the command line
 RLS_FILES     ?= rtl/clock_gate.sv rtl/rls_lane.sv rtl/rls_divider.sv rtl/rls_canceller.sv
 RLS_CASE_ROOT ?= tests/cases/rls_unit
-RLS_CASES     ?= resets pmax_m6 pmax_m10
+RLS_CASES     ?= resets pmax_m6 pmax_m10 reset_m10 reset_m15
 RLS_STATES    ?= four two
 
 RLS_SOURCES := $(abspath $(UNIT_CELLS) $(RLS_FILES) tests/unit/rls_canceller_tb.sv) -GLANES=$(UNIT_LANES)

@@ -176,6 +176,7 @@ module rls_canceller_tb #(
     int          slot_chan [$];
     int          slot_d [$];
     bit          slot_restart [$];
+    bit          slot_enable [$];
     logic [31:0] expected_e [int];
     int          expected_events [int];
     wz_write_t   wz_expected [$];
@@ -187,6 +188,7 @@ module rls_canceller_tb #(
     wz_word_t    wz_final [$];
     int          config_m = -1;
     int          config_sel [3];
+    int          config_diff = 0;
 
     int failures = 0;
 
@@ -234,8 +236,10 @@ module rls_canceller_tb #(
             void'($sscanf(line, "%s", kind));
 
             if (stimulus && kind == "CONFIG") begin
-                fields = $sscanf(line, "CONFIG %d %d %d %d", config_m, config_sel[0], config_sel[1], config_sel[2]);
-                fields -= 4;
+                // DIFF is optional and 0 when left out
+                fields = $sscanf(line, "CONFIG %d %d %d %d %d", config_m, config_sel[0], config_sel[1], config_sel[2],
+                                 config_diff);
+                fields = (fields == 4 || fields == 5) ? 0 : -1;
             end else if (stimulus && kind == "P") begin
                 fields = $sscanf(line, "P %d %h %h", a, x, y) - 3;
                 if (fields == 0) begin
@@ -248,10 +252,14 @@ module rls_canceller_tb #(
                     wz_memory[a] = x;
                 end
             end else if (stimulus && kind == "SLOT") begin
-                fields = $sscanf(line, "SLOT %d %d %d", a, b, c) - 3;
+                // ENABLE is optional and 1 when left out
+                e = 1;
+                fields = $sscanf(line, "SLOT %d %d %d %d", a, b, c, e);
+                fields = (fields == 3 || fields == 4) ? 0 : -1;
                 slot_chan.push_back(a);
                 slot_d.push_back(b);
                 slot_restart.push_back(c != 0);
+                slot_enable.push_back(e != 0);
             end else if (!stimulus && kind == "E") begin
                 fields = $sscanf(line, "E %d %h", a, x) - 2;
                 expected_e[a] = x[31:0];
@@ -602,13 +610,15 @@ module rls_canceller_tb #(
             p_writes[slot] = 0;
             wz_writes[slot] = 0;
         end
-        $display("rls_unit: %0d slots, %0d P writes, %0d WZ writes expected, lanes %0d, m %0d, selection %0d %0d %0d",
-                 slots, p_expected.size(), wz_expected.size(), LANES, config_m, config_sel[0], config_sel[1], config_sel[2]);
+        $display("rls_unit: %0d slots, %0d P writes, %0d WZ writes expected, lanes %0d, m %0d, selection %0d %0d %0d, diff %0d",
+                 slots, p_expected.size(), wz_expected.size(), LANES, config_m, config_sel[0], config_sel[1], config_sel[2],
+                 config_diff);
         if (holds.size() > 0) begin
             $display("rls_unit: %0d entries must reach P_MAX and hold, %0d must keep changing", holds.size(), moves.size());
         end
 
         cfg_m = 4'(config_m);
+        cfg_diff = (config_diff != 0);
         sel0 = 7'(config_sel[0]);
         sel1 = 7'(config_sel[1]);
         sel2 = 7'(config_sel[2]);
@@ -619,8 +629,8 @@ module rls_canceller_tb #(
         init_done <= 1'b1;
         running = 1'b1;
 
-        // Present d for one cycle at every slot start. A restart is held
-        // through the slot, so the channel predicted in it restarts.
+        // Present d for one cycle at every slot start. A restart or ENABLE
+        // is held through the slot, so the channel predicted in it takes it.
         last_cycle = FIRST_SLOT + slots * SLOT_CYCLES + TAIL_CYCLES;
         for (int n = 0; n <= last_cycle; n++) begin
             @(posedge clk);
@@ -630,11 +640,13 @@ module rls_canceller_tb #(
                 d_chan <= 7'(slot_chan[(n - FIRST_SLOT) / SLOT_CYCLES]);
                 d <= 24'(slot_d[(n - FIRST_SLOT) / SLOT_CYCLES]);
                 cfg_restart <= slot_restart[(n - FIRST_SLOT) / SLOT_CYCLES];
+                cfg_enable <= slot_enable[(n - FIRST_SLOT) / SLOT_CYCLES];
             end else begin
                 d_valid <= 1'b0;
             end
             if (n == FIRST_SLOT + slots * SLOT_CYCLES) begin
                 cfg_restart <= 1'b0;
+                cfg_enable <= 1'b1;
             end
         end
         running = 1'b0;
