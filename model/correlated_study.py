@@ -300,6 +300,7 @@ def run_case(case):
     regressors, impedance, d, eeg, measured = make_signals(case, count, step)
 
     p_max, diff = RELEASES[case["release"]]
+    p_max = case.get("p_max") or p_max
     saved = zm.rls_update, zm.DELTA
     fraction = P_FRACTION[case["release"]] or 10 + m
     if case.get("rule") == "global stop":
@@ -477,6 +478,8 @@ def main():
                         help="values of m of the long runs (default: 10 with the default --m, else none)")
     parser.add_argument("--release", choices=sorted(RELEASES), default="1.4",
                         help="run the model with that release's limit of P and regressor x1")
+    parser.add_argument("--p-max", type=int,
+                        help="run with this limit of P in place of the release's, in P's LSB")
     parser.add_argument("--white", action="store_true",
                         help="run the white weak EOG at m = 10 and 0.999 of review row R44 instead")
     parser.add_argument("--bad", action="store_true",
@@ -502,7 +505,11 @@ def main():
                 todo.insert(0, {"name": f"hour_strong_m{m}_varying_0.999", "m": m, "impedance": "varying",
                                 "level": "strong", "correlation": 0.999, "seed": HOUR_SEEDS[m], "part": part,
                                 "release": args.release})
-    print(f"correlated study: release {args.release} model, {len(todo)} runs on {args.jobs} processes", flush=True)
+    if args.p_max:
+        for case in todo:
+            case["p_max"] = args.p_max
+    print(f"correlated study: release {args.release} model, {len(todo)} runs on {args.jobs} processes"
+          + (f", P_MAX {args.p_max:#x}" if args.p_max else ""), flush=True)
     print("left: artifact left in dB of full scale over the later half of each part; ref-N: the "
           "reference's minus the model's; follow: updates to a tenth of the step's excess error; "
           "lim: diagonals at P_MAX in more than half of that span; eeg: the channel's EEG in dB of full scale, "

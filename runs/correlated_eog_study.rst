@@ -273,3 +273,10 @@ What was not checked
   not run in the RTL or the bench.
 - m = 9, 11 and 12 were run for release 1.4 and the variant only, without
   the hour; m = 7, 8, 13 and 14 were not run.
+
+The remainder of release 1.5
+----------------------------
+
+The next change of the update carries a 16-bit remainder of each entry of
+P, and was chosen from three candidates run at every m from 6 to 15 and in
+hours at m = 10 and 15 (runs/p_update_study.rst).
