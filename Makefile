@@ -127,11 +127,12 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
 
 # An earlier release laid out again from its commit's own tree at 8 threads, which repeats its layout
-# exactly; check-base compares it with the release record. Release 1.3 is the start of release 1.4's
-# metal-only change and of the frozen check; make base BASE_RELEASE=1_0 rebuilds release 1.0.
-BASE_RELEASE ?= 1_3
+# exactly; check-base compares it with the release record. Release 1.4 is the start of the frozen check;
+# make base BASE_RELEASE=1_3 rebuilds release 1.3, the start of the spare trial, and 1_0 release 1.0.
+BASE_RELEASE ?= 1_4
 RELEASE_COMMIT_1_0 := b5035a1
 RELEASE_COMMIT_1_3 := 39de269
+RELEASE_COMMIT_1_4 := 501b0fe
 BASE_DIR  := build/release_$(BASE_RELEASE)
 BASE_FLOW := $(BASE_DIR)/tree/build/flow/lanes3
 base: $(BASE_FLOW)/final.gds
@@ -159,8 +160,8 @@ fault-check-base: $(BASE_FLOW)/final.gds
 	echo "$@: the check failed as it must"
 
 # A trial of the spare cells: the P_MAX part of release 1.4 as a metal-only change of ECO_EDITS on the
-# routed release 1.3, then its final database (runs/spare_trial_r14.rst). Release 1.4 itself is laid out
-# afresh, since its difference regressor does not fit the spares.
+# routed release 1.3, then its final database (runs/spare_trial_r14.rst); run it with BASE_RELEASE=1_3.
+# Release 1.4 itself is laid out afresh, since its difference regressor does not fit the spares.
 ECO_DIR   := build/flow/spare_trial
 ECO_EDITS := eco/r14_p_max.tcl
 spare-trial: $(ECO_DIR)/final.odb
