@@ -236,6 +236,7 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
+	$(MAKE) --no-print-directory bench-halfscale-gates || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-power-breakdown POWER_RUN=build/signoff/full || status=1; \
@@ -272,7 +273,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events bench-halfscale flow equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events bench-halfscale flow route bench-halfscale-gates equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
