@@ -92,7 +92,7 @@ module rls_canceller #(
     localparam int UPDATE_OPS = 27;
     localparam int UPDATE_GROUPS = (UPDATE_OPS + MUL_LANES - 1) / MUL_LANES;
     localparam int SCALE_GROUPS = (21 + MUL_LANES - 1) / MUL_LANES;
-    localparam int TAG_WIDTH = 60;
+    localparam int TAG_WIDTH = 11;
     localparam logic [1:0] SUM_PI = 2'd0;
     localparam logic [1:0] SUM_Q = 2'd1;
     localparam logic [1:0] SUM_PREDICT = 2'd2;
@@ -873,7 +873,6 @@ module rls_canceller #(
         logic [31:0] operand_a;
         logic [23:0] operand_b;
         logic [15:0] operand_low;
-        logic [48:0] addend;
 
         assign entry_read = entry_value[s0_entry];
 
@@ -921,16 +920,6 @@ module rls_canceller #(
             endcase
         end
 
-            // Subtract from the exact value P 2^16 + rho, and scale t as the subtraction left it
-        always_comb begin
-            case (s0_kind)
-                KIND_WEIGHT: addend = 49'(signed'(weight_value[s0_i]));
-                KIND_T: addend = {33'(signed'(entry_read)) - 33'(rho_read[15]), rho_read};
-                KIND_SCALE: addend = {entry_read[31], entry_read, rho_read};
-                default: addend = '0;
-            endcase
-        end
-
         assign operand_low = (s0_kind == KIND_SCALE) ? rho_read : 16'd0;
 
         logic s1_valid;
@@ -948,12 +937,12 @@ module rls_canceller #(
             .gclk(gclk_s1)
         );
 
-        // Tag: addend, entry, i, kind
+        // Tag: entry, i, kind
         always_ff @(posedge gclk_s1) begin
             s1_a <= operand_a;
             s1_b <= operand_b;
             s1_low <= operand_low;
-            s1_tag <= {addend, s0_entry, s0_i, s0_kind};
+            s1_tag <= {s0_entry, s0_i, s0_kind};
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -1054,13 +1043,48 @@ module rls_canceller #(
 
         // Add, saturate and hand back
         kind_t result_kind;
+        logic [4:0] result_entry;
+        logic [2:0] result_index;
+        logic [31:0] own_entry;
+        logic [15:0] own_rho;
+        logic [23:0] own_weight;
         logic signed [48:0] result_addend;
         logic signed [56:0] result_sum;
         logic [47:0] result_exact;
         logic [31:0] result_high;
 
         assign result_kind = kind_t'(s4_tag[2:0]);
-        assign result_addend = s4_tag[59:11];
+        assign result_entry = s4_tag[10:6];
+        assign result_index = s4_tag[5:3];
+
+        // Take the addend from the lane's own entry or weight, which nothing
+        // else writes while its product is in the lane
+        always_comb begin
+            own_entry = '0;
+            own_rho = '0;
+            for (int entry = lane; entry < 21; entry += MUL_LANES) begin
+                if (result_entry == 5'(entry)) begin
+                    own_entry = entry_value[entry];
+                    own_rho = rho_value[entry];
+                end
+            end
+            own_weight = '0;
+            for (int index = 0; index < 6; index++) begin
+                if (((21 + index) % MUL_LANES == lane) && (result_index == 3'(index))) begin
+                    own_weight = weight_value[index];
+                end
+            end
+        end
+
+        // Subtract from the exact value P 2^16 + rho, and scale t as the subtraction left it
+        always_comb begin
+            case (result_kind)
+                KIND_WEIGHT: result_addend = 49'(signed'(own_weight));
+                KIND_T: result_addend = {33'(signed'(own_entry)) - 33'(own_rho[15]), own_rho};
+                KIND_SCALE: result_addend = {own_entry[31], own_entry, own_rho};
+                default: result_addend = '0;
+            endcase
+        end
         assign result_sum = (result_kind == KIND_T) ? 57'(result_addend) - 57'(s4_rounded) : 57'(result_addend) + 57'(s4_rounded);
         assign result_exact = saturate48(64'(result_sum));
 
@@ -1086,8 +1110,8 @@ module rls_canceller #(
         assign lane_entry_write[lane] = s4_valid & ((result_kind == KIND_T) | (result_kind == KIND_SCALE));
         assign lane_gain_write[lane] = s4_valid & (result_kind == KIND_GAIN);
         assign lane_weight_write[lane] = s4_valid & (result_kind == KIND_WEIGHT);
-        assign lane_entry[lane] = s4_tag[10:6];
-        assign lane_index[lane] = s4_tag[5:3];
+        assign lane_entry[lane] = result_entry;
+        assign lane_index[lane] = result_index;
     end
 
     // Sum the lanes
