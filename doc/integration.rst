@@ -22,7 +22,14 @@ Start-up
    with ENABLE, so that the canceller regresses half their difference and
    keeps tracking the eye movements they share (specification, sections
    Regressors and Correlated EOG regressors). Leave DIFF at 0 for a pair
-   of clearly unequal gain or when SEL1 is quiet.
+   of clearly unequal gain or when SEL1 is quiet. Any m from 6 to 15 may
+   be used: since release 1.5 the canceller keeps its forgetting at every
+   m and every impedance word. Up to release 1.4, m of 10 or more (10 is
+   LAMBDA_M's reset value) with an impedance word above 11,585 reset P
+   about once a minute, so keep m at 9 or below with those releases. With
+   a weak EOG on a frontal pair correlated near 0.999, m = 11 and 12 leave
+   about 1 dB more artifact than an exact RLS (still 20 dB or more under
+   the EEG); m = 10 or 13 and above do not.
 5. Start the front end. The first sample leaves the sample port about 132
    cycles after the first complete vector.
 
@@ -210,7 +217,7 @@ session with only its own corner loaded. The SRAM timing in them comes from
 the kit's SRAM views. The SDC names internal pins and cells, so it serves
 with the netlist, not with the Liberty models at the chip level.
 
-Releases 1.2, 1.3 and 1.4 are new layouts in the same outline, with every
+Releases 1.2 to 1.5 are new layouts in the same outline, with every
 pin in the same place, so a chip floorplan made with release 1.0 or 1.1
 stands. The LEFs of releases 1.3 and 1.4 differ from release 1.2's only
 in the pins' antenna data. The Liberty models of release 1.2 changed with its new clock
@@ -218,4 +225,6 @@ tree, whose insertion delay is about 0.5 ns longer at the slow corner than
 in releases 1.0 and 1.1, and those of release 1.3 with the new layout, so
 time the chip again with the new views. The spare list is new in release
 1.3. Release 1.4 adds CTRL.DIFF, a bit that reads 0 after reset, so
-software written for earlier releases runs unchanged.
+software written for earlier releases runs unchanged. Release 1.5 is a new
+layout in the same outline and pins again; its registers are release
+1.4's, so time the chip again with its views and keep the software.
