@@ -580,16 +580,20 @@ correlation of 0.999 with the slowly varying impedance.
 Products and lanes
 ~~~~~~~~~~~~~~~~~~
 
-A slot takes 102 products of at most 32 by 24 bits: 6 for the prediction,
-36 for π, 6 for q, 6 for k, 6 for w and 42 for the P update. The scaling
-product ``T * C`` of step 7 takes the upper 32 bits of T (an arithmetic
-shift right by 16) through the lane and adds the product of its lower 16
-bits (unsigned) with C, which the lane forms beside it. The
-``MUL_LANES`` parameter (1 to 3) sets the number of multiplier lanes, each
-pipelined in two stages. The update's dependency chain (P read, π, q, γ,
-r, k, w and P, write-back) fits in the slot at every lane count, and the
-results do not depend on the lane count. With two lanes the chain takes
-about 110 cycles. Registers that fan out across the canceller (r, the
+A slot takes 123 products of at most 32 by 24 bits: 6 for the prediction,
+36 for π, 6 for q, 6 for k, 6 for w and 63 for the P update. The scaling
+product ``T * C`` of step 7 takes two of them in the same lane, one cycle
+apart: first the lower 16 bits of T (unsigned) times C, whose rounding
+share (``(low + 2^23 - s) / 2^16``, s the sign of T C, rounded down) the
+lane keeps as a carry, then the upper 32 bits of T (an arithmetic shift
+right by 16) times C, to which it adds that carry before the shift by 8.
+The ``MUL_LANES`` parameter (1 to 3) sets the number of multiplier lanes,
+each pipelined in two stages. The update's dependency chain (P read, π, q,
+γ, r, k, w and P, write-back) fits in the slot at every lane count, and
+the results do not depend on the lane count; the canceller's unit bench
+runs at 1, 2 and 3 lanes. With two lanes the chain took about 110 cycles
+up to release 1.4, and the remainder adds 11 products and 2 writes to it.
+Registers that fan out across the canceller (r, the
 channel and the memory addresses) are cloned, one copy per lane or macro,
 and kept by synthesis. Canceller registers are named by pipeline stage
 (``s1_``, ``s2_`` ...), so the table of worst paths per stage can be taken

@@ -91,8 +91,8 @@ module rls_canceller #(
     localparam int ROW_GROUPS = (6 + MUL_LANES - 1) / MUL_LANES;
     localparam int UPDATE_OPS = 27;
     localparam int UPDATE_GROUPS = (UPDATE_OPS + MUL_LANES - 1) / MUL_LANES;
-    localparam int SCALE_GROUPS = (21 + MUL_LANES - 1) / MUL_LANES;
-    localparam int TAG_WIDTH = 11;
+    localparam int SCALE_GROUPS = 2 * ((21 + MUL_LANES - 1) / MUL_LANES);
+    localparam int TAG_WIDTH = 12;
     localparam logic [1:0] SUM_PI = 2'd0;
     localparam logic [1:0] SUM_Q = 2'd1;
     localparam logic [1:0] SUM_PREDICT = 2'd2;
@@ -116,7 +116,8 @@ module rls_canceller #(
         KIND_GAIN,
         KIND_WEIGHT,
         KIND_T,
-        KIND_SCALE
+        KIND_SCALE,
+        KIND_SCALE_LOW
     } kind_t;
 
     // P entry numbers
@@ -830,9 +831,11 @@ module rls_canceller #(
                         decode_i = 3'(number - 21);
                     end
                 end
+                // Each entry takes the low half of t, then the high half, in one lane
                 PHASE_SCALE: begin
+                    number = int'(s0_group[5:1]) * MUL_LANES + lane;
                     decode_valid = number < 21;
-                    decode_kind = KIND_SCALE;
+                    decode_kind = s0_group[0] ? KIND_SCALE : KIND_SCALE_LOW;
                     decode_entry = 5'(number);
                     {decode_i, decode_j} = position_of(5'(number));
                 end
@@ -872,7 +875,7 @@ module rls_canceller #(
         logic [20:0] scale_factor;
         logic [31:0] operand_a;
         logic [23:0] operand_b;
-        logic [15:0] operand_low;
+        logic negative;
 
         assign entry_read = entry_value[s0_entry];
 
@@ -903,6 +906,7 @@ module rls_canceller #(
             case (s0_kind)
                 KIND_PI: operand_a = entry_read;
                 KIND_SCALE: operand_a = entry_read;
+                KIND_SCALE_LOW: operand_a = {16'd0, rho_read};
                 KIND_PREDICT: operand_a = 32'(signed'(next_weight[s0_i]));
                 KIND_WEIGHT: operand_a = 32'(signed'(s2_error));
                 default: operand_a = pi_read;
@@ -916,16 +920,17 @@ module rls_canceller #(
                 KIND_PREDICT: operand_b = next_x[s0_i];
                 KIND_GAIN: operand_b = {1'b0, r_value[lane]};
                 KIND_SCALE: operand_b = {3'd0, scale_factor};
+                KIND_SCALE_LOW: operand_b = {3'd0, scale_factor};
                 default: operand_b = gain_value[s0_i];
             endcase
         end
 
-        assign operand_low = (s0_kind == KIND_SCALE) ? rho_read : 16'd0;
+        // Sign of the whole scaling product, for its rounding
+        assign negative = entry_read[31] & (scale_factor != '0);
 
         logic s1_valid;
         logic signed [31:0] s1_a;
         logic signed [23:0] s1_b;
-        logic [15:0] s1_low;
         logic [TAG_WIDTH-1:0] s1_tag;
         logic gclk_s1;
 
@@ -937,12 +942,11 @@ module rls_canceller #(
             .gclk(gclk_s1)
         );
 
-        // Tag: entry, i, kind
+        // Tag: sign of a scaling product, entry, i, kind
         always_ff @(posedge gclk_s1) begin
             s1_a <= operand_a;
             s1_b <= operand_b;
-            s1_low <= operand_low;
-            s1_tag <= {s0_entry, s0_i, s0_kind};
+            s1_tag <= {negative, s0_entry, s0_i, s0_kind};
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -956,7 +960,6 @@ module rls_canceller #(
         // Multiply
         logic s3_valid;
         logic signed [55:0] s3_product;
-        logic [36:0] s3_low;
         logic [TAG_WIDTH-1:0] s3_tag;
         kind_t product_kind;
 
@@ -969,11 +972,9 @@ module rls_canceller #(
             .s1_valid(s1_valid),
             .s1_a(s1_a),
             .s1_b(s1_b),
-            .s1_low(s1_low),
             .s1_tag(s1_tag),
             .s3_valid(s3_valid),
             .s3_product(s3_product),
-            .s3_low(s3_low),
             .s3_tag(s3_tag)
         );
 
@@ -984,23 +985,35 @@ module rls_canceller #(
         // Round each product of the update
         logic elementwise;
         logic signed [56:0] round_bias;
-        logic [37:0] low_biased;
         logic signed [56:0] biased;
         logic signed [54:0] rounded;
+        logic [20:0] s4_low_carry;
+        logic gclk_low;
 
-        assign elementwise = s3_valid & ~lane_summed[lane];
+        assign elementwise = s3_valid & ~lane_summed[lane] & (product_kind != KIND_SCALE_LOW);
 
-        // The scaling product is t_high C 2^16 + t_low C, so its rounding
-        // bias and sign go into the low part, which carries into the high
-        // part shifted down by 16.
-        assign low_biased = 38'(s3_low) + (38'd1 << (SHIFT_SCALE - 1)) - 38'(s3_product[55]);
+        // The scaling product t C is t_high C 2^16 + t_low C, rounded at bit 24. The low half comes
+        // one cycle before the high half of the same entry and leaves its share of the rounding,
+        // bias and sign included, as a carry into bit 16, which the high half adds before its
+        // shift by 8.
+        clock_gate u_cg_low (
+            .clk(clk),
+            .rst_n(rst_n),
+            .enable(s3_valid & (product_kind == KIND_SCALE_LOW)),
+            .scan_en(scan_en),
+            .gclk(gclk_low)
+        );
+
+        always_ff @(posedge gclk_low) begin
+            s4_low_carry <= 21'((37'(s3_product[34:0]) + (37'd1 << (SHIFT_SCALE - 1)) - 37'(s3_tag[11])) >> RHO_BITS);
+        end
 
         always_comb begin
             case (product_kind)
                 KIND_GAIN: round_bias = (57'sd1 <<< (SHIFT_GAIN - 1)) - 57'(s3_product[55]);
                 KIND_WEIGHT: round_bias = (57'sd1 <<< (SHIFT_WEIGHT - 1)) - 57'(s3_product[55]);
                 KIND_T: round_bias = (57'sd1 <<< (SHIFT_T - 1)) - 57'(s3_product[55]);
-                default: round_bias = 57'(low_biased[37:RHO_BITS]);
+                default: round_bias = 57'(s4_low_carry);
             endcase
         end
 

@@ -9,11 +9,9 @@ module rls_lane #(
     input  logic                 s1_valid,
     input  logic signed [31:0]   s1_a,
     input  logic signed [23:0]   s1_b,
-    input  logic [15:0]          s1_low,
     input  logic [TAG_WIDTH-1:0] s1_tag,
     output logic                 s3_valid,
     output logic signed [55:0]   s3_product,
-    output logic [36:0]          s3_low,
     output logic [TAG_WIDTH-1:0] s3_tag
 );
 
@@ -31,15 +29,9 @@ module rls_lane #(
     assign low_product = 44'(s1_a) * 44'(b_low);
     assign high_product = 44'(s1_a) * 44'(b_high);
 
-    // Product of the low operand bits, unsigned, with the 21-bit factor
-    logic [36:0] extra_product;
-
-    assign extra_product = 37'(s1_low) * 37'(s1_b[20:0]);
-
     logic s2_valid;
     logic signed [43:0] s2_low;
     logic signed [43:0] s2_high;
-    logic [36:0] s2_extra;
     logic [TAG_WIDTH-1:0] s2_tag;
     logic gclk_s2;
 
@@ -54,7 +46,6 @@ module rls_lane #(
     always_ff @(posedge gclk_s2) begin
         s2_low <= low_product;
         s2_high <= high_product;
-        s2_extra <= extra_product;
         s2_tag <= s1_tag;
     end
 
@@ -74,7 +65,6 @@ module rls_lane #(
 
     always_ff @(posedge gclk_s3) begin
         s3_product <= product;
-        s3_low <= s2_extra;
         s3_tag <= s2_tag;
     end
 
