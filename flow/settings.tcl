@@ -87,7 +87,7 @@ set macro_channel_gap 100.0
 # Placement
 set signal_layers     Metal2-Metal5
 set clock_layers      Metal2-Metal5
-set place_density     0.55
+set place_density     0.50
 # A net at 1.99 ns on the global routes read 2.54 ns once extracted, over its pin's limit of 2.51 ns
 set slew_margin       30
 set cap_margin        20
