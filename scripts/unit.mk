@@ -95,7 +95,7 @@ mutant-unit-rls:
 fault-unit-pmax:
 	@mkdir -p $(UNIT_FAULT_DIR)/pmax_ignored
 	python3 scripts/apply_fault.py tests/faults/unit_pmax_ignored.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv
-	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 53 channel 9 cycle [0-9]+: P11 moved from 0c0c49d2 to [0-9a-f]+ after reaching P_MAX,slot 1 channel 9 cycle [0-9]+: P11 moved from 3e8f126c to [0-9a-f]+ in its first write)
+	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 53 channel 9 cycle [0-9]+: P11 moved from 0c0c49d4 to [0-9a-f]+ after reaching P_MAX,slot 1 channel 9 cycle [0-9]+: P11 moved from 3e8f1222 to [0-9a-f]+ in its first write)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(unit_previous_goal)
