@@ -123,10 +123,11 @@ set shift_hold_margin   0.05
 # Routing
 # Signals and clocks route on Metal2 to Metal5 and reach the Metal1 pins by vias. Nothing above Metal5 carries a signal.
 # The adjustments are lighter than 0.65 and 0.5 on Metal2 and Metal3, which left 553 tracks over capacity at the memory channels.
-# Release 1.5's canceller needs 20 % more wire; with 0.3 on Metal3 and 0.15 on Metal5 one to six gcell edges of its
-# horizontal layers stayed one track over, whatever the placement density (runs/release_1_5.rst).
+# Release 1.5's canceller needs 16 % more wire; with 0.3 on Metal3 and 0.15 on Metal5 one to six gcell edges of its
+# horizontal layers stayed one track over, whatever the placement density, and with 0.25 one edge at the TopMetal1
+# strap column x = 1,460 um in two of four layouts of the final netlist (runs/release_1_5.rst).
 set route_layers        Metal2-Metal5
-set route_adjustments   {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.1}
+set route_adjustments   {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1}
 set route_slack_floor   -0.1
 set route_time_limit    3600
 set antenna_cell        sg13g2_antennanp
