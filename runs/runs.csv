@@ -82,3 +82,13 @@ correlated_study_r14_m9_12,3,model,,,,,,,,,,,,,correlated_eog_study.rst
 correlated_study_p19,3,model,,,,,,,,,,,,,correlated_eog_study.rst
 correlated_study_p19_m9_12,3,model,,,,,,,,,,,,,correlated_eog_study.rst
 release_1_4_confirm,3,signoff,slow,46270,805799,2436.96,1617.84,62.6,1.396,0.000,0.065,0.000,0,0,release_1_4.rst
+p_update_study_r14,3,model,,,,,,,,,,,,,p_update_study.rst
+p_update_study_p19,3,model,,,,,,,,,,,,,p_update_study.rst
+p_update_study_scale,3,model,,,,,,,,,,,,,p_update_study.rst
+p_update_study_carry,3,model,,,,,,,,,,,,,p_update_study.rst
+p_update_study_carry19,3,model,,,,,,,,,,,,,p_update_study.rst
+r15_first_rtl,3,global_route,slow,55444,944764,2436.96,1617.84,,1.439,0.000,0.008,,2,,release_1_5.rst
+r15_reserves_025,3,final,slow,51090,859782,2436.96,1617.84,,0.937,0.000,0.085,0.000,0,,release_1_5.rst
+r15_signoff_a,3,signoff,slow,51090,859782,2436.96,1617.84,64.0,0.561,0.000,0.055,0.000,0,0,release_1_5.rst
+r15_layout,3,global_route,slow,51077,860655,2436.96,1617.84,,0.610,0.000,0.041,0.000,0,,release_1_5.rst
+release_1_5,3,signoff,slow,51090,860770,2436.96,1617.84,64.0,0.302,0.000,0.039,0.000,0,0,release_1_5.rst
