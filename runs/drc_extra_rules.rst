@@ -61,3 +61,18 @@ The density rules were not run, since the block has no metal fill; the
 chip's fill is expected to meet them (Integration notes, Metal fill and
 antennas). The SRAMs are black boxes in these runs as in the whole
 sign-off.
+
+Release 1.5
+-----------
+
+The same run on the GDS of release 1.5 in the working copy (SHA-256
+84606ade7bb8..., the same in the fresh-clone runs of 9c39bd0 and
+17be0f8)::
+
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/extra15
+
+ran the 862 rules in 1,340 s beside those runs and found no marker::
+
+   PASS  drc          3 of 3 items passed, 1340 s
+
+The memories stay black boxes, and density was not checked.

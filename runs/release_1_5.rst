@@ -157,7 +157,10 @@ build/signoff/release15`` on the same clone, with the project's own row
    SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
 
 ``bash .ci/run``
-passed on a clean clone of 9c39bd0 (15 steps) in about 20 minutes.
+passed on a clean clone of 9c39bd0 (15 steps) in about 20 minutes. A
+fresh clone of 17be0f8, which marks the release, passed ``make -j2
+signoff THREADS=8`` (32 checks, the record within its bars, own checks 5
+of 5) with the same GDS and DEF, and CI passed on a clean clone of it.
 
 Before and after
 ----------------
@@ -236,8 +239,8 @@ What went unchecked
 - The spares were not used; the layout is new. At the worst path (+0.302
   ns) a fix at the plan's reach of 200 um would not meet timing.
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are recorded in ``runs/drc_extra_rules.rst`` if their run on this
-  GDS finished before the release; see there.
+  cells, found no marker on the release GDS in a run of their own
+  (``runs/drc_extra_rules.rst``); metal density was not checked.
 - The study figures come from the model; the RTL was checked bit-exact
   against it on the bench's cases and the unit cases, not on the study's
   signals.

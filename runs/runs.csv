@@ -92,3 +92,4 @@ r15_reserves_025,3,final,slow,51090,859782,2436.96,1617.84,,0.937,0.000,0.085,0.
 r15_signoff_a,3,signoff,slow,51090,859782,2436.96,1617.84,64.0,0.561,0.000,0.055,0.000,0,0,release_1_5.rst
 r15_layout,3,global_route,slow,51077,860655,2436.96,1617.84,,0.610,0.000,0.041,0.000,0,,release_1_5.rst
 release_1_5,3,signoff,slow,51090,860770,2436.96,1617.84,64.0,0.302,0.000,0.039,0.000,0,0,release_1_5.rst
+release_1_5_confirm,3,signoff,slow,51090,860770,2436.96,1617.84,64.0,0.302,0.000,0.039,0.000,0,0,release_1_5.rst
