@@ -591,8 +591,19 @@ The ``MUL_LANES`` parameter (1 to 3) sets the number of multiplier lanes,
 each pipelined in two stages. The update's dependency chain (P read, π, q,
 γ, r, k, w and P, write-back) fits in the slot at every lane count, and
 the results do not depend on the lane count; the canceller's unit bench
-runs at 1, 2 and 3 lanes. With two lanes the chain took about 110 cycles
-up to release 1.4, and the remainder adds 11 products and 2 writes to it.
+runs at 1, 2 and 3 lanes. The last write-back of P falls at slot cycle 191
+with one lane, 134 with two and 113 with three (``make probe-chain``),
+against the slot's last cycle of 199.
+
+The block is built with two lanes from release 1.6. The lane count is the
+one whose netlist comes nearest the 30,000-cell estimate, within the 1 to
+3 that the requirements accept. With the RTL of release 1.5, synthesis
+gives 24,928 cells without buffers at one lane, 31,902 at two and 38,304
+at three, and two lanes also bring the starting utilization in the frozen
+outline from 58.7% down to the 56% that the outline was sized for
+(section Floorplan). Three lanes had been chosen at the first synthesis,
+when they came nearest the estimate, before the CIC bit banks, the
+difference regressor and the remainder added about 6,000 cells.
 Registers that fan out across the canceller (r, the
 channel and the memory addresses) are cloned, one copy per lane or macro,
 and kept by synthesis. Canceller registers are named by pipeline stage

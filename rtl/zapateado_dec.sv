@@ -1,7 +1,7 @@
 // zapateado_dec top level
 
 module zapateado_dec #(
-    parameter int MUL_LANES = 3
+    parameter int MUL_LANES = 2
 ) (
     input  logic        clk,
     input  logic        rst_n,

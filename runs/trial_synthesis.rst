@@ -58,3 +58,36 @@ leaves out buffers, as the sign-off size check does. The frozen RTL at
 three lanes synthesizes to 34,060 cells, 32,222 without buffers, with
 544,762 um2 of cells, and the core for 56% is 2436.96 x 1617.84 um
 (``make synth``, ``build/flow/lanes3/synth/counts.txt``).
+
+Release 1.5's RTL
+-----------------
+
+The CIC bit banks, the difference regressor and the remainder of P added
+about 6,000 cells after the choice above, and release 1.5 started at 58.7%
+in the frozen outline. Its RTL (commit 2afb999) was synthesized again at
+1, 2 and 3 lanes with ``make trials``, at the functional constraints and
+with every register kept. The starting utilization is the outline check's
+(``make check-outline``, cells and macros over the 2436.96 x 1617.84 um
+core, on the floorplan of each netlist). The last cycle of the update
+chain is the slot cycle of the final P write-back in the steps run
+(``make probe-chain``), against the slot's last cycle of 199.
+
+=====  =======  ===============  =========  ===========  ========  ==========
+Lanes  Cells    Without buffers  Registers  Area (um2)   Start     Chain ends
+=====  =======  ===============  =========  ===========  ========  ==========
+1      26,295   24,928           5,883      485,650      54.5%     191
+2      33,632   31,902           6,248      571,140      56.7%     134
+3      40,452   38,304           6,613      653,256      58.7%     113
+=====  =======  ===============  =========  ===========  ========  ==========
+
+Two lanes come nearest the 30,000-cell estimate by count without buffers
+(1,902 over it, against 5,072 under at one lane and 8,304 over at three),
+and bring the start back to the 56% that the outline was sized for. The
+chain leaves 65 cycles of the slot free. From release 1.6 the block is
+built with two lanes. One lane would leave 8 cycles, and its start of
+54.5% lies below the outline check's range of 55% to 60%.
+
+The probe runs of the steps case stop at the rst_n pulse with one and two
+lanes (the probe's own check of entry 14's lane fails there, see
+``runs/release_1_6.rst``), so their chain end is taken from the updates
+before the pulse, whose schedule does not depend on the data.

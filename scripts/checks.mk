@@ -4,7 +4,7 @@ checks_previous_goal := $(.DEFAULT_GOAL)
 
 include tools/checks.mk
 
-MUL_LANES ?= 3
+MUL_LANES ?= 2
 FLOW_DIR  ?= build/flow/lanes$(MUL_LANES)
 LAYOUT_DIR ?= $(FLOW_DIR)
 MACROS    ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -10,7 +10,7 @@ POWER_REPORT  ?= $(POWER_RUN)/report.json
 POWER_DIR     ?= build/power
 POWER_FAULT_DIR := $(POWER_DIR)/faults
 
-FLOW_DIR       ?= build/flow/lanes3
+FLOW_DIR       ?= build/flow/lanes$(MUL_LANES)
 PLACE_CONFIG   ?= signoff/zapateado_dec.toml
 PLACE_DIR      ?= $(POWER_DIR)/place
 PLACE_RUN      ?= build/signoff/power_place

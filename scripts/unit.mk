@@ -12,7 +12,7 @@ endif
 UNIT_DIR       ?= build/checks/unit
 UNIT_FAULT_DIR := $(UNIT_DIR)/faults
 UNIT_TIMEOUT   := timeout 300
-UNIT_LANES     ?= 3
+UNIT_LANES     ?= 2
 
 UNIT_KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UNIT_CELLS   := $(UNIT_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
