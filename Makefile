@@ -2,7 +2,7 @@
 
 DESIGN    := zapateado_dec
 MACROS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-MUL_LANES ?= 3
+MUL_LANES ?= 2
 FLOW_DIR  ?= build/flow/lanes$(MUL_LANES)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
@@ -19,7 +19,7 @@ export MUL_LANES
 
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
-ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair fill final
+ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 .PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
@@ -47,9 +47,10 @@ $(FLOW_DIR)/stamps/shift_hold.sum: STAMP_INPUTS = flow/shift_hold.tcl $(SHIFT_SD
 $(FLOW_DIR)/stamps/global_route.sum: STAMP_INPUTS = flow/global_route.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/antennas.sum: STAMP_INPUTS = flow/antennas.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/detail_route.sum: STAMP_INPUTS = flow/detail_route.tcl $(COMMON)
-$(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON)
+$(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON) tools/hooks/extraction.tcl
+$(FLOW_DIR)/stamps/shift_repair.sum: STAMP_INPUTS = flow/shift_repair.tcl $(SHIFT_SDC) $(COMMON) tools/hooks/extraction.tcl
 $(FLOW_DIR)/stamps/fill.sum: STAMP_INPUTS = flow/fill.tcl $(COMMON)
-$(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
+$(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON) tools/hooks/extraction.tcl
 
 # Synthesis; the netlist is replaced only when it changes, so the layout starts again only then
 synth: $(FLOW_DIR)/synth/synth.v
@@ -98,6 +99,7 @@ global_route: $(FLOW_DIR)/global_route.odb
 antennas:     $(FLOW_DIR)/antennas.odb
 detail_route: $(FLOW_DIR)/detail_route.odb
 route_repair: $(FLOW_DIR)/route_repair.odb
+shift_repair: $(FLOW_DIR)/shift_repair.odb
 fill:         $(FLOW_DIR)/fill.odb
 final:        $(FLOW_DIR)/final.odb
 
@@ -108,7 +110,8 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/shift_hold.odb $(FLOW_DIR)/stamps/glob
 $(FLOW_DIR)/antennas.odb: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/stamps/antennas.sum
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/antennas.odb $(FLOW_DIR)/stamps/detail_route.sum
 $(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/stamps/route_repair.sum
-$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/route_repair.odb $(FLOW_DIR)/stamps/fill.sum
+$(FLOW_DIR)/shift_repair.odb: $(FLOW_DIR)/route_repair.odb $(FLOW_DIR)/stamps/shift_repair.sum
+$(FLOW_DIR)/fill.odb: $(FLOW_DIR)/shift_repair.odb $(FLOW_DIR)/stamps/fill.sum
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/stamps/final.sum
 
 $(FLOW_DIR)/detail_route.odb:
@@ -121,7 +124,12 @@ $(FLOW_DIR)/route_repair.odb:
 	$(PNR_ROUTE) flow/route_repair.tcl $(PNR_LOG)
 	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/route_repair.log
 
-$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
+$(FLOW_DIR)/shift_repair.odb:
+	@echo "stage shift_repair"
+	$(PNR_ROUTE) flow/shift_repair.tcl $(PNR_LOG)
+	@grep -E "^(router markers|saved stage|figure)" $(FLOW_DIR)/shift_repair.log
+
+$(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair shift_repair,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
 	@echo "stage $*"
 	$(PNR) flow/$*.tcl $(PNR_LOG)
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
@@ -129,10 +137,11 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair
 # An earlier release laid out again from its commit's own tree at 8 threads, which repeats its layout
 # exactly; check-base compares it with the release record. Release 1.4 is the start of the frozen check;
 # make base BASE_RELEASE=1_3 rebuilds release 1.3, the start of the spare trial, and 1_0 release 1.0.
-BASE_RELEASE ?= 1_4
+BASE_RELEASE ?= 1_5
 RELEASE_COMMIT_1_0 := b5035a1
 RELEASE_COMMIT_1_3 := 39de269
 RELEASE_COMMIT_1_4 := 501b0fe
+RELEASE_COMMIT_1_5 := 2afb999
 BASE_DIR  := build/release_$(BASE_RELEASE)
 BASE_FLOW := $(BASE_DIR)/tree/build/flow/lanes3
 base: $(BASE_FLOW)/final.gds

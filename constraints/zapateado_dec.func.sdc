@@ -19,6 +19,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.010 [all_inputs]
 
+# Transition limit
+# The slow library is characterized for input slews up to 2.5074 ns, with its next table point at 1.263 ns.
+# Every net is held to that point, so that no gate is driven in the widest step of its tables, where an edge of
+# 1.65 ns on the worst path of release 1.5 added 1.43 ns to a single nand4 stage.
+set_max_transition 1.263 [current_design]
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set clk_ports  [at_mean_arrival clk]

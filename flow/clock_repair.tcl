@@ -12,14 +12,7 @@ estimate_parasitics -placement
 read_sdc $flow_sdc
 report_stage_figures clock_tree_start
 
-# Keep the nets of the input ports, other than the clocks, as placement buffered them. With release 1.5's
-# netlist the setup repair took out presetn's buffer and left the port on logic, which the sign-off fails.
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name ni {clk pclk}} {
-        set_dont_touch [get_nets -of_objects $port]
-    }
-}
+keep_input_buffers
 
 # Repair setup, then hold with a margin that covers the memory inputs, at both corners
 repair_timing -setup -setup_margin $setup_margin

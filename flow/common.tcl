@@ -51,9 +51,79 @@ foreach query {get_cells get_pins get_ports get_nets get_clocks get_lib_cells} {
     }]
 }
 
+# Cut resistances in ohms, as the technology LEF states them
+proc lef_cut_resistances {} {
+    set channel [open $::tech_lef]
+    set text [regsub -all -line {#.*$} [read $channel] {}]
+    close $channel
+    set found {}
+    foreach {- layer body} [regexp -all -inline {LAYER\s+(\w+)\s*\n(.*?)END\s+\1\M} $text] {
+        if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([0-9.eE+-]+)} $body - ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    return $found
+}
+
+# Wire values for the estimates at each corner, as sign-off extracts them
+proc set_corner_rc {} {
+    source $::rc_script
+    set channel [open $::rc_script]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} $::rc_corner_scales {
+        foreach {- layer ohms farads} [regexp -all -inline -line {^set_layer_rc -layer (\w+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+        }
+        foreach {- kind ohms farads} [regexp -all -inline -line {^set_wire_rc (-\w+) -resistance (\S+) -capacitance (\S+)} $text] {
+            set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+        }
+        dict for {layer ohms} [lef_cut_resistances] {
+            if {[regexp -line "^set_layer_rc -via $layer " $text]} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+            }
+        }
+    }
+}
+
+# Extract the routed wires and read them at each corner with sign-off's capacitance scale
+proc extract_corners {name} {
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [lef_cut_resistances] {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    run_hook extraction
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::flow_dir/$name.spef
+    set channel [open $::flow_dir/$name.spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} $::rc_corner_scales {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "no capacitance unit line in $name.spef"
+        }
+        set channel [open $::flow_dir/${name}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $::flow_dir/${name}_$corner.spef
+    }
+}
+
+# Keep the nets of the input ports, other than the clocks, as buffer_ports left them. With release 1.5's netlist
+# the setup repair after the tree took out presetn's buffer, and with release 1.6's the one at placement took
+# out fe_imp_chan[2]'s, each leaving the port on logic, which the sign-off fails.
+proc keep_input_buffers {} {
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ni {clk pclk}} {
+            set_dont_touch [get_nets -of_objects $port]
+        }
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::flow_sdc
-    source $::rc_script
+    set_corner_rc
     set_dont_use $::dont_use
 }
 

@@ -20,13 +20,10 @@ foreach gds [concat [list $cell_gds] $macro_gds] {
 }
 close $stream
 
-# Extract with the kit's one set of rules and time both corners on the routed wires
-source $rc_script
+# Extract with the kit's one set of rules and time each corner on its own scale of the routed wires
+set_corner_rc
 set_dont_use $dont_use
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+extract_corners final
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 

@@ -39,9 +39,14 @@ report_stage_figures global_route_start
 # Repair slew and load on the routes, and any timing they broke, then route the touched nets again.
 # The placement estimate missed a slow enable net of a clock gate by 0.13 ns after routing.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+# The estimates on global routes read setup about 0.6 ns worse than the extracted wires, so setup is only
+# mended here where it fails, and the margin is sought on the extracted wires after routing. A setup repair
+# that runs while setup passes also gives slack away for area.
+if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0
+}
+if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement

@@ -10,11 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+keep_input_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup on the placed wires ahead of the clock tree
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -13,9 +13,7 @@ set block [ord::get_db_block]
 
 # Time the routed wires as the final stage extracts them. A lone driver of a long wire that the
 # estimates before routing had passed read 2.59 ns of slew at sign-off against a limit of 2.51 ns.
-source $rc_script
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+extract_corners route_repair_start
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # Hold every placed cell, so that only the repair's buffers and resized cells move
@@ -32,16 +30,36 @@ foreach inst [$block getInsts] {
 # worst setup paths, where the sign-off of the same layout without this stage had found no load over
 # its limit.
 file delete -force $flow_dir/congestion.rpt
+# The test pins are freed for the slew repair alone, since case analysis hides the scan enable and reset
+# trees from it while sign-off still holds them to the transition limit.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[sta::worst_slack_cmd max] * 1e9 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::worst_slack_cmd min] * 1e9 < $route_hold_margin} {
+    repair_timing -hold -hold_margin $route_hold_margin
+}
 
-# The memories' constant pins (the P memories' write masks) hang on buffer trees that the repair
-# leaves alone, since no edge ever runs there, while the sign-off holds them to the pins' slew limit
-# at 1.12 times the extracted capacitance. Release 1.4's layout left 0.645 ns against 0.595 ns on
-# three mask pins behind an inv_1. Drive every such net from a size-4 cell, free to move a little.
+# Constant nets (the P memories' write masks, the tie trees of registers without a reset) hang on buffer
+# trees that the repair leaves alone, since no edge ever runs there, while the sign-off holds them to the
+# slew limits. Release 1.4's layout left 0.645 ns against 0.595 ns on three mask pins behind an inv_1, and
+# a first layout of release 1.6 1.63 ns against 1.263 ns on 17 reset pins behind a buf_1. Drive every
+# such net from a size-4 cell, free to move a little.
 set db [ord::get_db]
 set constant_drivers {}
 foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_(inv|buf)_[12]$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+                lappend constant_drivers [$inst getName]
+            }
+        }
+    }
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -103,7 +121,7 @@ puts "router markers left: $markers"
 check_antennas -report_file $flow_dir/antennas_repair.txt
 
 # Time the wires once more as the final stage will
-extract_parasitics -ext_model_file $rcx_rules
+extract_corners route_repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_stage_figures route_repair
 

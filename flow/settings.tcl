@@ -90,6 +90,9 @@ set clock_layers      Metal2-Metal5
 set place_density     0.50
 # A net at 1.99 ns on the global routes read 2.54 ns once extracted, over its pin's limit of 2.51 ns
 set slew_margin       30
+# On global routes and extracted wires, which now carry sign-off's 1.12 times the capacitance, half the margin is
+# enough. The full margin on the routes buffered the front-end inputs at the west edge one track over capacity.
+set route_slew_margin 15
 set cap_margin        20
 set scan_chains       8
 set scan_cells {
@@ -115,10 +118,13 @@ set memory_advance_window 0.15
 set tap_trials            24
 set port_skew_limit       0.3
 
-# Repair after the tree
-set setup_margin        0.05
+# Repairs
+# Every setup repair aims at 1.5 ns, the spare plan's 1.03 ns for a fix at the 200 um reach and 0.5 ns for the
+# change's own routing, since the flow's corners now read the wires as sign-off does.
+set setup_margin        1.5
 set hold_margin         0.1
 set shift_hold_margin   0.05
+set route_hold_margin   0.05
 
 # Routing
 # Signals and clocks route on Metal2 to Metal5 and reach the Metal1 pins by vias. Nothing above Metal5 carries a signal.
@@ -127,10 +133,14 @@ set shift_hold_margin   0.05
 # horizontal layers stayed one track over, whatever the placement density, and with 0.25 one edge at the TopMetal1
 # strap column x = 1,460 um in two of four layouts of the final netlist (runs/release_1_5.rst).
 set route_layers        Metal2-Metal5
-set route_adjustments   {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.1}
+set route_adjustments   {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set route_slack_floor   -0.1
 set route_time_limit    3600
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules           $platform_dir/rcx_patterns.rules
+# The kit's rules are nominal. Sign-off reads the slow corner with 1.12 times their capacitance and the fast one
+# with 0.88, the spread of the kit's other rule sets, and each cut at the technology LEF's resistance (20 ohm on
+# Via1 to Via4), where the platform's wire script sets 2 ohm. The flow's estimates and extractions take the same.
+set rc_corner_scales    {slow 1.12 fast 0.88}

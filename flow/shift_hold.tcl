@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Read the shift constraints alone, mend hold, and leave setup to the functional mode.
 set ::clock_tree_built 1
 open_stage clock_repair 0
-source $rc_script
+set_corner_rc
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

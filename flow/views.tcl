@@ -23,7 +23,7 @@ foreach lib [set ${corner}_libs] {
     read_liberty -corner $corner [library_copy $lib]
 }
 read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
+read_spef $flow_dir/final_$corner.spef
 
 # The views' constraints have no driving cells, which the model would otherwise add to every arc
 set ::clock_tree_built 1

@@ -12,12 +12,12 @@ foreach lib [set ${corner}_libs] {
     read_liberty -corner $corner [library_copy $lib]
 }
 read_db $flow_dir/final.odb
-read_spef $flow_dir/final.spef
+read_spef $flow_dir/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set scene [sta::find_scene $corner]
-puts "clocks: $flow_dir/final.odb and final.spef at $corner"
+puts "clocks: $flow_dir/final.odb and final_$corner.spef at $corner"
 
 # Memory pins that a clock reaches
 proc memory_clock_pins {clock_name} {
@@ -90,7 +90,7 @@ set table [open $figures a]
 set columns "%-6s %-6s %9s %8s %8s %8s %6s %8s %8s %8s %8s %8s %8s"
 if {$new} {
     puts $table "Clock insertion delay (ns, rising edge, mean of early and late arrival) and clock port capacitance (fF)"
-    puts $table "of $flow_dir/final.odb with final.spef, in the functional constraints"
+    puts $table "of $flow_dir/final.odb with final_$corner.spef, in the functional constraints"
     puts $table ""
     puts $table [format $columns corner clock registers min max mean srams min max mean port wire pin]
 }

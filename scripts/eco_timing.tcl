@@ -5,7 +5,7 @@ source $root/flow/settings.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set reach $::env(SPARE_REACH)
-foreach name {final.def final.spef eco_spares.txt} {
+foreach name {final.def final_slow.spef final_fast.spef eco_spares.txt} {
     if {![file exists $flow_dir/$name]} {
         puts "eco timing: FAIL $flow_dir/$name not yet built"
         exit 1
@@ -29,8 +29,8 @@ read_def $flow_dir/final.def
 set clock_tree_built 1
 read_sdc $root/constraints/zapateado_dec.func.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $flow_dir/final.spef
-read_spef -corner fast $flow_dir/final.spef
+read_spef -corner slow $flow_dir/final_slow.spef
+read_spef -corner fast $flow_dir/final_fast.spef
 set block [ord::get_db_block]
 
 proc centre {inst} {

@@ -6,7 +6,7 @@ source $root/flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set table_file $::env(STAGE_TABLE)
 set routed_def $flow_dir/final.def
-set spef_file [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : "$flow_dir/final.spef"}]
+set spef_file [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : "$flow_dir/final_slow.spef"}]
 
 # Take the routed layout where it exists, else the placed one
 if {[info exists ::env(STAGE_DEF)]} {
