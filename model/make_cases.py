@@ -43,6 +43,12 @@ APB_MARGIN = 150
 # stage. It was read from a trace of the rtl.
 ENTRY14_PASS_CYCLE = 205
 
+# The same cycle for lane 0 of the two-lane canceller, which the steps_lanes2
+# case pulses. A trace of the rtl at both lane counts shows entry 14's t
+# product of channel 100 in the lane's first stage at slot cycle 76 with
+# three lanes and at slot cycle 87 with two, so the pulse moves 11 cycles on.
+ENTRY14_LANES2_PASS_CYCLE = 216
+
 # The nominal model lands APB transfers 40 cycles after they are issued.
 # Every case is also run with these landings, and with step 8 flagged early
 # or late in the slot, and must give the same outputs and read data, so
@@ -650,9 +656,10 @@ def case_midframe():
 
 
 # steady impedance, steps and rst_n in an update
-def case_steps(entry14_cycle=ENTRY14_PASS_CYCLE):
-    case = Case("steps", "steady impedance at m = 6, two impedance steps, "
-                "then rst_n in an update", 606)
+def case_steps(entry14_cycle=ENTRY14_PASS_CYCLE, name="steps",
+               title="then rst_n in an update"):
+    case = Case(name, "steady impedance at m = 6, two impedance steps, "
+                + title, 606)
     frames = 9
     passes = frames * 128 + 8
     reset_pass = 128 * (frames - 1) + 100
@@ -705,6 +712,12 @@ def case_steps(entry14_cycle=ENTRY14_PASS_CYCLE):
     case.write(case.at(index + 128 * 8 + 60, 50), CTRL, 1)
     case.read(case.at(index + 128 * 10 - 30, 40), STATUS)
     return case
+
+
+# the steps case with its pulse on entry 14 of the two-lane canceller
+def case_steps_lanes2(entry14_cycle=ENTRY14_LANES2_PASS_CYCLE):
+    return case_steps(entry14_cycle, "steps_lanes2",
+                      "then rst_n in an update of the two-lane canceller")
 
 
 # bits of silent channels and channels with a signal
@@ -1318,7 +1331,7 @@ def check_steps(case):
     core, _, _ = record(case.stim, end=case.pulse - 1)
     update = core.updates[-1]
     if update.channel != 100 or update.bypass:
-        raise SystemExit(f"steps: the rst_n pulse follows channel "
+        raise SystemExit(f"{case.name}: the rst_n pulse follows channel "
                          f"{update.channel}'s slot, not an update of 100")
 
     # The pulse leaves t of entry 14, before its scaling, on the lane. With
@@ -1327,8 +1340,8 @@ def check_steps(case):
     entry = rls_update(update.start, [0] * 6, update.x, 0, update.m,
                        p_max=0)[0][14]
     if entry == 0:
-        raise SystemExit("steps: channel 100's update leaves t of entry 14 "
-                         "at 0")
+        raise SystemExit(f"{case.name}: channel 100's update leaves t of "
+                         "entry 14 at 0")
 
     # the steady frames grow the step diagonals, and the steps reach the
     # outputs
@@ -1337,7 +1350,7 @@ def check_steps(case):
                 if min(core.read_p(c)[18], core.read_p(c)[20])
                 > zapateado_model.DELTA)
     if grown < 100:
-        raise SystemExit(f"steps: only {grown} channels have step "
+        raise SystemExit(f"{case.name}: only {grown} channels have step "
                          f"diagonals above delta")
     steady = copy.deepcopy(case.stim)
     steady.impedance = [word for word in steady.impedance
@@ -1346,15 +1359,15 @@ def check_steps(case):
     stepped = [cycle for cycle in differing(case.trace, flat)
                if cycle < case.pulse]
     if len(stepped) < 64:
-        raise SystemExit(f"steps: only {len(stepped)} samples depend on the "
-                         f"impedance steps")
+        raise SystemExit(f"{case.name}: only {len(stepped)} samples depend "
+                         f"on the impedance steps")
 
     # a stale entry 14 in channel 3's first update after the pulse shows
     _, stale, _ = record(case.stim, StaleEntry(entry))
     changed = differing(case.trace, stale, case.pulse)
     if not changed:
-        raise SystemExit("steps: a stale entry 14 after the pulse changes "
-                         "no sample")
+        raise SystemExit(f"{case.name}: a stale entry 14 after the pulse "
+                         "changes no sample")
     return (f"{grown} channels with step diagonals above delta, "
             f"{len(stepped)} samples depend on the steps, pulse in "
             f"channel 100's update (t of entry 14 {entry}), a stale entry 14 "
@@ -1852,14 +1865,15 @@ def check_halfscale(case):
             f"{len(values)} points")
 
 
-CHECKS = {"steps": check_steps, "levels": check_levels,
+CHECKS = {"steps": check_steps, "steps_lanes2": check_steps,
+          "levels": check_levels,
           "fullscale": check_fullscale, "sine": check_sine,
           "wrapreset": check_wrapreset, "errorphase": check_errorphase,
           "halfscale": check_halfscale}
 BUILDERS = [case_workload, case_resets, case_stalls, case_impedance,
             case_midframe, case_steps, case_levels, case_fullscale,
             case_errors, case_sine, case_wrapreset, case_errorphase,
-            case_halfscale]
+            case_halfscale, case_steps_lanes2]
 
 
 # Wrong cases for the checks: the pulse a pass late, impedance levels below
@@ -1923,8 +1937,8 @@ def main():
                         help="run the case checks on wrong cases, where "
                         "they must fail")
     parser.add_argument("--entry14-cycle", type=int,
-                        default=ENTRY14_PASS_CYCLE,
-                        help="pass cycle of the rst_n pulse of the steps case")
+                        help="pass cycle of the rst_n pulse of the steps "
+                        "cases, each its own by default")
     args = parser.parse_args()
     if args.out and not args.only:
         parser.error("--out needs --only")
@@ -1932,7 +1946,10 @@ def main():
         return bad_inputs()
 
     target = Path(tempfile.mkdtemp()) if args.check else args.out or CASES
-    options = {case_steps: dict(entry14_cycle=args.entry14_cycle)}
+    options = {}
+    if args.entry14_cycle is not None:
+        options = {builder: dict(entry14_cycle=args.entry14_cycle)
+                   for builder in (case_steps, case_steps_lanes2)}
     cases = []
     total = 0
     for builder in BUILDERS:

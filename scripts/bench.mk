@@ -24,7 +24,7 @@ BENCH_FILES   := $(BENCH_MODELS) $(BENCH_RTL) tb/zapateado_tb.sv
 BENCH_BUILD   := $(BENCH_RUN_DIR)/two_state
 BENCH_PROGRAM := $(call verilated,$(BENCH_BUILD),zapateado_tb)
 
-.PHONY: bench-halfscale bench-halfscale-gates fault-bench-halfscale fault-bench-pmax
+.PHONY: bench-halfscale bench-steps-lanes2 bench-halfscale-gates fault-bench-halfscale fault-bench-pmax
 
 # Build the bench once for every long run
 $(BENCH_PROGRAM): $(BENCH_FILES)
@@ -56,6 +56,10 @@ endef
 # P44 and P55 of every channel grown to P_MAX, then two impedance steps, about 0.9 million cycles
 bench-halfscale: $(BENCH_PROGRAM)
 	$(call bench_run,halfscale)
+
+# The steps run with its rst_n pulse on entry 14 of the two-lane canceller, about 0.5 million cycles
+bench-steps-lanes2: $(BENCH_PROGRAM)
+	$(call bench_run,steps_lanes2)
 
 # The halfscale run on the routed netlist, in four states with the kit's cell and memory models
 BENCH_NETLIST  ?= $(LAYOUT_DIR)/final.v

@@ -11,7 +11,7 @@ PROBE_FAULT_DIR := $(PROBE_DIR)/faults
 PROBE_TIMEOUT   := timeout 300
 
 # Inputs of the probe, each of which can be given on the command line
-PROBE_RUNS  ?= steps fullscale levels resets impedance halfscale
+PROBE_RUNS  ?= steps steps_lanes2 fullscale levels resets impedance halfscale
 PROBE_CASES ?= tests/cases
 PROBE_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -23,7 +23,19 @@ PROBE_MODELS  := $(PROBE_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PROBE_KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 PROBE_FILES   := $(PROBE_MODELS) $(PROBE_RTL) tb/zapateado_tb.sv tests/probes/zapateado_probe.sv
 
-.PHONY: probe-events fault-probe-events
+.PHONY: probe-events fault-probe-events probe-chain
+
+# Last slot cycle of the update chain in the steps run, at each lane count
+probe-chain:
+	@for lanes in 1 2 3; do \
+	    mkdir -p $(PROBE_DIR)/chain$$lanes/tests; \
+	    ln -sfn $(abspath $(PROBE_CASES)) $(PROBE_DIR)/chain$$lanes/tests/cases; \
+	    echo "probe-chain: simulating the steps run with $$lanes lanes"; \
+	    ( cd $(PROBE_DIR)/chain$$lanes && \
+	      $(PROBE_TIMEOUT) $(call simulate,zapateado_probe,-DPROBE_LANES=$$lanes $(abspath $(PROBE_FILES))) +test=steps > simulation.log 2>&1 ); \
+	    grep -E "^probe: steps: the update chain ends" $(PROBE_DIR)/chain$$lanes/simulation.log \
+	        || { echo "probe-chain: FAIL no chain end with $$lanes lanes"; exit 1; }; \
+	done
 
 # Each run with the probe, from a folder whose tests/cases is the case folder
 probe-events:
@@ -54,13 +66,13 @@ define probe_expect_failure
 	echo "$@: the check failed as it must"
 endef
 
-# The steps case with its rst_n pulse one cycle late, which the bench still passes
-PROBE_LATE_CYCLE = $(shell expr $$(sed -n 's/^ENTRY14_PASS_CYCLE = //p' model/make_cases.py) + 1)
+# The two-lane steps case with its rst_n pulse one cycle late, which the bench still passes
+PROBE_LATE_CYCLE = $(shell expr $$(sed -n 's/^ENTRY14_LANES2_PASS_CYCLE = //p' model/make_cases.py) + 1)
 
 fault-probe-events:
 	@mkdir -p $(PROBE_FAULT_DIR)
-	python3 model/make_cases.py --only steps --entry14-cycle $(PROBE_LATE_CYCLE) --out $(PROBE_FAULT_DIR)/cases
-	$(call probe_expect_failure,probe-events PROBE_RUNS=steps PROBE_CASES=$(PROBE_FAULT_DIR)/cases PROBE_DIR=$(PROBE_FAULT_DIR),probe: FAIL steps: lane 2 holds entry [0-9]+ .*not entry 14)
+	python3 model/make_cases.py --only steps_lanes2 --entry14-cycle $(PROBE_LATE_CYCLE) --out $(PROBE_FAULT_DIR)/cases
+	$(call probe_expect_failure,probe-events PROBE_RUNS=steps_lanes2 PROBE_CASES=$(PROBE_FAULT_DIR)/cases PROBE_DIR=$(PROBE_FAULT_DIR),probe: FAIL steps_lanes2: lane 0 holds entry [0-9]+ .*not entry 14)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(probes_previous_goal)

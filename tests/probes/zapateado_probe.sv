@@ -9,16 +9,21 @@ module zapateado_probe;
   localparam int KIND_SCALE = 6;
 
   localparam int ENTRY = 14;
-  localparam int ENTRY_LANE = 2;
   localparam int CUTOFF_CHANNEL = 60;
   localparam int CUTOFF_CYCLE = 119;
   localparam int EVENT_SLOT_CYCLE = 189;
-  localparam int LANES = 3;
+  // Lane count of the build; make probe-chain sets it for each of the three
+`ifndef PROBE_LANES
+`define PROBE_LANES 2
+`endif
+  localparam int LANES = `PROBE_LANES;
+  localparam int ENTRY_LANE = ENTRY % LANES;
   localparam logic signed [31:0] P_MAX = 32'sh0C00_0000;
   localparam int C_HALF_M6 = 132628;
   localparam logic [4:0] DIAGONAL_ENTRIES [6] = '{5'd0, 5'd6, 5'd11, 5'd15, 5'd18, 5'd20};
 
   zapateado_tb bench ();
+  defparam bench.dut.MUL_LANES = LANES;
 
   string test_name;
   string names[$];
@@ -63,13 +68,25 @@ module zapateado_probe;
   int held_update = -1;
   int limit_reached = -1;
 
+  // The steps cases place their pulse for one lane count each. At another count the lane is only reported.
+  int steps_lanes = 0;
+  bit lane_report = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
-      "steps": begin
+      "steps", "steps_lanes2": begin
+        steps_lanes = (test_name == "steps") ? 3 : 2;
         pulse_update = add_event("rst_n pulse in channel 100's update", 1);
-        lane_holds_entry = add_event("lane 2 holds entry 14 after the pulse", 1);
-        entry_reloaded = add_event("first update after the pulse loads entry 14 with lane 2 still on it", 1);
+        if (steps_lanes == LANES) begin
+          lane_holds_entry = add_event($sformatf("lane %0d holds entry 14 after the pulse", ENTRY_LANE), 1);
+          entry_reloaded = add_event($sformatf("first update after the pulse loads entry 14 with lane %0d still on it",
+                                               ENTRY_LANE), 1);
+        end else begin
+          lane_report = 1'b1;
+          $display("probe: %s: the case is made for %0d lanes, so lane %0d's entry after the pulse is reported only",
+                   test_name, steps_lanes, ENTRY_LANE);
+        end
       end
       "fullscale": begin
         reset_diagonal = add_event("P reset from the diagonal check", 2);
@@ -124,15 +141,19 @@ module zapateado_probe;
         seen(lane_holds_entry, $sformatf("kind %0d, result %0d", bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0],
                                          $signed(bench.dut.u_rls.lane_result[ENTRY_LANE])));
       end else begin
-        fail($sformatf("lane 2 holds entry %0d (kind %0d) after the pulse, not entry 14",
+        fail($sformatf("lane %0d holds entry %0d (kind %0d) after the pulse, not entry 14", ENTRY_LANE,
                        bench.dut.u_rls.lane_entry[ENTRY_LANE], bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0]));
         $fatal(1, "probe: stopped after the pulse");
       end
     end
+    if (lane_report && pulse_seen)
+      $display("probe: %s: lane %0d holds entry %0d (kind %0d) after the pulse, not checked with %0d lanes", test_name,
+               ENTRY_LANE, bench.dut.u_rls.lane_entry[ENTRY_LANE], bench.dut.u_rls.g_lane[ENTRY_LANE].s4_tag[2:0],
+               LANES);
   end
 
-  // The mutant of entry 14's lane load shows only if the lane still holds the entry when the first
-  // update after the pulse captures its P word.
+  // A stale entry 14 shows only if the lane still holds the entry when the first update after the
+  // pulse captures its P word.
   always @(posedge bench.clk) begin
     if (entry_reloaded >= 0 && pulse_seen && !reload_checked && bench.dut.u_rls.s0_update
         && bench.dut.u_rls.g_entry[ENTRY].capture_load) begin
@@ -140,7 +161,7 @@ module zapateado_probe;
       if (bench.dut.u_rls.lane_entry[ENTRY_LANE] == 5'(ENTRY))
         seen(entry_reloaded, $sformatf("channel %0d", bench.dut.u_rls.s0_chan_p));
       else
-        fail($sformatf("lane 2 moved on to entry %0d before channel %0d's first update",
+        fail($sformatf("lane %0d moved on to entry %0d before channel %0d's first update", ENTRY_LANE,
                        bench.dut.u_rls.lane_entry[ENTRY_LANE], bench.dut.u_rls.s0_chan_p));
     end
   end
@@ -275,8 +296,16 @@ module zapateado_probe;
     end
   end
 
+  // Last slot cycle of the update chain, the final write-back of P
+  int chain_end = -1;
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_rls.write_issue && int'(bench.dut.u_rls.s0_slot_cycle) > chain_end)
+      chain_end = int'(bench.dut.u_rls.s0_slot_cycle);
+  end
+
   // report
   final begin
+    $display("probe: %s: the update chain ends at slot cycle %0d at most, with %0d lanes", test_name, chain_end, LANES);
     foreach (names[i]) begin
       if (counts[i] < needed[i])
         fail($sformatf("%s: seen %0d times, at least %0d needed", names[i], counts[i], needed[i]));
