@@ -25,6 +25,7 @@ endef
 PNR := laypnr -threads $(THREADS) -exit
 export FLOW_HOOK_POST_PLACE := $(abspath tools/hooks/post_place.tcl)
 export FLOW_HOOK_EXTRACTION := $(abspath tools/hooks/extraction.tcl)
+export FLOW_HOOK_HOLD_REPAIR := $(abspath tools/hooks/hold_repair.tcl)
 PNR_LOG = > $(FLOW_DIR)/$(notdir $(basename $@)).log 2>&1 || (tail -30 $(FLOW_DIR)/$(notdir $(basename $@)).log; exit 1)
 
 # Equivalence of the placed netlist with the RTL, with scan held off
