@@ -44,11 +44,11 @@ $(FLOW_DIR)/stamps/place.sum: STAMP_INPUTS = flow/place.tcl flow/check_stage.tcl
 $(FLOW_DIR)/stamps/clock_tree.sum: STAMP_INPUTS = flow/clock_tree.tcl $(COMMON)
 $(FLOW_DIR)/stamps/clock_repair.sum: STAMP_INPUTS = flow/clock_repair.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/shift_hold.sum: STAMP_INPUTS = flow/shift_hold.tcl $(SHIFT_SDC) $(COMMON)
-$(FLOW_DIR)/stamps/global_route.sum: STAMP_INPUTS = flow/global_route.tcl flow/check_stage.tcl $(COMMON)
+$(FLOW_DIR)/stamps/global_route.sum: STAMP_INPUTS = flow/global_route.tcl flow/check_stage.tcl $(COMMON) tools/hooks/hold_repair.tcl
 $(FLOW_DIR)/stamps/antennas.sum: STAMP_INPUTS = flow/antennas.tcl flow/check_stage.tcl $(COMMON)
 $(FLOW_DIR)/stamps/detail_route.sum: STAMP_INPUTS = flow/detail_route.tcl $(COMMON)
-$(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON) tools/hooks/extraction.tcl
-$(FLOW_DIR)/stamps/shift_repair.sum: STAMP_INPUTS = flow/shift_repair.tcl $(SHIFT_SDC) $(COMMON) tools/hooks/extraction.tcl
+$(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON) tools/hooks/extraction.tcl tools/hooks/hold_repair.tcl
+$(FLOW_DIR)/stamps/shift_repair.sum: STAMP_INPUTS = flow/shift_repair.tcl $(SHIFT_SDC) $(COMMON) tools/hooks/extraction.tcl tools/hooks/hold_repair.tcl
 $(FLOW_DIR)/stamps/fill.sum: STAMP_INPUTS = flow/fill.tcl $(COMMON)
 $(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON) tools/hooks/extraction.tcl
 

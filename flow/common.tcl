@@ -121,6 +121,17 @@ proc keep_input_buffers {} {
     }
 }
 
+# Mend hold where it misses the margin, with the router's own way of leaving the other ends alone where a
+# hook gives it
+proc repair_hold {margin} {
+    set ::hold_repair_margin $margin
+    if {[info exists ::env(FLOW_HOOK_HOLD_REPAIR)] && $::env(FLOW_HOOK_HOLD_REPAIR) ne ""} {
+        run_hook hold_repair
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
 proc read_constraints {} {
     read_sdc $::flow_sdc
     set_corner_rc

@@ -47,7 +47,7 @@ if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0
 }
 if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 }
 detailed_placement
 global_route -end_incremental

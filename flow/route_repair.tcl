@@ -40,7 +40,7 @@ if {[sta::worst_slack_cmd max] * 1e9 < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::worst_slack_cmd min] * 1e9 < $route_hold_margin} {
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_hold $route_hold_margin
 }
 
 # Constant nets (the P memories' write masks, the tie trees of registers without a reset) hang on buffer

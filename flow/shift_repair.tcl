@@ -31,7 +31,7 @@ if {$worst < $route_hold_margin} {
     }
     file delete -force $flow_dir/congestion.rpt
     global_route -start_incremental
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_hold $route_hold_margin
     detailed_placement
     check_placement -verbose
     foreach inst $held {
