@@ -881,8 +881,10 @@ die height ``H`` solves (1.5 H - 20)(H - 20) = 3,941,632, and the core is
 then rounded up to whole rows (3.78 um) and sites (0.48 um). The outline
 was frozen with the RTL and is given to the floorplan as it stands, so a
 later netlist changes only the starting utilization: 56.1% after the APB
-fix of review row R15 (548,023 um2), and 57.6% with the CIC bit banks of
-release 1.2 (609,432 um2 of cells, 36,492 cells with buffers). The outline
+fix of review row R15 (548,023 um2), 57.6% with the CIC bit banks of
+release 1.2 (609,432 um2 of cells, 36,492 cells with buffers), 58.7% in
+release 1.5 (653,256 um2 at three lanes), and 56.3% from release 1.6
+(558,155 um2 at two lanes, section Products and lanes). The outline
 check (``make check-outline``) holds the die to the frozen outline and the
 start between 55% and 60%.
 
@@ -1126,6 +1128,13 @@ of P below its LSB through the update (section Update), so that the
 canceller keeps its forgetting at every legal m. It adds words 6 and 7 of
 each channel to the P memories' reads and writes and is laid out afresh
 in the same outline, macro places, pins and pin order.
+
+Release 1.6 changes no function. It builds two lanes where the first
+synthesis had chosen three (section Products and lanes), which no output
+depends on, and it takes out registers and logic that did no function
+work, and is laid out afresh in the same outline, macro places, pins and
+pin order. Every output of the testbench's runs, the halfscale run and the
+canceller's unit cases is bit-exact to release 1.5.
 
 Level
 -----

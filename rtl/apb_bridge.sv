@@ -34,10 +34,10 @@ module apb_bridge (
     logic        req_seen;
     logic        ack_seen;
     logic        ready_seen;
-    logic [9:0]  hold_addr;
+    logic [3:0]  hold_addr;
     logic [31:0] hold_wdata;
     logic        hold_write;
-    logic [31:0] read_data;
+    logic [23:0] read_data;
     logic        drop;
 
     // Synchronize each crossing
@@ -120,8 +120,9 @@ module apb_bridge (
         .gclk    (gclk_hold)
     );
 
+    // Hold the word address in 4 bits, as only a mapped one (8 at most) is launched
     always_ff @(posedge gclk_hold) begin
-        hold_addr  <= paddr[11:2];
+        hold_addr  <= paddr[5:2];
         hold_wdata <= pwdata;
         hold_write <= pwrite;
     end
@@ -144,7 +145,7 @@ module apb_bridge (
         if (!prst_n) begin
             prdata <= '0;
         end else begin
-            prdata <= read_data;
+            prdata <= {1'b0, read_data[23], 1'b0, read_data[23], read_data[23], 1'b0, read_data[23], 2'b00, read_data[22:0]};
         end
     end
 
@@ -184,10 +185,13 @@ module apb_bridge (
 
     assign reg_write = strobe & hold_write;
     assign reg_read  = strobe & ~hold_write;
-    assign reg_addr  = hold_addr;
+    assign reg_addr  = {6'd0, hold_addr};
     assign reg_wdata = hold_wdata;
 
     // Capture the read data
+    //
+    // Above bit 22 the register map has only the ID's bits 30, 28, 27 and 25,
+    // which are equal, so bit 23 holds one copy of them.
     logic gclk_read;
 
     clock_gate u_cg_read (
@@ -199,7 +203,7 @@ module apb_bridge (
     );
 
     always_ff @(posedge gclk_read) begin
-        read_data <= reg_rdata;
+        read_data <= {reg_rdata[25], reg_rdata[22:0]};
     end
 
 endmodule

@@ -93,7 +93,7 @@ module cic_decimator (
     // Read request
     logic       gclk_request;
     logic [7:0] request_bits;
-    logic [7:0] request_valid;
+    logic [6:0] request_valid;
 
     always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -119,9 +119,10 @@ module cic_decimator (
         end
     end
 
+    // Keep the flags of the seven older passes, as the newest pass is always live
     always_ff @(posedge gclk_request) begin
         request_bits  <= bank_bits;
-        request_valid <= bank_valid;
+        request_valid <= bank_valid[6:0];
     end
 
     // Read data
@@ -145,7 +146,7 @@ module cic_decimator (
 
     cic_block_sums u_sums (
         .bits  (request_bits),
-        .valid (request_valid),
+        .valid ({1'b1, request_valid}),
         .sum1  (block_sum1),
         .sum2  (block_sum2),
         .sum3  (block_sum3)

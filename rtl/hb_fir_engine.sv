@@ -70,46 +70,46 @@ module hb_fir_engine (
         return delay;
     endfunction
 
-    // HB1 taps carry the factor 4 of its sum
-    function automatic logic signed [17:0] tap_coefficient(input logic [1:0] kind, input logic [4:0] tap);
-        logic signed [17:0] coefficient;
-        coefficient = 18'sd0;
+    // HB1 taps carry the factor 4 of its sum. The largest tap, 46,684, takes 17 bits with its sign.
+    function automatic logic signed [16:0] tap_coefficient(input logic [1:0] kind, input logic [4:0] tap);
+        logic signed [16:0] coefficient;
+        coefficient = 17'sd0;
         if (kind == KIND_HB1) begin
             case (tap)
-                5'd0:    coefficient = -18'sd4;
-                5'd1:    coefficient = 18'sd36;
-                5'd2:    coefficient = 18'sd64;
-                5'd3:    coefficient = 18'sd36;
-                default: coefficient = -18'sd4;
+                5'd0:    coefficient = -17'sd4;
+                5'd1:    coefficient = 17'sd36;
+                5'd2:    coefficient = 17'sd64;
+                5'd3:    coefficient = 17'sd36;
+                default: coefficient = -17'sd4;
             endcase
         end else if (kind == KIND_HB2) begin
             case (tap)
-                5'd0:    coefficient = -18'sd222;
-                5'd1:    coefficient = 18'sd1292;
-                5'd2:    coefficient = -18'sd4674;
-                5'd3:    coefficient = 18'sd19988;
-                5'd4:    coefficient = 18'sd32768;
-                5'd5:    coefficient = 18'sd19988;
-                5'd6:    coefficient = -18'sd4674;
-                5'd7:    coefficient = 18'sd1292;
-                default: coefficient = -18'sd222;
+                5'd0:    coefficient = -17'sd222;
+                5'd1:    coefficient = 17'sd1292;
+                5'd2:    coefficient = -17'sd4674;
+                5'd3:    coefficient = 17'sd19988;
+                5'd4:    coefficient = 17'sd32768;
+                5'd5:    coefficient = 17'sd19988;
+                5'd6:    coefficient = -17'sd4674;
+                5'd7:    coefficient = 17'sd1292;
+                default: coefficient = -17'sd222;
             endcase
         end else begin
             case (tap)
-                5'd0, 5'd27:  coefficient = 18'sd172;
-                5'd1, 5'd26:  coefficient = 18'sd542;
-                5'd2, 5'd25:  coefficient = 18'sd578;
-                5'd3, 5'd24:  coefficient = -18'sd369;
-                5'd4, 5'd23:  coefficient = -18'sd1674;
-                5'd5, 5'd22:  coefficient = -18'sd1255;
-                5'd6, 5'd21:  coefficient = 18'sd1739;
-                5'd7, 5'd20:  coefficient = 18'sd4164;
-                5'd8, 5'd19:  coefficient = 18'sd1257;
-                5'd9, 5'd18:  coefficient = -18'sd6242;
-                5'd10, 5'd17: coefficient = -18'sd9039;
-                5'd11, 5'd16: coefficient = 18'sd2684;
-                5'd12, 5'd15: coefficient = 18'sd26659;
-                default:      coefficient = 18'sd46684;
+                5'd0, 5'd27:  coefficient = 17'sd172;
+                5'd1, 5'd26:  coefficient = 17'sd542;
+                5'd2, 5'd25:  coefficient = 17'sd578;
+                5'd3, 5'd24:  coefficient = -17'sd369;
+                5'd4, 5'd23:  coefficient = -17'sd1674;
+                5'd5, 5'd22:  coefficient = -17'sd1255;
+                5'd6, 5'd21:  coefficient = 17'sd1739;
+                5'd7, 5'd20:  coefficient = 17'sd4164;
+                5'd8, 5'd19:  coefficient = 17'sd1257;
+                5'd9, 5'd18:  coefficient = -17'sd6242;
+                5'd10, 5'd17: coefficient = -17'sd9039;
+                5'd11, 5'd16: coefficient = 17'sd2684;
+                5'd12, 5'd15: coefficient = 17'sd26659;
+                default:      coefficient = 17'sd46684;
             endcase
         end
         return coefficient;
@@ -773,7 +773,7 @@ module hb_fir_engine (
     logic                operand_first;
     logic                operand_last;
     logic signed [20:0]  operand_sample;
-    logic signed [17:0]  operand_coefficient;
+    logic signed [16:0]  operand_coefficient;
 
     always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -810,7 +810,7 @@ module hb_fir_engine (
     logic [1:0]         product_offset;
     logic               product_first;
     logic               product_last;
-    logic signed [38:0] product;
+    logic signed [36:0] product;
 
     always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -835,6 +835,7 @@ module hb_fir_engine (
         .gclk    (gclk_product)
     );
 
+    // A product stays below 46,684 x 2^20 < 2^36 in size, and a FIR sum of 28 below 2^38
     always_ff @(posedge gclk_product) begin
         product <= operand_sample * operand_coefficient;
     end
@@ -843,8 +844,8 @@ module hb_fir_engine (
     logic               gclk_accumulator;
     logic               sum_valid;
     logic               sum_last;
-    logic signed [39:0] product_wide;
-    logic signed [39:0] accumulator;
+    logic signed [38:0] product_wide;
+    logic signed [38:0] accumulator;
 
     always_ff @(posedge gclk_unit or negedge rst_n) begin
         if (!rst_n) begin
@@ -860,7 +861,7 @@ module hb_fir_engine (
         sum_last   <= product_last;
     end
 
-    assign product_wide = {product[38], product};
+    assign product_wide = 39'(product);
 
     clock_gate u_cg_accumulator (
         .clk     (gclk_unit),
@@ -890,8 +891,8 @@ module hb_fir_engine (
 
     always_comb begin
         case (sum_kind)
-            KIND_HB2: round_bias = 40'd32767 + {39'd0, ~accumulator[39]};
-            KIND_FIR: round_bias = 40'd8191 + {39'd0, ~accumulator[39]};
+            KIND_HB2: round_bias = 40'd32767 + {39'd0, ~accumulator[38]};
+            KIND_FIR: round_bias = 40'd8191 + {39'd0, ~accumulator[38]};
             default:  round_bias = 40'd0;
         endcase
     end

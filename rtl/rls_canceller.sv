@@ -93,6 +93,8 @@ module rls_canceller #(
     localparam int UPDATE_GROUPS = (UPDATE_OPS + MUL_LANES - 1) / MUL_LANES;
     localparam int SCALE_GROUPS = 2 * ((21 + MUL_LANES - 1) / MUL_LANES);
     localparam int TAG_WIDTH = 12;
+    // Wide enough for the scaling's groups and the eight write-back words
+    localparam int GROUP_BITS = $clog2((SCALE_GROUPS > 8) ? SCALE_GROUPS : 8);
     localparam logic [1:0] SUM_PI = 2'd0;
     localparam logic [1:0] SUM_Q = 2'd1;
     localparam logic [1:0] SUM_PREDICT = 2'd2;
@@ -164,6 +166,21 @@ module rls_canceller #(
             5'd19: return {3'd4, 3'd5};
             default: return {3'd5, 3'd5};
         endcase
+    endfunction
+
+    // Entries that a lane reads: those of its P columns, and its own in the scaling
+    function automatic logic lane_reads(input int lane, input int entry);
+        if (entry % MUL_LANES == lane) begin
+            return 1'b1;
+        end
+        for (int row = 0; row < 6; row++) begin
+            for (int column = lane; column < 6; column += MUL_LANES) begin
+                if (int'(entry_of(3'(row), 3'(column))) == entry) begin
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
     endfunction
 
     function automatic logic is_diagonal(input int entry);
@@ -506,7 +523,6 @@ module rls_canceller #(
 
     // Error path
     logic signed [24:0] s1_difference;
-    logic [23:0] s2_error;
     logic s2_e_valid;
     logic [31:0] s2_e_word;
     logic [23:0] error_value;
@@ -534,10 +550,6 @@ module rls_canceller #(
         end
     end
 
-    always_ff @(posedge gclk_error) begin
-        s2_error <= error_value;
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s2_e_valid <= 1'b0;
@@ -552,7 +564,7 @@ module rls_canceller #(
     // Sequencer state
     phase_t s0_phase;
     logic s0_wait;
-    logic [5:0] s0_group;
+    logic [GROUP_BITS-1:0] s0_group;
     logic [2:0] s0_row;
     logic drained;
     logic s8_r_ready;
@@ -578,13 +590,13 @@ module rls_canceller #(
 
     always_comb begin
         case (s0_phase)
-            PHASE_PI: last_group = (s0_row == 3'd5) & (s0_group == 6'(ROW_GROUPS - 1));
-            PHASE_Q: last_group = s0_group == 6'(ROW_GROUPS - 1);
-            PHASE_PREDICT: last_group = s0_group == 6'(ROW_GROUPS - 1);
-            PHASE_GAIN: last_group = s0_group == 6'(ROW_GROUPS - 1);
-            PHASE_UPDATE: last_group = s0_group == 6'(UPDATE_GROUPS - 1);
-            PHASE_SCALE: last_group = s0_group == 6'(SCALE_GROUPS - 1);
-            PHASE_WRITE: last_group = s0_group == 6'd7;
+            PHASE_PI: last_group = (s0_row == 3'd5) & (s0_group == GROUP_BITS'(ROW_GROUPS - 1));
+            PHASE_Q: last_group = s0_group == GROUP_BITS'(ROW_GROUPS - 1);
+            PHASE_PREDICT: last_group = s0_group == GROUP_BITS'(ROW_GROUPS - 1);
+            PHASE_GAIN: last_group = s0_group == GROUP_BITS'(ROW_GROUPS - 1);
+            PHASE_UPDATE: last_group = s0_group == GROUP_BITS'(UPDATE_GROUPS - 1);
+            PHASE_SCALE: last_group = s0_group == GROUP_BITS'(SCALE_GROUPS - 1);
+            PHASE_WRITE: last_group = s0_group == GROUP_BITS'(7);
             default: last_group = 1'b1;
         endcase
     end
@@ -627,11 +639,11 @@ module rls_canceller #(
                 s0_wait <= 1'b1;
                 s0_group <= '0;
                 s0_row <= '0;
-            end else if ((s0_phase == PHASE_PI) & (s0_group == 6'(ROW_GROUPS - 1))) begin
+            end else if ((s0_phase == PHASE_PI) & (s0_group == GROUP_BITS'(ROW_GROUPS - 1))) begin
                 s0_group <= '0;
                 s0_row <= s0_row + 3'd1;
             end else begin
-                s0_group <= s0_group + 6'd1;
+                s0_group <= s0_group + GROUP_BITS'(1);
             end
         end
     end
@@ -652,8 +664,8 @@ module rls_canceller #(
 
     // Tag: first and last group of a sum, sum kind, pi row
     always_ff @(posedge gclk_issue) begin
-        s0_issue_tag[6] <= s0_group == 6'd0;
-        s0_issue_tag[5] <= s0_group == 6'(ROW_GROUPS - 1);
+        s0_issue_tag[6] <= s0_group == '0;
+        s0_issue_tag[5] <= s0_group == GROUP_BITS'(ROW_GROUPS - 1);
         s0_issue_tag[4:3] <= (s0_phase == PHASE_PI) ? SUM_PI : (s0_phase == PHASE_Q) ? SUM_Q : SUM_PREDICT;
         s0_issue_tag[2:0] <= s0_row;
     end
@@ -833,7 +845,7 @@ module rls_canceller #(
                 end
                 // Each entry takes the low half of t, then the high half, in one lane
                 PHASE_SCALE: begin
-                    number = int'(s0_group[5:1]) * MUL_LANES + lane;
+                    number = int'(s0_group[GROUP_BITS-1:1]) * MUL_LANES + lane;
                     decode_valid = number < 21;
                     decode_kind = s0_group[0] ? KIND_SCALE : KIND_SCALE_LOW;
                     decode_entry = 5'(number);
@@ -846,16 +858,25 @@ module rls_canceller #(
         end
 
         logic s0_valid;
+        logic s1_valid;
         kind_t s0_kind;
         logic [2:0] s0_i;
         logic [2:0] s0_j;
         logic [4:0] s0_entry;
 
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                s0_valid <= 1'b0;
-            end else begin
-                s0_valid <= issue & decode_valid;
+        // Lane 0 has a product in every issued group, so it takes the issue's flags
+        if (lane == 0) begin : g_issue_flags
+            assign s0_valid = s0_issue_valid;
+            assign s1_valid = s1_issue_valid;
+        end else begin : g_own_flags
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    s0_valid <= 1'b0;
+                    s1_valid <= 1'b0;
+                end else begin
+                    s0_valid <= issue & decode_valid;
+                    s1_valid <= s0_valid;
+                end
             end
         end
 
@@ -870,6 +891,9 @@ module rls_canceller #(
         logic [31:0] entry_read;
         logic [15:0] rho_read;
         logic [31:0] pi_read;
+        logic [23:0] x_read;
+        logic [23:0] next_x_read;
+        logic [23:0] next_weight_read;
         logic below_i;
         logic below_j;
         logic [20:0] scale_factor;
@@ -877,7 +901,31 @@ module rls_canceller #(
         logic [23:0] operand_b;
         logic negative;
 
-        assign entry_read = entry_value[s0_entry];
+        // Take entries only from the lane's P columns and its own entries, the only ones its products read
+        always_comb begin
+            entry_read = '0;
+            for (int entry = 0; entry < 21; entry++) begin
+                if (lane_reads(lane, entry) && (s0_entry == 5'(entry))) begin
+                    entry_read = entry_value[entry];
+                end
+            end
+        end
+
+        // Take regressors and weights only at the lane's own indices, the only ones its sums read
+        always_comb begin
+            x_read = '0;
+            next_x_read = '0;
+            next_weight_read = '0;
+            for (int index = lane; index < 6; index += MUL_LANES) begin
+                if (((s0_kind == KIND_PI) ? s0_j : s0_i) == 3'(index)) begin
+                    x_read = x_value[index];
+                end
+                if (s0_i == 3'(index)) begin
+                    next_x_read = next_x[index];
+                    next_weight_read = next_weight[index];
+                end
+            end
+        end
 
         // Take remainders only from the lane's own entries, the only ones its subtraction and scaling see
         always_comb begin
@@ -907,17 +955,17 @@ module rls_canceller #(
                 KIND_PI: operand_a = entry_read;
                 KIND_SCALE: operand_a = entry_read;
                 KIND_SCALE_LOW: operand_a = {16'd0, rho_read};
-                KIND_PREDICT: operand_a = 32'(signed'(next_weight[s0_i]));
-                KIND_WEIGHT: operand_a = 32'(signed'(s2_error));
+                KIND_PREDICT: operand_a = 32'(signed'(next_weight_read));
+                KIND_WEIGHT: operand_a = 32'(signed'(s2_e_word[23:0]));
                 default: operand_a = pi_read;
             endcase
         end
 
         always_comb begin
             case (s0_kind)
-                KIND_PI: operand_b = x_value[s0_j];
-                KIND_Q: operand_b = x_value[s0_i];
-                KIND_PREDICT: operand_b = next_x[s0_i];
+                KIND_PI: operand_b = x_read;
+                KIND_Q: operand_b = x_read;
+                KIND_PREDICT: operand_b = next_x_read;
                 KIND_GAIN: operand_b = {1'b0, r_value[lane]};
                 KIND_SCALE: operand_b = {3'd0, scale_factor};
                 KIND_SCALE_LOW: operand_b = {3'd0, scale_factor};
@@ -928,7 +976,6 @@ module rls_canceller #(
         // Sign of the whole scaling product, for its rounding
         assign negative = entry_read[31] & (scale_factor != '0);
 
-        logic s1_valid;
         logic signed [31:0] s1_a;
         logic signed [23:0] s1_b;
         logic [TAG_WIDTH-1:0] s1_tag;
@@ -947,14 +994,6 @@ module rls_canceller #(
             s1_a <= operand_a;
             s1_b <= operand_b;
             s1_tag <= {negative, s0_entry, s0_i, s0_kind};
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                s1_valid <= 1'b0;
-            end else begin
-                s1_valid <= s0_valid;
-            end
         end
 
         // Multiply
@@ -984,10 +1023,10 @@ module rls_canceller #(
 
         // Round each product of the update
         logic elementwise;
-        logic signed [56:0] round_bias;
-        logic signed [56:0] biased;
-        logic signed [54:0] rounded;
-        logic [20:0] s4_low_carry;
+        logic signed [55:0] round_bias;
+        logic signed [55:0] biased;
+        logic signed [53:0] rounded;
+        logic [18:0] s4_low_carry;
         logic gclk_low;
 
         assign elementwise = s3_valid & ~lane_summed[lane] & (product_kind != KIND_SCALE_LOW);
@@ -995,7 +1034,7 @@ module rls_canceller #(
         // The scaling product t C is t_high C 2^16 + t_low C, rounded at bit 24. The low half comes
         // one cycle before the high half of the same entry and leaves its share of the rounding,
         // bias and sign included, as a carry into bit 16, which the high half adds before its
-        // shift by 8.
+        // shift by 8. With t_low below 2^16 and C at most 266,305 (m = 6), the carry stays below 2^19.
         clock_gate u_cg_low (
             .clk(clk),
             .rst_n(rst_n),
@@ -1005,31 +1044,33 @@ module rls_canceller #(
         );
 
         always_ff @(posedge gclk_low) begin
-            s4_low_carry <= 21'((37'(s3_product[34:0]) + (37'd1 << (SHIFT_SCALE - 1)) - 37'(s3_tag[11])) >> RHO_BITS);
+            s4_low_carry <= 19'((37'(s3_product[34:0]) + (37'd1 << (SHIFT_SCALE - 1)) - 37'(s3_tag[11])) >> RHO_BITS);
         end
 
         always_comb begin
             case (product_kind)
-                KIND_GAIN: round_bias = (57'sd1 <<< (SHIFT_GAIN - 1)) - 57'(s3_product[55]);
-                KIND_WEIGHT: round_bias = (57'sd1 <<< (SHIFT_WEIGHT - 1)) - 57'(s3_product[55]);
-                KIND_T: round_bias = (57'sd1 <<< (SHIFT_T - 1)) - 57'(s3_product[55]);
-                default: round_bias = 57'(s4_low_carry);
+                KIND_GAIN: round_bias = (56'sd1 <<< (SHIFT_GAIN - 1)) - 56'(s3_product[55]);
+                KIND_WEIGHT: round_bias = (56'sd1 <<< (SHIFT_WEIGHT - 1)) - 56'(s3_product[55]);
+                KIND_T: round_bias = (56'sd1 <<< (SHIFT_T - 1)) - 56'(s3_product[55]);
+                default: round_bias = 56'(s4_low_carry);
             endcase
         end
 
-        assign biased = 57'(s3_product) + round_bias;
+        // A 32 x 24-bit product is at most 2^54 in size, and the largest rounded one, t = pi g,
+        // at most 2^52, so 54 bits hold it and its sum with a 49-bit addend.
+        assign biased = s3_product + round_bias;
 
         always_comb begin
             case (product_kind)
-                KIND_GAIN: rounded = 55'(biased >>> SHIFT_GAIN);
-                KIND_WEIGHT: rounded = 55'(biased >>> SHIFT_WEIGHT);
-                KIND_T: rounded = 55'(biased >>> SHIFT_T);
-                default: rounded = 55'(biased >>> (SHIFT_SCALE - RHO_BITS));
+                KIND_GAIN: rounded = 54'(biased >>> SHIFT_GAIN);
+                KIND_WEIGHT: rounded = 54'(biased >>> SHIFT_WEIGHT);
+                KIND_T: rounded = 54'(biased >>> SHIFT_T);
+                default: rounded = 54'(biased >>> (SHIFT_SCALE - RHO_BITS));
             endcase
         end
 
         logic s4_valid;
-        logic signed [54:0] s4_rounded;
+        logic signed [53:0] s4_rounded;
         logic [TAG_WIDTH-1:0] s4_tag;
         logic gclk_s4;
 
@@ -1062,7 +1103,7 @@ module rls_canceller #(
         logic [15:0] own_rho;
         logic [23:0] own_weight;
         logic signed [48:0] result_addend;
-        logic signed [56:0] result_sum;
+        logic signed [53:0] result_sum;
         logic [47:0] result_exact;
         logic [31:0] result_high;
 
@@ -1098,7 +1139,7 @@ module rls_canceller #(
                 default: result_addend = '0;
             endcase
         end
-        assign result_sum = (result_kind == KIND_T) ? 57'(result_addend) - 57'(s4_rounded) : 57'(result_addend) + 57'(s4_rounded);
+        assign result_sum = (result_kind == KIND_T) ? 54'(result_addend) - s4_rounded : 54'(result_addend) + s4_rounded;
         assign result_exact = saturate48(64'(result_sum));
 
         // Round the scaled value to its 32-bit entry, half up, so rho is its low 16 bits as a signed value
@@ -1128,14 +1169,17 @@ module rls_canceller #(
     end
 
     // Sum the lanes
-    logic signed [58:0] lane_sum;
-    logic signed [58:0] s4_sum;
+    // Each product is at most 2^54 in size, so the lane sum needs 56 + log2(MUL_LANES) bits and
+    // the six products of a sum 58 bits.
+    localparam int LANE_SUM_BITS = 56 + $clog2(MUL_LANES);
+    logic signed [LANE_SUM_BITS-1:0] lane_sum;
+    logic signed [LANE_SUM_BITS-1:0] s4_sum;
 
     always_comb begin
         lane_sum = '0;
         for (int lane = 0; lane < MUL_LANES; lane++) begin
             if (lane_summed[lane]) begin
-                lane_sum = lane_sum + 59'(lane_product[lane]);
+                lane_sum = lane_sum + LANE_SUM_BITS'(lane_product[lane]);
             end
         end
     end
@@ -1145,7 +1189,7 @@ module rls_canceller #(
     end
 
     // Accumulate
-    logic signed [58:0] s5_accumulator;
+    logic signed [57:0] s5_accumulator;
     logic s5_pending;
     logic [4:0] s5_tag;
     logic gclk_accumulator;
@@ -1159,7 +1203,7 @@ module rls_canceller #(
     );
 
     always_ff @(posedge gclk_accumulator) begin
-        s5_accumulator <= (s4_issue_tag[6] ? 59'sd0 : s5_accumulator) + s4_sum;
+        s5_accumulator <= (s4_issue_tag[6] ? 58'sd0 : s5_accumulator) + 58'(s4_sum);
         s5_tag <= s4_issue_tag[4:0];
     end
 
@@ -1204,7 +1248,7 @@ module rls_canceller #(
     assign pi_value[6] = '0;
     assign pi_value[7] = '0;
 
-    logic signed [35:0] s6_q_round;
+    logic signed [34:0] s6_q_round;
     logic s6_q_negative;
     logic gclk_q;
 
@@ -1216,15 +1260,16 @@ module rls_canceller #(
         .gclk(gclk_q)
     );
 
+    // The sum stays below 6 x 2^54, so 35 bits hold it after the shift by 23
     always_ff @(posedge gclk_q) begin
-        s6_q_round <= 36'(round_shift(64'(s5_accumulator), SHIFT_Q));
+        s6_q_round <= 35'(round_shift(64'(s5_accumulator), SHIFT_Q));
     end
 
     always_ff @(posedge gclk_q or negedge rst_n) begin
         if (!rst_n) begin
             s6_q_negative <= 1'b0;
         end else begin
-            s6_q_negative <= s5_accumulator[58];
+            s6_q_negative <= s5_accumulator[57];
         end
     end
 

@@ -20,7 +20,8 @@ module rls_divider (
     logic s8_done;
     logic [4:0] s8_count;
     logic [31:0] s8_remainder;
-    logic [31:0] s8_divisor;
+    // The divisor 2 gamma is even, so its bit 0 is not stored
+    logic [31:1] s8_divisor;
     logic [22:0] s8_dividend;
     logic [22:0] s8_quotient;
 
@@ -32,7 +33,7 @@ module rls_divider (
     logic quotient_bit;
 
     assign partial = {s8_remainder, s8_dividend[22]};
-    assign trial = partial - {1'b0, s8_divisor};
+    assign trial = partial - {1'b0, s8_divisor, 1'b0};
     assign quotient_bit = ~trial[32];
 
     // Load or step the datapath
@@ -49,7 +50,7 @@ module rls_divider (
     always_ff @(posedge gclk_divide) begin
         if (start) begin
             s8_remainder <= DIVIDEND_TOP | {24'd0, gamma[30:23]};
-            s8_divisor <= {gamma[30:0], 1'b0};
+            s8_divisor <= gamma;
             s8_dividend <= gamma[22:0];
         end else begin
             s8_remainder <= quotient_bit ? trial[31:0] : partial[31:0];
