@@ -246,6 +246,8 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory bench-halfscale-gates || status=1; \
+	$(MAKE) --no-print-directory stage-compare STAGE_SIGNOFF=build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory fault-stage-compare || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
 	$(MAKE) --no-print-directory power-breakdown POWER_RUN=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-power-breakdown POWER_RUN=build/signoff/full || status=1; \

@@ -31,7 +31,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table spare-reach scan-chains spare-list
+.PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table stage-compare fault-stage-compare spare-reach scan-chains spare-list
 .PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table
 .PHONY: fault-scan-chains-spare fault-spare-list
 
@@ -109,6 +109,27 @@ stage-table:
 	if [ $$status -ne 0 ] || ! grep -q "^stages: PASS" $(CHECK_DIR)/stage_table.log; then \
 	    echo "stage-table: FAIL (exit $$status)"; exit 1; \
 	fi
+
+# Worst path per canceller stage on the flow's slow parasitics and on the sign-off's of the same layout
+STAGE_SIGNOFF ?= build/signoff/full
+stage-compare: stage-table
+	@test -f $(STAGE_SIGNOFF)/parasitics/slow_1p08V_125C.spef || { echo "stage-compare: FAIL no sign-off parasitics in $(STAGE_SIGNOFF)"; exit 1; }
+	@FLOW_DIR=$(patsubst %/,%,$(dir $(STAGE_LAYOUT))) STAGE_TABLE=$(CHECK_DIR)/stage_table_signoff.rst \
+	    STAGE_SPEF=$(abspath $(STAGE_SIGNOFF)/parasitics/slow_1p08V_125C.spef) \
+	$(CHECK_TIMEOUT) $(PNR) scripts/stage_table.tcl > $(CHECK_DIR)/stage_table_signoff.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/stage_table_signoff.log; echo "stage-compare: FAIL the sign-off's table"; exit 1; }
+	python3 scripts/stage_compare.py --flow $(CHECK_DIR)/stage_table.log --signoff $(CHECK_DIR)/stage_table_signoff.log
+
+# The comparison with one stage of the sign-off's table 0.2 ns worse, which must fail
+fault-stage-compare:
+	@mkdir -p $(FAULT_DIR)
+	@test -f $(CHECK_DIR)/stage_table_signoff.log || { echo "$@: FAIL run make stage-compare first"; exit 1; }
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"(stages: s2_ .*worst slack )(-?[0-9.]+)", lambda m: m.group(1) + f"{float(m.group(2)) - 0.2:.3f}", text, 1), end="")' \
+	    $(CHECK_DIR)/stage_table_signoff.log > $(FAULT_DIR)/stage_table_signoff.log
+	@if python3 scripts/stage_compare.py --flow $(CHECK_DIR)/stage_table.log --signoff $(FAULT_DIR)/stage_table_signoff.log; then \
+	    echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; echo "$@: the check failed as it must"
 
 # Spare cells of the placed layout, as the hand-off list gives them
 spare-list:
