@@ -107,8 +107,10 @@ set tie_high_cell     sg13g2_tiehi
 
 # Clock tree
 # The trunk that runs every cycle drew 2.28 mW with sg13g2_buf_16 among the tree's buffers and 1.81 mW
-# without it, at placement (runs/clock_tree_r12.rst). Only sg13g2_buf_4 left a skew of 441 ps.
-set clock_root_buffer     sg13g2_buf_16
+# without it, at placement (runs/clock_tree_r12.rst). Only sg13g2_buf_4 left a skew of 441 ps. The root cell
+# also heads the tree behind each of the 153 clock gates; with sg13g2_buf_8 there the two-lane layout drew
+# 8.27 mW at sign-off where it drew 8.58 mW with sg13g2_buf_16 (runs/release_1_6.rst).
+set clock_root_buffer     sg13g2_buf_8
 set clock_buffers         {sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout          8
 set clock_max_skew        0.15
