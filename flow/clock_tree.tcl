@@ -79,15 +79,19 @@ set target [expr {$register_mean - $memory_clock_advance}]
 set candidates [tap_candidates]
 set memory_buffers {}
 set memory_cells {}
+set taken_taps {}
 dict for {inst iterms} $memory_pins {
     set wrapper [lindex [split [$inst getName] .] 0]
     set box [[lindex $iterms 0] getBBox]
     set x [$box xMin]
     set y [$box yMin]
 
+    # Give each memory a tap of its own. Two memory buffers beside one tap's own buffer made the worst supply
+    # drop of a two-lane layout (1.0 mV on VSS, against 0.8 mV elsewhere).
     set ranked {}
     foreach candidate $candidates {
         if {[llength [[lindex $candidate 0] getITerms]] - 1 >= $clock_fanout} continue
+        if {[lindex $candidate 0] in $taken_taps} continue
         lappend ranked [list [expr {abs([tap_estimate $candidate $x $y] - $target)}] $candidate]
     }
     set ranked [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_trials - 1}]] { lindex $item 1 }]
@@ -128,6 +132,7 @@ dict for {inst iterms} $memory_pins {
     $buffer_inst swapMaster [[ord::get_db] findMaster $best_size]
 
     dict set memory_buffers $inst $buffer
+    lappend taken_taps [lindex $best 0]
     puts [format "%s tapped on %s through %s, %.3f ns from the target" $wrapper [[lindex $best 0] getName] $best_size $best_miss]
 }
 
