@@ -214,8 +214,8 @@ fault-spare-list:
 	$(call expect_failure,spare-list SPARE_DEF=$(FAULT_DIR)/spare_list/group_short.def SPARE_LIST=$(FAULT_DIR)/spare_list/group_short.txt,FAIL groups differ in their cells: 2 different mixes)
 
 # Distance to a spare group against the delay a fix may add at the slow corner, from the release's slacks
-# (release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)
-SPARE_WORST_SLACK ?= 1.452
+# (release 1.6: +1.661 ns; release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)
+SPARE_WORST_SLACK ?= 1.661
 SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xnor2_1
 spare-reach:
 	python3 scripts/spare_reach.py --lib $(LIB_SLOW) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
