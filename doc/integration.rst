@@ -97,21 +97,22 @@ register mean, which is also the reference of the port budgets above.
 ======  =====  ==================================  ==========================  ============
 Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
 ======  =====  ==================================  ==========================  ============
-slow    clk    2.002 / 2.202 / 2.131               1.269 / 1.344               22.9
-slow    pclk   1.289 / 1.340 / 1.326               none                        35.7
-fast    clk    0.869 / 0.962 / 0.927               0.562 / 0.584               25.3
-fast    pclk   0.590 / 0.614 / 0.608               none                        38.1
+slow    clk    2.240 / 2.485 / 2.356               1.514 / 1.624               13.1
+slow    pclk   1.500 / 1.545 / 1.535               none                        19.5
+fast    clk    0.922 / 1.030 / 0.973               0.627 / 0.669               13.2
+fast    pclk   0.641 / 0.663 / 0.658               none                        18.3
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
 were measured by ``make clock-figures`` on the routed block of the
-release 1.3 run (README, Status). The trees of releases 1.2 and 1.3 are
-about 0.47 ns later at the slow corner than those of releases 1.0 and 1.1,
-because they use smaller buffers and the CIC and the filter engine sit
-behind one more clock gate. In release 1.3 the first pclk buffer stands
-farther from its pin, so the pclk port shows 35.7 fF at the slow corner
-(17.9 fF in release 1.2).
+release 1.6 run (README, Status), with the routed wires at the sign-off's
+scale of the capacitance for each corner. The trees of releases 1.2 and
+later are about 0.5 ns later at the slow corner than those of releases 1.0
+and 1.1, because they use smaller buffers and the CIC and the filter engine
+sit behind one more clock gate. From release 1.6 each tree is headed by
+sg13g2_buf_8, and the registers' arrivals spread over 0.245 ns at the slow
+corner.
 
 Power
 -----
@@ -119,18 +120,18 @@ Power
 The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
 pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured 0.113 % (1.36 mV) at 8.06 mW with the grid fed over all
-its TopMetal1 straps, so nearly the whole 3% is left to the chip's grid
-down to the straps.
+sign-off measured 0.067 % (0.80 mV) at 8.25 mW in release 1.6 with the
+grid fed over all its TopMetal1 straps, so nearly the whole 3% is left to
+the chip's grid down to the straps.
 
-For the chip's power budget, take 13.37 mW for the block in the workload
-(typical corner, 1.20 V, 25 C), not the sign-off's 8.06 mW. The sign-off's
+For the chip's power budget, take 13.85 mW for the block in the workload
+(typical corner, 1.20 V, 25 C), not the sign-off's 8.25 mW. The sign-off's
 power engine prices each memory's enables as if they were independent,
 which undercounts the memories' accesses (review row R33); ``make
 macro-energy`` prices them from their joint enable states in the same run.
-At 13.37 mW the static drop inside the block scales to about 0.19 %
-(2.2 mV), an estimate from the sign-off's figure at 8.06 mW, since the
-drop was not analysed at that power.
+At 13.85 mW the static drop inside the block scales to about 0.11 %
+(1.3 mV), an estimate from the sign-off's figure of 0.067 % at 8.25 mW,
+since the drop was not analysed at that power.
 
 Test
 ----
@@ -138,9 +139,9 @@ Test
 ``test_mode`` = 1 bypasses both reset synchronizers. For scan shift, set
 ``test_mode`` and ``scan_en`` to 1 and run ``clk`` and ``pclk`` at 20 MHz
 at most. The eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with
-818 flip-flops in chains 0 to 5 and 817 in chains 6 and 7. Chain 7 ends in
-the 76 pclk flip-flops, behind the lockup latch ``u_scan_lockup``
-(sg13g2_dllrq_1, placed at x = 2415.8 um, y = 842.9 um, by the APB
+774 flip-flops in chains 0 to 6 and 773 in chain 7. Chain 7 ends in the 70
+pclk flip-flops, behind the lockup latch ``u_scan_lockup``
+(sg13g2_dllrq_1, placed at x = 2328.5 um, y = 869.4 um, by the APB
 slave), so ``scan_out[7]`` is timed on pclk. Memory enables are held low
 during shift, so the memories keep their contents. The 114 spare
 flip-flops are in no chain.
@@ -153,9 +154,9 @@ which can fill Metal1 to TopMetal1 inside the block's outline where the
 merged GDS leaves room, and TopMetal2 over the whole block, which the
 block does not use. As an estimate, not a measurement, fill adds up to 10%
 to the wire capacitance of the signal nets, which lengthens the worst
-setup path by about 0.3 ns at the slow corner, against a slack of 1.452
+setup path by about 0.3 ns at the slow corner, against a slack of 1.661
 ns. Hold paths only become slower, but fill beside the clock tree can
-shift the skew by some picoseconds against a hold slack of 0.050 ns, so
+shift the skew by some picoseconds against a hold slack of 0.064 ns, so
 run the chip's timing with the block's SPEF after fill.
 
 The LEF carries antenna data for the chip router: the gate area on 108
@@ -228,3 +229,7 @@ time the chip again with the new views. The spare list is new in release
 software written for earlier releases runs unchanged. Release 1.5 is a new
 layout in the same outline and pins again; its registers are release
 1.4's, so time the chip again with its views and keep the software.
+Release 1.6 is release 1.5's function in a new layout of the same outline
+and pins, with two multiplier lanes in place of three. Its ports, register
+map and outputs are release 1.5's, bit for bit, so keep the software and
+time the chip again with its views.

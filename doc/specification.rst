@@ -1059,7 +1059,11 @@ sign-off. In a stage with more slack the reach is longer. With release
 1.3's own figures (smallest setup slack 1.452 ns, in stage ``s1_``, and
 its stage table) the same rule gives 180 um at the worst path and 195 to
 475 um by stage (``make spare-reach``). A fix at 200 um on the worst path
-then leaves 0.42 ns of slack, a little under the reserve.
+then leaves 0.42 ns of slack, a little under the reserve. Release 1.6's
+smallest setup slack, 1.661 ns (stage ``s5_``), gives 230 um at the worst
+path and 220 to 505 um by stage, and its spare gates and flip-flops
+(13,652 um2) are 1.8 % of the other cells' area in the routed block
+(756,113 um2).
 
 The groups follow the rows, not the units, because the placer decides
 where each unit lies. The spare list names, for each group, the unit of
@@ -1087,9 +1091,15 @@ Clock trees
 
 Both trees are built from the south pins. IHP's fanout limit of 8 holds
 on the clock nets too, so sinks are clustered by 8 at most. The trees use
-sg13g2_buf_4 and sg13g2_buf_8 under a sg13g2_buf_16 root: the part of the
-clk tree that switches in every cycle draws about a fifth less than with
-sg13g2_buf_16 among the buffers, within the skew bound of 150 ps. Almost
+sg13g2_buf_4 and sg13g2_buf_8: the part of the clk tree that switches in
+every cycle draws about a fifth less than with sg13g2_buf_16 among the
+buffers. Up to release 1.5 a sg13g2_buf_16 headed each tree; from release
+1.6 a sg13g2_buf_8 does, which took 0.3 mW off the two-lane layout, since
+the head cell also heads the tree behind each clock gate. The tree builder
+holds its own estimate of the skew to 150 ps. The sign-off reads the
+spread of the registers' clock arrivals on the routed wires, which is about
+twice that at the slow corner (0.287 ns in release 1.6, about 0.17 ns at
+the typical corner), and holds the port registers to their own bars. Almost
 every register group has its own clock gate, and the CIC and the filter
 engine each take their clock through one more gate near the root, open in
 pass cycles 0 to 31 and 0 to 135, so their branches stop for the rest of
@@ -1105,7 +1115,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit f011886 (three multiplier lanes), with the die
-outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then five
+outline of 2457.12 x 1640.52 um derived under *Floorplan*. Since then six
 changes were made. The first, for the APB transfer that never ended
 (review row R15), at commit 1316ecb, is the RTL of release 1.0. The second
 lowers δ to 2^27 (review row R23), at commit 4e51fb1, and is the RTL of
@@ -1129,12 +1139,12 @@ canceller keeps its forgetting at every legal m. It adds words 6 and 7 of
 each channel to the P memories' reads and writes and is laid out afresh
 in the same outline, macro places, pins and pin order.
 
-Release 1.6 changes no function. It builds two lanes where the first
-synthesis had chosen three (section Products and lanes), which no output
-depends on, and it takes out registers and logic that did no function
-work, and is laid out afresh in the same outline, macro places, pins and
-pin order. Every output of the testbench's runs, the halfscale run and the
-canceller's unit cases is bit-exact to release 1.5.
+The sixth change, for release 1.6, changes no function. It builds two
+lanes where the first synthesis had chosen three (section Products and
+lanes), which no output depends on, takes out registers and logic that
+did no function work, and is laid out afresh in the same outline, macro
+places, pins and pin order. Every output of the testbench's runs, the
+halfscale run and the canceller's unit cases is bit-exact to release 1.5.
 
 Level
 -----

@@ -93,3 +93,10 @@ r15_signoff_a,3,signoff,slow,51090,859782,2436.96,1617.84,64.0,0.561,0.000,0.055
 r15_layout,3,global_route,slow,51077,860655,2436.96,1617.84,,0.610,0.000,0.041,0.000,0,,release_1_5.rst
 release_1_5,3,signoff,slow,51090,860770,2436.96,1617.84,64.0,0.302,0.000,0.039,0.000,0,0,release_1_5.rst
 release_1_5_confirm,3,signoff,slow,51090,860770,2436.96,1617.84,64.0,0.302,0.000,0.039,0.000,0,0,release_1_5.rst
+r15_trial_lanes1,1,synthesis,,26295,485650,2436.96,1617.84,54.5,,,,,,,trial_synthesis.rst
+r15_trial_lanes2,2,synthesis,,33632,571140,2436.96,1617.84,56.7,,,,,,,trial_synthesis.rst
+r15_trial_lanes3,3,synthesis,,40452,653256,2436.96,1617.84,58.7,,,,,,,trial_synthesis.rst
+r16_synthesis,2,synthesis,,32394,557978,2436.96,1617.84,56.3,,,,,,,release_1_6.rst
+r16_buf16_heads,2,signoff,slow,,,2436.96,1617.84,,1.783,0.000,0.073,0.000,0,,release_1_6.rst
+r16_buf8_heads,2,signoff,slow,44012,779689,2436.96,1617.84,61.9,1.468,0.000,0.057,0.000,0,0,release_1_6.rst
+release_1_6,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000,0.064,0.000,0,0,release_1_6.rst

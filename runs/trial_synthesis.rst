@@ -87,7 +87,7 @@ chain leaves 65 cycles of the slot free. From release 1.6 the block is
 built with two lanes. One lane would leave 8 cycles, and its start of
 54.5% lies below the outline check's range of 55% to 60%.
 
-The probe runs of the steps case stop at the rst_n pulse with one and two
-lanes (the probe's own check of entry 14's lane fails there, see
-``runs/release_1_6.rst``), so their chain end is taken from the updates
-before the pulse, whose schedule does not depend on the data.
+The chain ends are the same with the RTL of release 1.6, which changes
+no schedule. At one and two lanes the probe reports, without checking,
+what the lane holds at the steps case's rst_n pulse, since that case was
+made for three lanes (``runs/steps_lanes2.rst``).
