@@ -117,8 +117,8 @@ The flow now extracts with the LEF's cut resistance and the earlier engine
 copies scaled as the sign-off scales them; its estimates before routing
 carry the same scales. ``make stage-compare`` times the stage table of the
 routed layout once more on the sign-off's parasitics. On release 1.6's
-layout every stage of the flow lies within 0.070 ns of the sign-off's,
-the flow on the pessimistic side but for s0\_ (+0.005 ns).
+layout every stage of the flow lies within 0.073 ns of the sign-off's,
+the flow on the pessimistic side but for s0\_ (+0.001 ns).
 
 The worst path of release 1.5 had a sg13g2_nand4_1 drive 92 fF at 1.65 ns
 of slew. The slow library is characterized for input slews up to 2.5074
@@ -135,8 +135,8 @@ Repairs and hold
 Every setup repair aims at 1.5 ns: the spare plan's 1.03 ns for a fix at
 the 200 um reach and its 0.5 ns for the change's own routing. The repair at
 global route mends setup only where it fails, since on the global routes'
-estimates it had given slack away for area (656 cells made smaller on
-release 1.5's layout). The repair on the extracted wires mends the rest.
+estimates it had given slack away for area (656 cells made smaller in
+the first two-lane layout, with release 1.5's flow). The repair on the extracted wires mends the rest.
 
 The hold repair pads ends that meet the margin narrowly unless the
 router's own option stops it: on the first routed two-lane layout it added
