@@ -262,7 +262,11 @@ passed::
    SIGNOFF PASS zapateado_dec: 32 passed; not applicable: lock, levels
 
 ``bash .ci/run`` passed on a clean clone of 858c487 (16 steps) in about 11
-minutes, with the layout at 4 threads routed clean as well.
+minutes, with the layout at 4 threads routed clean as well. A fresh clone
+of 065cfbd, which marks the release, passed ``make -j2 signoff THREADS=8``
+(``SIGNOFF PASS``, 32 checks, the record within its bars, own checks 5 of
+5, every stage within 0.073 ns) with the same GDS (3fabd99a3358...) and
+DEF (9e92a22bedf7...), and CI passed on a clean clone of it (16 steps).
 
 Before and after
 ----------------

@@ -100,3 +100,4 @@ r16_synthesis,2,synthesis,,32394,557978,2436.96,1617.84,56.3,,,,,,,release_1_6.r
 r16_buf16_heads,2,signoff,slow,,,2436.96,1617.84,,1.783,0.000,0.073,0.000,0,,release_1_6.rst
 r16_buf8_heads,2,signoff,slow,44012,779689,2436.96,1617.84,61.9,1.468,0.000,0.057,0.000,0,0,release_1_6.rst
 release_1_6,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000,0.064,0.000,0,0,release_1_6.rst
+release_1_6_confirm,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000,0.064,0.000,0,0,release_1_6.rst
