@@ -76,3 +76,19 @@ ran the 862 rules in 1,340 s beside those runs and found no marker::
    PASS  drc          3 of 3 items passed, 1340 s
 
 The memories stay black boxes, and density was not checked.
+
+Release 1.6
+-----------
+
+The same run on the GDS of release 1.6 in the working copy (SHA-256
+3fabd99a3358..., the same in the fresh-clone runs of 858c487 and
+065cfbd), with the configuration's layout paths now naming the two-lane
+build::
+
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/extra16
+
+ran the 862 rules in 1,288 s beside those runs and found no marker::
+
+   PASS  drc          3 of 3 items passed, 1288 s
+
+The memories stay black boxes, and density was not checked.

@@ -267,6 +267,8 @@ of 065cfbd, which marks the release, passed ``make -j2 signoff THREADS=8``
 (``SIGNOFF PASS``, 32 checks, the record within its bars, own checks 5 of
 5, every stage within 0.073 ns) with the same GDS (3fabd99a3358...) and
 DEF (9e92a22bedf7...), and CI passed on a clean clone of it (16 steps).
+The kit's extra DRC rules (862 with the main ones) found no marker on the
+release GDS in a run of their own (``runs/drc_extra_rules.rst``).
 
 Before and after
 ----------------
