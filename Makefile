@@ -246,6 +246,8 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory bench-halfscale-gates || status=1; \
+	$(MAKE) --no-print-directory bench-steps-lanes2-gates || status=1; \
+	$(MAKE) --no-print-directory check-idle-pins || status=1; \
 	$(MAKE) --no-print-directory stage-compare STAGE_SIGNOFF=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-stage-compare || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \
@@ -284,7 +286,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := model-checks proof-cic-block macro-energy signoff-design unit-rls probe-events bench-halfscale bench-steps-lanes2 flow route bench-halfscale-gates equiv early check-floorplan own-checks check-faults
+CI_STEPS := model-checks proof-cic-block macro-energy signoff-design check-idle-pins unit-rls probe-events bench-halfscale bench-steps-lanes2 flow route bench-halfscale-gates equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -304,3 +306,4 @@ clean:
 -include scripts/unit.mk
 -include scripts/probes.mk
 -include scripts/bench.mk
+-include scripts/idle_pins.mk

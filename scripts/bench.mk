@@ -24,7 +24,7 @@ BENCH_FILES   := $(BENCH_MODELS) $(BENCH_RTL) tb/zapateado_tb.sv
 BENCH_BUILD   := $(BENCH_RUN_DIR)/two_state
 BENCH_PROGRAM := $(call verilated,$(BENCH_BUILD),zapateado_tb)
 
-.PHONY: bench-halfscale bench-steps-lanes2 bench-halfscale-gates fault-bench-halfscale fault-bench-pmax
+.PHONY: bench-halfscale bench-steps-lanes2 bench-halfscale-gates bench-steps-lanes2-gates fault-bench-halfscale fault-bench-pmax
 
 # Build the bench once for every long run
 $(BENCH_PROGRAM): $(BENCH_FILES)
@@ -61,27 +61,37 @@ bench-halfscale: $(BENCH_PROGRAM)
 bench-steps-lanes2: $(BENCH_PROGRAM)
 	$(call bench_run,steps_lanes2)
 
-# The halfscale run on the routed netlist, in four states with the kit's cell and memory models
+# Runs on the routed netlist, in four states with the kit's cell and memory models
 BENCH_NETLIST  ?= $(LAYOUT_DIR)/final.v
 BENCH_GATE_DIR ?= $(BENCH_RUN_DIR)/gates
 BENCH_GATE_TIMEOUT := timeout 3600
 
-bench-halfscale-gates:
-	@test -f $(BENCH_NETLIST) || { echo "bench-halfscale-gates: FAIL $(BENCH_NETLIST) not yet built"; exit 1; }
-	@mkdir -p $(BENCH_GATE_DIR)/tests
-	@ln -sfn $(abspath $(BENCH_CASES)) $(BENCH_GATE_DIR)/tests/cases
-	@echo "bench-halfscale-gates: running +test=halfscale on $(BENCH_NETLIST)"
-	@log=$(BENCH_GATE_DIR)/simulation.log; \
+# bench_gates RUN: the case on the routed netlist, which must end with BENCH PASS
+define bench_gates
+	@test -f $(BENCH_NETLIST) || { echo "$@: FAIL $(BENCH_NETLIST) not yet built"; exit 1; }
+	@test -f $(BENCH_CASES)/$(1)/stim.txt || { echo "$@: FAIL no case in $(BENCH_CASES)/$(1)"; exit 1; }
+	@mkdir -p $(BENCH_GATE_DIR)/$(1)/tests
+	@ln -sfn $(abspath $(BENCH_CASES)) $(BENCH_GATE_DIR)/$(1)/tests/cases
+	@echo "$@: running +test=$(1) on $(BENCH_NETLIST)"
+	@log=$(BENCH_GATE_DIR)/$(1)/simulation.log; \
 	start=$$(date +%s); \
-	( cd $(BENCH_GATE_DIR) && $(BENCH_GATE_TIMEOUT) $(call simulate,zapateado_tb,$(abspath $(BENCH_MODELS) $(BENCH_NETLIST) tb/zapateado_tb.sv) +test=halfscale) ) > $$log 2>&1; \
+	( cd $(BENCH_GATE_DIR)/$(1) && $(BENCH_GATE_TIMEOUT) $(call simulate,zapateado_tb,$(abspath $(BENCH_MODELS) $(BENCH_NETLIST) tb/zapateado_tb.sv) +test=$(1)) ) > $$log 2>&1; \
 	code=$$?; \
 	grep -E "^test |^passes |^samples |^BENCH" $$log; \
 	last=$$(grep -E "^BENCH" $$log | tail -1); \
-	echo "bench-halfscale-gates: exit $$code after $$(( $$(date +%s) - start )) s"; \
+	echo "$@: exit $$code after $$(( $$(date +%s) - start )) s"; \
 	if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q -E "BENCH FAIL|ERROR" $$log; then \
-	    echo "bench-halfscale-gates: FAIL (log $$log)"; exit 1; \
+	    echo "$@: FAIL (log $$log)"; exit 1; \
 	fi
-	@echo "bench-halfscale-gates: PASS"
+	@echo "$@: PASS"
+endef
+
+bench-halfscale-gates:
+	$(call bench_gates,halfscale)
+
+# The two-lane steps run, whose rst_n pulse on entry 14 only the routed netlist's reset tree carries
+bench-steps-lanes2-gates:
+	$(call bench_gates,steps_lanes2)
 
 # bench_expect_failure SETTINGS,PATTERN: the halfscale run fails with these settings, and its output holds the pattern
 define bench_expect_failure

@@ -139,7 +139,7 @@ spare-list:
 
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-bench-halfscale fault-bench-pmax fault-proof-cic-block fault-macro-energy fault-macro-access)
+	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-bench-halfscale fault-bench-pmax fault-proof-cic-block fault-macro-energy fault-macro-access fault-check-idle-pins)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
 define expect_failure
