@@ -135,15 +135,18 @@ $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair
 	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
 
 # An earlier release laid out again from its commit's own tree at 8 threads, which repeats its layout
-# exactly; check-base compares it with the release record. Release 1.4 is the start of the frozen check;
+# exactly; check-base compares it with the release record. Release 1.6 is the start of the frozen check;
 # make base BASE_RELEASE=1_3 rebuilds release 1.3, the start of the spare trial, and 1_0 release 1.0.
-BASE_RELEASE ?= 1_5
+# Releases up to 1.5 have three multiplier lanes, release 1.6 two.
+BASE_RELEASE ?= 1_6
 RELEASE_COMMIT_1_0 := b5035a1
 RELEASE_COMMIT_1_3 := 39de269
 RELEASE_COMMIT_1_4 := 501b0fe
 RELEASE_COMMIT_1_5 := 2afb999
+RELEASE_COMMIT_1_6 := 1b9a977
+BASE_LANES := $(if $(filter 1_6,$(BASE_RELEASE)),2,3)
 BASE_DIR  := build/release_$(BASE_RELEASE)
-BASE_FLOW := $(BASE_DIR)/tree/build/flow/lanes3
+BASE_FLOW := $(BASE_DIR)/tree/build/flow/lanes$(BASE_LANES)
 base: $(BASE_FLOW)/final.gds
 	@$(MAKE) --no-print-directory check-base
 $(BASE_FLOW)/final.gds:
@@ -152,7 +155,7 @@ $(BASE_FLOW)/final.gds:
 	git archive $(RELEASE_COMMIT_$(BASE_RELEASE)) | tar -x -C $(BASE_DIR)/tree
 	@echo "base: laying out release $(subst _,.,$(BASE_RELEASE)) ($(RELEASE_COMMIT_$(BASE_RELEASE))) in $(BASE_DIR)/tree"
 	cd $(BASE_DIR)/tree && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds THREADS=8 ROUTE_THREADS=8 \
-	    FLOW_DIR=build/flow/lanes3 MUL_LANES=3 > ../base.log 2>&1 || (tail -30 ../base.log; exit 1)
+	    FLOW_DIR=build/flow/lanes$(BASE_LANES) MUL_LANES=$(BASE_LANES) > ../base.log 2>&1 || (tail -30 ../base.log; exit 1)
 check-base:
 	python3 scripts/check_base.py --record eco/release_$(BASE_RELEASE).txt --flow $(BASE_FLOW)
 

@@ -10,10 +10,10 @@ synth = "build/flow/lanes2/synth/synth.v"
 def = "build/flow/lanes2/final.def"
 gds = "build/flow/lanes2/final.gds"
 
-# Releases 1.2 to 1.5 are new layouts in the floorplan of releases 1.0 and 1.1, whose outline and pins
-# are the same. The start is release 1.4's routed layout, rebuilt from its commit by make base.
+# Releases 1.2 to 1.7 are new layouts in the floorplan of releases 1.0 and 1.1, whose outline and pins
+# are the same. The start is release 1.6's routed layout, rebuilt from its commit by make base.
 [frozen]
-start = "build/release_1_5/tree/build/flow/lanes3/final.def"
+start = "build/release_1_6/tree/build/flow/lanes2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too
