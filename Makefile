@@ -19,7 +19,7 @@ export MUL_LANES
 
 CHECK_FLOORPLAN := scripts/check_floorplan.tcl
 STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
-ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill final
+ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill metal_fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 .PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
@@ -50,6 +50,7 @@ $(FLOW_DIR)/stamps/detail_route.sum: STAMP_INPUTS = flow/detail_route.tcl $(COMM
 $(FLOW_DIR)/stamps/route_repair.sum: STAMP_INPUTS = flow/route_repair.tcl $(COMMON) tools/hooks/extraction.tcl tools/hooks/hold_repair.tcl
 $(FLOW_DIR)/stamps/shift_repair.sum: STAMP_INPUTS = flow/shift_repair.tcl $(SHIFT_SDC) $(COMMON) tools/hooks/extraction.tcl tools/hooks/hold_repair.tcl
 $(FLOW_DIR)/stamps/fill.sum: STAMP_INPUTS = flow/fill.tcl $(COMMON)
+$(FLOW_DIR)/stamps/metal_fill.sum: STAMP_INPUTS = flow/metal_fill.tcl flow/fill_rules.json $(COMMON)
 $(FLOW_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON) tools/hooks/extraction.tcl
 
 # Synthesis; the netlist is replaced only when it changes, so the layout starts again only then
@@ -101,6 +102,7 @@ detail_route: $(FLOW_DIR)/detail_route.odb
 route_repair: $(FLOW_DIR)/route_repair.odb
 shift_repair: $(FLOW_DIR)/shift_repair.odb
 fill:         $(FLOW_DIR)/fill.odb
+metal_fill:   $(FLOW_DIR)/metal_fill.odb
 final:        $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/clock_tree.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/stamps/clock_tree.sum
@@ -112,7 +114,8 @@ $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/antennas.odb $(FLOW_DIR)/stamps/detail
 $(FLOW_DIR)/route_repair.odb: $(FLOW_DIR)/detail_route.odb $(FLOW_DIR)/stamps/route_repair.sum
 $(FLOW_DIR)/shift_repair.odb: $(FLOW_DIR)/route_repair.odb $(FLOW_DIR)/stamps/shift_repair.sum
 $(FLOW_DIR)/fill.odb: $(FLOW_DIR)/shift_repair.odb $(FLOW_DIR)/stamps/fill.sum
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/stamps/final.sum
+$(FLOW_DIR)/metal_fill.odb: $(FLOW_DIR)/fill.odb $(FLOW_DIR)/stamps/metal_fill.sum
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/metal_fill.odb $(FLOW_DIR)/stamps/final.sum
 
 $(FLOW_DIR)/detail_route.odb:
 	@echo "stage detail_route"
@@ -132,7 +135,7 @@ $(FLOW_DIR)/shift_repair.odb:
 $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(filter-out detail_route route_repair shift_repair,$(ROUTE_STAGES)))): $(FLOW_DIR)/%.odb:
 	@echo "stage $*"
 	$(PNR) flow/$*.tcl $(PNR_LOG)
-	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers)" $(FLOW_DIR)/$*.log || true
+	@grep -E "^(FAIL|saved stage|stage checks|figure|port registers|router markers|fill )" $(FLOW_DIR)/$*.log || true
 
 # An earlier release laid out again from its commit's own tree at 8 threads, which repeats its layout
 # exactly; check-base compares it with the release record. Release 1.6 is the start of the frozen check;
@@ -188,7 +191,12 @@ $(ECO_DIR)/fill.odb: $(BASE_FLOW)/final.gds $(ECO_DIR)/stamps/eco.sum
 	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(BASE_FLOW)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
 	    $(PNR_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	@grep -E "^(eco:|router markers|saved stage)" $(ECO_DIR)/eco.log
-$(ECO_DIR)/final.odb: $(ECO_DIR)/fill.odb $(ECO_DIR)/stamps/final.sum
+$(ECO_DIR)/stamps/metal_fill.sum: STAMP_INPUTS = flow/metal_fill.tcl flow/fill_rules.json $(COMMON)
+$(ECO_DIR)/metal_fill.odb: $(ECO_DIR)/fill.odb $(ECO_DIR)/stamps/metal_fill.sum
+	@echo "stage metal_fill of $(ECO_DIR)"
+	FLOW_DIR=$(ECO_DIR) $(PNR) flow/metal_fill.tcl > $(ECO_DIR)/metal_fill.log 2>&1 || (tail -30 $(ECO_DIR)/metal_fill.log; exit 1)
+	@grep -E "^(fill |saved stage)" $(ECO_DIR)/metal_fill.log
+$(ECO_DIR)/final.odb: $(ECO_DIR)/metal_fill.odb $(ECO_DIR)/stamps/final.sum
 	@echo "stage final of $(ECO_DIR)"
 	FLOW_DIR=$(ECO_DIR) $(PNR) flow/final.tcl > $(ECO_DIR)/final.log 2>&1 || (tail -30 $(ECO_DIR)/final.log; exit 1)
 	@grep -E "^(figure|saved stage)" $(ECO_DIR)/final.log

@@ -122,6 +122,47 @@ foreach name $eco_spares {
 }
 puts "eco: [llength $eco_spares] spare cells used, [llength $eco_nets] nets touched"
 
+# Take the fill out around every touched net, so that the router has the room of the unfilled layout.
+# The fill stage afterwards fills the holes again.
+set fill_net [$block findNet $fill_net_name]
+set fill_removed 0
+if {$fill_net ne "NULL"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($fill_eco_clear * $dbu)}]
+    set areas {}
+    foreach name $eco_nets {
+        set net [$block findNet $name]
+        set x0 {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
+        if {$x0 ne ""} {
+            lappend areas [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        }
+    }
+    foreach swire [$fill_net getSWires] {
+        foreach sbox [$swire getWires] {
+            foreach area $areas {
+                lassign $area x0 y0 x1 y1
+                if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+                    odb::dbSBox_destroy $sbox
+                    incr fill_removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "eco: $fill_removed fill shapes taken out around [llength $eco_nets] nets"
+
 # Take the old wires off the touched nets, so that the router lays them afresh
 foreach name $eco_nets {
     set wire [[$block findNet $name] getWire]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-open_stage fill 0
+open_stage metal_fill 0
 
 # Write the database and DEF first, since extraction drops the router's patches
 save_stage final

@@ -140,7 +140,20 @@ set route_slack_floor   -0.1
 set route_time_limit    3600
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
-set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap fillers carry more Activ and Metal1 than plain ones and bring both to the kit's global density
+# (specification, section Fill). They are placed after routing, where the router's Metal1 is only via landings.
+set filler_cells        {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Metal fill (specification, section Fill): the shapes and their spacing to other metal in the rules file,
+# and the wider clearances here, in um
+set fill_rules            [file join [file dirname [info script]] fill_rules.json]
+set fill_net_name         FILL
+set fill_signal_layers    {Metal2 Metal3 Metal4 Metal5}
+set fill_clock_space      2.0
+set fill_memory_pin_clear 3.0
+set fill_spare_clear      2.0
+# A metal-only change takes the fill out of the box around each touched net's pins, widened by this
+set fill_eco_clear        10.0
 set rcx_rules           $platform_dir/rcx_patterns.rules
 # The kit's rules are nominal. Sign-off reads the slow corner with 1.12 times their capacitance and the fast one
 # with 0.88, the spread of the kit's other rule sets, and each cut at the technology LEF's resistance (20 ohm on

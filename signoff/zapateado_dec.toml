@@ -16,9 +16,11 @@ gds = "build/flow/lanes2/final.gds"
 start = "build/release_1_6/tree/build/flow/lanes2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too
+# A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too.
+# The kit's density rules run on the filled layout.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
