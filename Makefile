@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill metal_fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -177,8 +177,9 @@ fault-check-base: $(BASE_FLOW)/final.gds
 # A trial of the spare cells: the P_MAX part of release 1.4 as a metal-only change of ECO_EDITS on the
 # routed release 1.3, then its final database (runs/spare_trial_r14.rst); run it with BASE_RELEASE=1_3.
 # Release 1.4 itself is laid out afresh, since its difference regressor does not fit the spares.
-ECO_DIR   := build/flow/spare_trial
-ECO_EDITS := eco/r14_p_max.tcl
+ECO_DIR   ?= build/flow/spare_trial
+ECO_EDITS ?= eco/r14_p_max.tcl
+ECO_BASE  ?= $(BASE_FLOW)
 spare-trial: $(ECO_DIR)/final.odb
 $(ECO_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -186,9 +187,10 @@ $(ECO_DIR)/stamps/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_DIR)/stamps/eco.sum: STAMP_INPUTS = $(ECO_EDITS) flow/eco.tcl $(COMMON) eco/release_1_3.txt
 $(ECO_DIR)/stamps/final.sum: STAMP_INPUTS = flow/final.tcl $(COMMON)
-$(ECO_DIR)/fill.odb: $(BASE_FLOW)/final.gds $(ECO_DIR)/stamps/eco.sum
-	@echo "stage eco: $(ECO_EDITS) on $(BASE_FLOW)/final.odb"
-	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(BASE_FLOW)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
+$(ECO_DIR)/fill.odb: $(ECO_BASE)/final.gds $(ECO_DIR)/stamps/eco.sum
+	@echo "stage eco: $(ECO_EDITS) on $(ECO_BASE)/final.odb"
+	@rm -f $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/eco_fill_areas.txt
+	FLOW_DIR=$(ECO_DIR) ECO_START=$(abspath $(ECO_BASE)/final.odb) ECO_EDITS=$(abspath $(ECO_EDITS)) \
 	    $(PNR_ROUTE) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	@grep -E "^(eco:|router markers|saved stage)" $(ECO_DIR)/eco.log
 $(ECO_DIR)/stamps/metal_fill.sum: STAMP_INPUTS = flow/metal_fill.tcl flow/fill_rules.json $(COMMON)
@@ -207,6 +209,28 @@ spare-trial-timing: $(ECO_DIR)/final.odb
 	status=$$?; \
 	grep -E "^eco timing|ERROR" $(ECO_DIR)/eco_timing.log; \
 	if [ $$status -ne 0 ] || ! grep -q "^eco timing: PASS" $(ECO_DIR)/eco_timing.log; then echo "spare-trial-timing: FAIL (exit $$status)"; exit 1; fi
+
+# A metal-only change on the filled layout, as a trial of the round that takes fill out, routes and fills
+# again; fill-round-check holds every changed fill shape to the boxes that the round cleared
+FILL_ROUND_DIR := build/flow/fill_round
+fill-round: $(FLOW_DIR)/final.gds
+	$(MAKE) --no-print-directory $(FILL_ROUND_DIR)/final.odb ECO_DIR=$(FILL_ROUND_DIR) ECO_BASE=$(FLOW_DIR) ECO_EDITS=eco/fill_round.tcl
+	@$(MAKE) --no-print-directory fill-round-check
+fill-round-check:
+	python3 scripts/fill_round_check.py --before $(FLOW_DIR)/final.def --after $(FILL_ROUND_DIR)/final.def \
+	    --areas $(FILL_ROUND_DIR)/eco_fill_areas.txt --eco-log $(FILL_ROUND_DIR)/eco.log
+
+# The same check told of one cleared box less, which must fail
+fault-fill-round-check:
+	@mkdir -p build/checks/faults
+	head -n -1 $(FILL_ROUND_DIR)/eco_fill_areas.txt > build/checks/faults/fill_areas.txt
+	@if python3 scripts/fill_round_check.py --before $(FLOW_DIR)/final.def --after $(FILL_ROUND_DIR)/final.def \
+	    --areas build/checks/faults/fill_areas.txt --eco-log $(FILL_ROUND_DIR)/eco.log > build/checks/faults/fill_round.log 2>&1; then \
+	    cat build/checks/faults/fill_round.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep -E "outside the cleared boxes|FAIL" build/checks/faults/fill_round.log | tail -3; \
+	grep -q -E "[1-9][0-9]* outside the cleared boxes" build/checks/faults/fill_round.log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed as it must"
 
 # The shipped layout
 LAYOUT_DIR := $(FLOW_DIR)
@@ -259,6 +283,8 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory bench-halfscale-gates || status=1; \
 	$(MAKE) --no-print-directory bench-steps-lanes2-gates || status=1; \
 	$(MAKE) --no-print-directory check-idle-pins || status=1; \
+	$(MAKE) --no-print-directory fill-round || status=1; \
+	$(MAKE) --no-print-directory fault-fill-round-check || status=1; \
 	$(MAKE) --no-print-directory stage-compare STAGE_SIGNOFF=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-stage-compare || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \

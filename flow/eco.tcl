@@ -144,10 +144,24 @@ if {$fill_net ne "NULL"} {
                 set y1 [expr {max($y1, [$box yMax])}]
             }
         }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
         if {$x0 ne ""} {
             lappend areas [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         }
     }
+    set listing [open $flow_dir/eco_fill_areas.txt w]
+    puts $listing [join $areas \n]
+    close $listing
     foreach swire [$fill_net getSWires] {
         foreach sbox [$swire getWires] {
             foreach area $areas {

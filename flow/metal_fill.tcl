@@ -36,9 +36,17 @@ puts "fill layers: [dict keys $clock_extra]"
 set path_itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+# A metal-only change's own nets, which its stage lists, get the clock wires' clearance when the holes are
+# filled, so that its new wires carry about their unfilled capacitance as the spare reach assumes
+set cleared {}
+if {[file exists $flow_dir/eco_nets.txt]} {
+    set channel [open $flow_dir/eco_nets.txt]
+    set cleared [split [string trim [read $channel]] \n]
+    close $channel
+}
 set clock_boxes 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    if {([$net getSigType] ne "CLOCK" && [$net getName] ni $cleared) || [$net getWire] eq "NULL"} {
         continue
     }
     $path_itr begin [$net getWire]
@@ -92,10 +100,21 @@ foreach inst [$block getInsts] {
         incr access_boxes
     }
 }
-puts "fill keep-outs: $clock_boxes clock wire segments, $access_boxes memory pins and spare cells"
+puts "fill keep-outs: $clock_boxes clock and changed wire segments ([llength $cleared] changed nets), $access_boxes memory pins and spare cells"
 
-# Fill by the project's rules, then drop the keep-outs
-density_fill -rules $fill_rules
+# Fill by the project's rules, then drop the keep-outs. After a metal-only change only the boxes that
+# its stage cleared are filled, since a fill of the whole die would also put squares into gaps elsewhere.
+if {[file exists $flow_dir/eco_fill_areas.txt]} {
+    set channel [open $flow_dir/eco_fill_areas.txt]
+    set areas [split [string trim [read $channel]] \n]
+    close $channel
+    foreach area $areas {
+        density_fill -rules $fill_rules -area [lmap value $area { expr {double($value) / $dbu} }]
+    }
+    puts "fill areas: [llength $areas] boxes of a metal-only change"
+} else {
+    density_fill -rules $fill_rules
+}
 odb::dbNet_destroy $keepout
 
 # Move the fill onto a net of its own as special wiring. Extraction reads special wiring and

@@ -215,11 +215,15 @@ fault-spare-list:
 
 # Distance to a spare group against the delay a fix may add at the slow corner, from the release's slacks
 # (release 1.6: +1.661 ns; release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)
-SPARE_WORST_SLACK ?= 1.661
+SPARE_WORST_SLACK ?= 1.629
+# A metal-only change's wires are filled around with the clock wires' clearance. Cleared so, release 1.7's clock
+# nets of 5 fF and more carry up to 1.10 times their unfilled capacitance (99th percentile, runs/release_1_7.rst).
+SPARE_WIRE_SCALE ?= 1.10
 SPARE_GATES := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xnor2_1
 spare-reach:
 	python3 scripts/spare_reach.py --lib $(LIB_SLOW) --rc $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-	    --cells $(SPARE_GATES) --flops sg13g2_sdfrbpq_1 --stage-table doc/stage_table.rst --worst-slack $(SPARE_WORST_SLACK)
+	    --cells $(SPARE_GATES) --flops sg13g2_sdfrbpq_1 --stage-table doc/stage_table.rst --worst-slack $(SPARE_WORST_SLACK) \
+	    --wire-scale $(SPARE_WIRE_SCALE)
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(checks_previous_goal)

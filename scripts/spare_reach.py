@@ -85,11 +85,13 @@ def main():
     parser.add_argument("--worst-slack", type=float, required=True, help="the design's worst setup slack (ns)")
     parser.add_argument("--reserve", type=float, default=0.5, help="slack kept for the change's own routing (ns)")
     parser.add_argument("--slew", type=float, default=0.2)
+    parser.add_argument("--wire-scale", type=float, default=1.0, help="capacitance of a filled wire over the kit's figure")
     arguments = parser.parse_args()
 
     with open(arguments.lib) as source:
         library = source.read()
     resistance, capacitance = wire_rc(arguments.rc)
+    capacitance *= arguments.wire_scale
     texts = {name: cell_text(library, name) for name in arguments.cells + arguments.flops}
     pin = {name: input_capacitance(text) for name, text in texts.items()}
     load = max(pin.values())
@@ -101,7 +103,7 @@ def main():
         own = worst_delay(texts[spare], arguments.slew, wire + load)
         return tap + own + 2 * elmore
 
-    print(f"wire {resistance * 1000:.2f} Ohm/um, {capacitance * 1000:.4f} fF/um; input slew {arguments.slew} ns; "
+    print(f"wire {resistance * 1000:.2f} Ohm/um, {capacitance * 1000:.4f} fF/um ({arguments.wire_scale:.2f} times the kit's); input slew {arguments.slew} ns; "
           f"load {load * 1000:.2f} fF; reserve {arguments.reserve:.3f} ns")
     print("spare type           " + " ".join(f"{distance:>7.0f}" for distance in arguments.distances))
     worst_by_distance = []
