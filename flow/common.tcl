@@ -86,8 +86,8 @@ proc set_corner_rc {} {
     }
 }
 
-# Extract the routed wires and read them at each corner with sign-off's capacitance scale
-proc extract_corners {name} {
+# Extract the routed wires and read them at each corner with sign-off's capacitance scale, times a correction
+proc extract_corners {name {correction 1.0}} {
     set tech [ord::get_db_tech]
     dict for {layer ohms} [lef_cut_resistances] {
         [$tech findLayer $layer] setResistance $ohms
@@ -100,6 +100,9 @@ proc extract_corners {name} {
     set text [read $channel]
     close $channel
     foreach {corner scale} $::rc_corner_scales {
+        if {$correction != 1.0} {
+            set scale [format %.4f [expr {$scale * $correction}]]
+        }
         if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
             error "no capacitance unit line in $name.spef"
         }

@@ -23,7 +23,7 @@ close $stream
 # Extract with the kit's one set of rules and time each corner on its own scale of the routed wires
 set_corner_rc
 set_dont_use $dont_use
-extract_corners final
+extract_corners final $final_rc_correction
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 

@@ -159,3 +159,7 @@ set rcx_rules           $platform_dir/rcx_patterns.rules
 # with 0.88, the spread of the kit's other rule sets, and each cut at the technology LEF's resistance (20 ohm on
 # Via1 to Via4), where the platform's wire script sets 2 ohm. The flow's estimates and extractions take the same.
 set rc_corner_scales    {slow 1.12 fast 0.88}
+# With the decap fillers and the fill in place, the router's earlier engine reads 1.6 % more capacitance than
+# sign-off's extraction of the same layout (546.6 against 538.2 pF), where unfilled the two agreed to 0.1 %.
+# The final extraction takes the sign-off's total (runs/release_1_7.rst).
+set final_rc_correction 0.9846
