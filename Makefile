@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill metal_fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check density-report $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -244,9 +244,17 @@ $(LAYOUT_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.odb flow/merg
 # Picture of the routed layout, cells coloured by unit
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                 $(foreach macro,$(MACROS),$(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef))
-picture: doc/layout.png
+picture: doc/layout.png doc/fill.png
 doc/layout.png: $(LAYOUT_DIR)/final.odb scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) --width 640 --out $@
+
+# Picture of the metal fill, a panel a layer, since over the cells it would hide the units
+doc/fill.png: $(LAYOUT_DIR)/final.odb scripts/fill_picture.py
+	python3 scripts/fill_picture.py --def $(LAYOUT_DIR)/final.def --out $@
+
+# Density of each layer of the shipped GDS over the kit's windows
+density-report: $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/density_report.py $(LAYOUT_DIR)/final.gds --jobs 8 --tsv $(LAYOUT_DIR)/density.tsv
 
 # Hand-off views, each corner's timing model in a session of its own, checked once written
 VIEWS_DIR := build/views

@@ -36,6 +36,11 @@ puts "wrote $views_dir/${top}_$corner.lib"
 
 # Write the abstract and the constraints once, with the slow corner
 if {$corner eq "slow"} {
+    # Drop the fill net in this session, or the abstract gives it a ground pin. The obstructions cover its layers.
+    set fill_net [[ord::get_db_block] findNet $fill_net_name]
+    if {$fill_net ne "NULL"} {
+        odb::dbNet_destroy $fill_net
+    }
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
     write_sdc $views_dir/$top.sdc
     mark_generated $views_dir/$top.lef "#" ""

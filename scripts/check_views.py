@@ -578,6 +578,8 @@ def check_lef(report, lef, die, bits):
         others = sorted({shape[0] for shape in shapes} - {POWER_LAYER})
         report.check(bool(on_top), f"{name} has {len(on_top)} shapes on {POWER_LAYER}"
                      + (f", others on {' '.join(others)}" if others else ""))
+    supplies = sorted(name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND"))
+    report.check(supplies == ["VDD", "VSS"], f"supply pins are VDD and VSS alone (found {' '.join(supplies) or 'none'})")
     all_shapes = [shape for pin in lef["pins"].values() for port_shapes in pin["ports"] for shape in port_shapes]
     all_shapes += lef["obs"]
     on_chip_layer = [shape for shape in all_shapes if shape[0] == CHIP_LAYER]
