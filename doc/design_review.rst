@@ -393,3 +393,51 @@ R67           RTL freeze said four changes and listed five.    minor       Corre
 R68           abs(x3) is not below 1 for every word: the word  minor       The text says at most 1; the bound x3² < 8 holds.    specification
               -32,768 gives x3 = -1.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+The fill plan (release 1.7, specification, section Fill) was reviewed once
+from the requirements, the kit's density and filler rules and the plan,
+with read-only measurements of a first filled layout. A first version of
+the fill stage had already run as a trial to measure the plan's figures.
+R69 to R78 are the review's findings, and R70, R71, R73 and R77 changed the
+stage.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R69           With the density rules on, TM2.c (global         serious     Kept: the configuration runs the density rules,      make signoff (drc
+              TopMetal2 at least 25 %) fails on the block                  and TM2.c stands in signoff/pending with the layer   rule/TM2.c, pending row)
+              for good, since TopMetal2 is the chip's.                     plan's reason. The integration notes tell the chip
+                                                                           how to fill TopMetal2.
+R70           Power rises by more than the decaps' leakage:    moderate    The clock wires are cleared on the layers above and  release run (power_mw);
+              the first filled layout drew 8.526 mW against                below too, which leaves 8.392 mW (leakage +0.076,    make macro-energy
+              8.246, switching on the added wire capacitance               switching +0.070 mW). The record is renewed and the
+              included, and the record check failed.                       chip's budget takes the new joint-state figure.
+R71           The spare reach takes the unfilled wire. A new   moderate    A change's nets get the clock wires' clearance when  make spare-reach;
+              wire filled again at 0.42 um on every side                   the holes are filled, and the reach takes 1.10       make fill-round
+              carries about 65 % more, which would push the                times the kit's capacitance (cleared clock nets'
+              200 um reach past its budget.                                99th percentile): 205 um at the worst path.
+R72           A change that puts a spare's RESET_B on the      moderate    None in the flow. The integration notes say that     integration notes
+              reset net clears the fill over that net's whole              such a change clears the fill of the whole box, and
+              box, nearly the die.                                         that RESET_B high through a group inverter keeps
+                                                                           it local.
+R73           The box around a touched net left out its        moderate    The box takes the net's ports too.                   flow/eco.tcl (not
+              ports.                                                                                                            exercised by the trial)
+R74           A route that leaves the box meets fill at the    moderate    None. The fill is drawn metal, which the kit's deck  make fill-round (no
+              drawn spacing of 0.21 um, not the filler                     holds to the drawn spacing, and the 10 um widening   router marker, no
+              spacing of 0.42 um.                                          keeps the usual detour inside the box.               change outside the boxes)
+R75           Fill on the drawing datatype looks like wiring   moderate    Tried: with the fill on datatype 22 the sign-off     release 1.7 trial
+              to the chip's extraction and escapes the                     failed gds/wires (581,194 shapes of the database     (runs/release_1_7.rst);
+              filler rules.                                                missing from the GDS), since it holds the GDS to     integration notes
+                                                                           the database's special wiring. The fill stays on
+                                                                           the drawing datatype, and the integration notes
+                                                                           name the net FILL.
+R76           The integration notes still said the block has   moderate    Rewritten: the block is filled, the chip keeps its   integration notes
+              no fill, and gave no size cap for the chip's                 own Metal1 to TopMetal1 fill out of the outline and
+              TopMetal2 fill.                                              fills TopMetal2 with squares of 5 to 10 um.
+R77           flow/fill.tcl still said that decap cells break  minor       Comment corrected. The plan states the margin and    make signoff (drc,
+              M1.b, and the Activ margin (0.74 points) was                 the fallback (Activ fill outside the rows, about     density)
+              not stated.                                                  one point).
+R78           The plan gave no upper density limits, and its   minor       The plan's measurement table gives every layer's     make density-report
+              window figures were a trial's.                               global and window figures of release 1.7 and the
+                                                                           tightest margin.
+============  ===============================================  ==========  ===================================================  ==========================

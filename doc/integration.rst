@@ -149,15 +149,35 @@ flip-flops are in no chain.
 Metal fill and antennas
 -----------------------
 
-The block has no metal fill. Its GDS leaves the density rules to the chip,
-which can fill Metal1 to TopMetal1 inside the block's outline where the
-merged GDS leaves room, and TopMetal2 over the whole block, which the
-block does not use. As an estimate, not a measurement, fill adds up to 10%
-to the wire capacitance of the signal nets, which lengthens the worst
-setup path by about 0.3 ns at the slow corner, against a slack of 1.661
-ns. Hold paths only become slower, but fill beside the clock tree can
-shift the skew by some picoseconds against a hold slack of 0.064 ns, so
-run the chip's timing with the block's SPEF after fill.
+The block is delivered filled. Squares of fill stand on Metal2 to Metal5
+and TopMetal1 inside the outline, at least 1 um from its edge (3 um on
+TopMetal1), and the rows' gaps hold decap fillers. With them the block
+meets every density rule of the kit on its own except TopMetal2's global
+minimum (specification, section Fill). The GDS and the DEF carry the fill
+as special wiring of the net ``FILL``, which connects to nothing, so your
+extraction of the block's DEF counts it. The SPEF and the timing views
+are those of the filled block.
+
+The block draws nothing on TopMetal2. Fill TopMetal2 over the whole die,
+the block's outline included, with the chip's own fill: squares of at
+least 5 um at 3 um spacing that keep 3 um from your TopMetal2 wires. The
+block needs no keep-out for it. Keep your own Metal1 to TopMetal1 fill
+out of the block's outline, since the block is full to the kit's figures
+there already.
+
+A metal-only change on the filled block goes as one scripted round
+(``flow/eco.tcl``, then ``flow/metal_fill.tcl`` and ``flow/final.tcl``):
+
+1. Open the released database and apply the edits (the spare steps
+   below).
+2. Take out every fill shape that overlaps the box around each touched
+   net's pins, widened by 10 um. The stage prints how many it took out.
+3. Route the touched nets in the room that this leaves, and check the
+   antennas.
+4. Fill again. The fill stage fills only the holes, by the same rules, and
+   keeps every other fill shape where it was, so the other masks of the
+   fill layers change only near the change.
+5. Extract, time and sign off the result with the kit's density rules on.
 
 The LEF carries antenna data for the chip router: the gate area on 108
 input pins, and the diffusion area on every output and on the inputs that

@@ -1063,7 +1063,11 @@ then leaves 0.42 ns of slack, a little under the reserve. Release 1.6's
 smallest setup slack, 1.661 ns (stage ``s5_``), gives 230 um at the worst
 path and 220 to 505 um by stage, and its spare gates and flip-flops
 (13,652 um2) are 1.8 % of the other cells' area in the routed block
-(756,113 um2).
+(756,113 um2). Release 1.7 is filled, and a change's new wires are
+filled around with the clock wires' clearance (section Fill), so the rule
+takes a wire at 1.10 times the kit's capacitance. With release 1.7's
+smallest setup slack, 1.629 ns, it gives 205 um at the worst path and 200
+to 435 um by stage.
 
 The groups follow the rows, not the units, because the placer decides
 where each unit lies. The spare list names, for each group, the unit of
@@ -1110,6 +1114,216 @@ registers (0.79 to 0.84 ns at the slow corner in the routed block). This
 gives the hold margin into the SRAM address, data and mask pins (1.05 ns
 needed at the slow corner) and leaves more of the period to the read path.
 The sign-off measures the skew at the port registers.
+
+Fill
+----
+
+The block is handed over filled. Metal fill stands inside the outline on
+Metal2 to Metal5 and TopMetal1, and the rows' gaps hold decap fillers,
+whose diffusion, poly and Metal1 bring those layers to the kit's density.
+The sign-off runs the kit's density rules on the filled GDS. TopMetal2
+is the chip's and carries nothing of the block.
+
+Densities
+~~~~~~~~~
+
+The kit's rules hold each layer's density over the whole layout and, for
+Activ and Metal1 to Metal5, over every 800 x 800 um window, stepped by
+400 um. The table gives release 1.6's unfilled GDS as measured by
+``scripts/density_report.py`` (the global figures equal the kit's deck to
+0.01 %), and the fill each layer needs.
+
+==========  ===============  =============  ===========  ===========  ====================
+Layer       Global (rule)    Window (rule)  Release 1.6  Worst        Needed
+                                            global       window
+==========  ===============  =============  ===========  ===========  ====================
+Activ       35 to 55 %       25 to 65 %     31.65 %      29.96 %      3.4 points globally
+            (AFil.g, g1)     (AFil.g2, g3)
+GatPoly     15 % or more     none           22.60 %      17.57 %      none
+            (GFil.g)
+Metal1      35 to 60 %       25 to 75 %     27.90 %      19.40 %      7.1 points globally
+            (M1.j, k)        (M1Fil.h, k)
+Metal2      35 to 60 %       25 to 75 %     19.24 %      3.89 %       15.8 points globally
+            (M2.j, k)        (M2Fil.h, k)
+Metal3      35 to 60 %       25 to 75 %     22.99 %      6.04 %       12.0 points globally
+Metal4      35 to 60 %       25 to 75 %     23.33 %      3.51 %       11.7 points globally
+Metal5      35 to 60 %       25 to 75 %     13.90 %      3.68 %       21.1 points globally
+TopMetal1   25 to 70 %       none           9.93 %       10.00 %      15.1 points globally
+            (TM1.c, d)
+TopMetal2   25 to 70 %       none           0.00 %       0.00 %       the chip's
+            (TM2.c, d)
+==========  ===============  =============  ===========  ===========  ====================
+
+The memories cover 41 % of the die and block Metal1 to Metal4 above them.
+Their own metal is dense (39 to 48 % on Metal2 to Metal4), so the fill
+on those layers goes into the 59 % of the die outside them, where the
+routing covers only 5 to 10 %. Metal5 and TopMetal1 are filled over the
+memories too.
+
+Decap fillers
+~~~~~~~~~~~~~
+
+Only 150,076 um2 of the die lies outside the rows and the memories, too
+little for Activ fill to add 3.4 points. The rows' gaps, 1.44 mm2 of
+filler cells in release 1.6, are filled with sg13g2_decap_8 and
+sg13g2_decap_4 where they fit and sg13g2_fill_2 and sg13g2_fill_1
+elsewhere. A decap_8 carries 6.36 um2 of Activ and 7.26 um2 of Metal1,
+where a fill_8 carries 5.33 and 3.38. On release 1.6's layout this gives
+Activ 35.74 % (worst window 31.67 %), GatPoly 23.84 % and Metal1 38.21 %
+(worst window 33.72 %), so no Activ, GatPoly or Metal1 fill shapes are
+drawn. The decaps add about 0.08 mW of leakage at the typical corner
+(791 pW for each decap_8 in the kit's Liberty). They are placed after
+routing, where the router's Metal1 is only via landings on the cells'
+pins.
+
+Fill shapes
+~~~~~~~~~~~
+
+The shapes are squares, placed by the router's density fill from the
+project's rules file (``flow/fill_rules.json``). The sizes and spacings come
+from the kit's filler rules.
+
+==========  ==================  ===================  =====================  ==========================
+Layer       Width (rule)        Between fill (rule)  To other metal (rule)  Chosen
+==========  ==================  ===================  =====================  ==========================
+Metal2 to   1 to 5 um           0.42 um (MnFil.b)    0.42 um (MnFil.c)      5, 3, 1.5 and 1 um;
+Metal5      (MnFil.a1, a2)                                                  0.42 um and 0.42 um
+TopMetal1   5 to 10 um          3 um (TM1Fil.b)      3 um (TM1Fil.c)        10 and 5 um; 3 um and 3 um
+            (TM1Fil.a, a1)
+==========  ==================  ===================  =====================  ==========================
+
+Every shape keeps 1 um from the die edge (3 um on TopMetal1), so the
+chip's own fill around the block keeps its spacing.
+
+Spacing to signal wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill shape beside a 0.45 um thick wire adds about 0.037 fF/um of
+lateral coupling at 0.42 um, 0.016 fF/um at 1 um and 0.008 fF/um at 2 um
+(parallel plates in oxide, each side), against an average of 0.15 fF/um
+on release 1.6's wires at the nominal scale. Fill above or below a wire adds about 0.02 fF/um
+whatever its lateral spacing. On release 1.6's layout, fill of Metal1 to
+Metal5 and TopMetal1 measured as follows with the sign-off's extraction
+rules at their nominal scale.
+
+===============  ============  ===================  ==============  ==========
+Spacing to       Added net     Worst window         Setup, slow     Hold, fast
+other metal      capacitance   (Metal2, Metal3)     (release 1.6:   (release
+                                                    +1.661 ns)      1.6: +0.064)
+===============  ============  ===================  ==============  ==========
+2.0 um           +3.6 %        not measured         not timed       not timed
+1.0 um           +5.1 %        17.44 %, 19.59 %     +1.632 ns       +0.076 ns
+0.42 um          +8.9 %        27.56 %, 26.83 %     +1.626 ns       +0.085 ns
+===============  ============  ===================  ==============  ==========
+
+The worst window lies over the canceller (x 800 to 1,600 um, y 400 to
+1,200 um), whose routing leaves few gaps wider than 1 um plus twice the
+spacing. Only the kit's minimum of 0.42 um brings it over 25 %, and its
+cost in setup slack is 35 ps, so 0.42 um is used on every signal layer.
+Filled alone at 0.42 um, each layer added this share to the nets'
+capacitance: Metal2 1.2 %, Metal3 2.6 %, Metal4 2.8 %, Metal5 2.6 % and
+TopMetal1 1.8 %.
+
+Keep-outs
+~~~~~~~~~
+
+The fill keeps wider clearances from three kinds of shapes:
+
+==================  ==========  =====================  ==========================================
+Shapes              Clearance   Layers                 Reason
+==================  ==========  =====================  ==========================================
+Clock wires         2.0 um      the wire's own and     Less load on the trees, whose skew and the
+                                the ones above and     memories' 0.8 ns clock advance were set
+                                below                  unfilled
+Memory signal pins  3.0 um      Metal2 to Metal5       The read paths bind, and a change can reach
+                                                       the pins without removing fill
+Spare cells         2.0 um      Metal2 to Metal5       A metal-only change lands on their pins
+                                                       without removing fill
+==================  ==========  =====================  ==========================================
+
+On release 1.6's layout, a clearance on the clock wires' own layer alone
+left the clock nets 13.1 % more capacitance, because fill above and below
+them coupled as much as fill beside them. With the layers above and below
+cleared too, they gain 1.8 %, and all nets together 7.7 % in place of
+10.4 %. Every window still meets 25 %.
+
+Where the fill lives
+~~~~~~~~~~~~~~~~~~~~
+
+The metal fill is held in the database as special wiring of the net
+``FILL``, of ground type, with the DEF shape type FILLWIRE. It connects to
+nothing and floats in silicon. The router's extraction skips the
+database's fill objects (the DEF FILLS section): on release 1.6's layout,
+6,833 Metal3 fill shapes kept as fill objects changed the capacitance of
+none of its 43,034 nets, and the same shapes as special wiring changed
+2,624. Held as special wiring, the fill is seen by the flow's final
+extraction and by the sign-off's, which reads the same DEF. Both take the
+fill as grounded, which overstates the capacitance of floating fill, so
+the filled setup figures are pessimistic. The true hold figures lie
+between the unfilled and the filled readings, and both must pass.
+
+The GDS carries the fill on each metal's drawing datatype, because the
+sign-off holds the GDS's metal to the database's special wiring. The
+density rules count drawing and fill datatypes alike.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change takes out every fill shape that overlaps the box
+around a touched net's pins, widened by 10 um, and routes the change in
+the room that this leaves. The fill stage then fills the holes by the same
+rules and keeps the rest of the fill as it was. *zapateado_dec
+integration notes*, section Metal fill, gives the steps.
+
+TopMetal2
+~~~~~~~~~
+
+The block draws nothing on TopMetal2 (requirements, Layers), so the
+kit's TM2.c (at least 25 % globally) reads 0 % on the block alone and
+fails at block level. This is the layer plan's, not the layout's, and the
+row stands open in signoff/pending. TM2.d (at most 70 %) passes. The chip
+meets TM2.c by filling TopMetal2 over the whole die, the block's outline
+included, with squares of 5 to 10 um at 3 um (TM2Fil.a, TM2Fil.a1,
+TM2Fil.b) that keep 3 um from its own TopMetal2 (TM2Fil.c). No block pin
+or wire lies on TopMetal2, so the chip's fill over the block needs no
+keep-out.
+
+The slit rules (Slt.i) apply to plates wider than 35 um. The block's
+widest plate is the 4 um TopMetal1 strap, and no fill shape is wider
+than 10 um.
+
+Fill measurements
+~~~~~~~~~~~~~~~~~
+
+Release 1.7's GDS, measured by ``make density-report``, meets every
+global and window figure of the kit but TM2.c. The tightest margins are
+Activ's global minimum (0.74 points, about 30,000 um2) and the Metal3 and
+Metal4 windows over the canceller. Should a later layout lose Activ, the
+150,076 um2 outside the rows and memories can take Activ fill worth about
+one point.
+
+==========  ========  ===========  ===========  ==============
+Layer       Global    Window min   Window max   Tightest margin
+==========  ========  ===========  ===========  ==============
+Activ       35.74 %   31.67 %      42.14 %      0.74 (AFil.g)
+GatPoly     23.84 %   17.83 %      31.94 %      8.84 (GFil.g)
+Metal1      38.21 %   33.72 %      42.63 %      3.21 (M1.j)
+Metal2      42.11 %   30.92 %      54.41 %      5.92 (M2Fil.h)
+Metal3      40.57 %   26.12 %      49.30 %      1.12 (M3Fil.h)
+Metal4      44.05 %   27.17 %      50.53 %      2.17 (M4Fil.h)
+Metal5      54.04 %   27.20 %      62.28 %      2.20 (M5Fil.h)
+TopMetal1   39.99 %   28.88 %      43.88 %      14.99 (TM1.c)
+TopMetal2   0.00 %    0.00 %       0.00 %       open (TM2.c)
+==========  ========  ===========  ===========  ==============
+
+Against release 1.6 on the same cells and wires, the sign-off's
+extraction gives the nets 7.2 % more capacitance at the typical corner
+(502.1 to 538.2 pF), the signal nets 7.4 % and the clock nets 1.8 %.
+The decap fillers add 0.076 mW of leakage and the wires 0.07 mW of
+switching power in the sign-off's workload. A metal-only change's new
+wires are filled around with the clock wires' clearance, so the spare
+reach takes a wire at 1.10 times the kit's unfilled capacitance, the
+99th percentile of the cleared clock nets (205 um at the worst path).
 
 RTL freeze
 ----------
