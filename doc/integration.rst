@@ -97,22 +97,23 @@ register mean, which is also the reference of the port budgets above.
 ======  =====  ==================================  ==========================  ============
 Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
 ======  =====  ==================================  ==========================  ============
-slow    clk    2.240 / 2.485 / 2.356               1.514 / 1.624               13.1
-slow    pclk   1.500 / 1.545 / 1.535               none                        19.5
-fast    clk    0.922 / 1.030 / 0.973               0.627 / 0.669               13.2
-fast    pclk   0.641 / 0.663 / 0.658               none                        18.3
+slow    clk    2.253 / 2.491 / 2.364               1.523 / 1.630               13.4
+slow    pclk   1.509 / 1.555 / 1.545               none                        20.4
+fast    clk    0.927 / 1.033 / 0.976               0.630 / 0.672               13.5
+fast    pclk   0.644 / 0.667 / 0.662               none                        19.0
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
-were measured by ``make clock-figures`` on the routed block of the
-release 1.6 run (README, Status), with the routed wires at the sign-off's
+were measured by ``make clock-figures`` on the routed and filled block of
+the release 1.7 run (README, Status), with the routed wires at the sign-off's
 scale of the capacitance for each corner. The trees of releases 1.2 and
 later are about 0.5 ns later at the slow corner than those of releases 1.0
 and 1.1, because they use smaller buffers and the CIC and the filter engine
 sit behind one more clock gate. From release 1.6 each tree is headed by
-sg13g2_buf_8, and the registers' arrivals spread over 0.245 ns at the slow
-corner.
+sg13g2_buf_8, and the registers' arrivals spread over 0.238 ns at the slow
+corner. The fill added about 10 ps to the insertion delay, because it
+keeps 2 um from the clock wires on their layer and the layers next to it.
 
 Power
 -----
@@ -120,18 +121,20 @@ Power
 The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
 pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured 0.067 % (0.80 mV) at 8.25 mW in release 1.6 with the
+sign-off measured 0.063 % (0.75 mV) at 8.39 mW in release 1.7 with the
 grid fed over all its TopMetal1 straps, so nearly the whole 3% is left to
 the chip's grid down to the straps.
 
-For the chip's power budget, take 13.85 mW for the block in the workload
-(typical corner, 1.20 V, 25 C), not the sign-off's 8.25 mW. The sign-off's
+For the chip's power budget, take 13.99 mW for the block in the workload
+(typical corner, 1.20 V, 25 C), not the sign-off's 8.39 mW. The sign-off's
 power engine prices each memory's enables as if they were independent,
 which undercounts the memories' accesses (review row R33); ``make
 macro-energy`` prices them from their joint enable states in the same run.
-At 13.85 mW the static drop inside the block scales to about 0.11 %
-(1.3 mV), an estimate from the sign-off's figure of 0.067 % at 8.25 mW,
-since the drop was not analysed at that power.
+At 13.99 mW the static drop inside the block scales to about 0.11 %
+(1.3 mV), an estimate from the sign-off's figure of 0.063 % at 8.39 mW,
+since the drop was not analysed at that power. Release 1.7 draws 0.15 mW
+more than release 1.6: the decap fillers' leakage and the fill's
+capacitance.
 
 Test
 ----
@@ -154,9 +157,10 @@ and TopMetal1 inside the outline, at least 1 um from its edge (3 um on
 TopMetal1), and the rows' gaps hold decap fillers. With them the block
 meets every density rule of the kit on its own except TopMetal2's global
 minimum (specification, section Fill). The GDS and the DEF carry the fill
-as special wiring of the net ``FILL``, which connects to nothing, so your
-extraction of the block's DEF counts it. The SPEF and the timing views
-are those of the filled block.
+as special wiring of the net ``FILL`` on each metal's drawing datatype.
+It connects to nothing and floats in silicon, so treat those shapes as fill
+in the chip's extraction. The block's SPEF and timing views count the fill
+as grounded, which overstates its load a little.
 
 The block draws nothing on TopMetal2. Fill TopMetal2 over the whole die,
 the block's outline included, with the chip's own fill: squares of at
@@ -171,12 +175,16 @@ A metal-only change on the filled block goes as one scripted round
 1. Open the released database and apply the edits (the spare steps
    below).
 2. Take out every fill shape that overlaps the box around each touched
-   net's pins, widened by 10 um. The stage prints how many it took out.
+   net's pins and ports, widened by 10 um. The stage prints how many it
+   took out. A net that spans the die, such as the reset, clears the fill
+   over its whole box, so tie a spare flip-flop's RESET_B high through one
+   of its group's inverters rather than onto the reset net where you can.
 3. Route the touched nets in the room that this leaves, and check the
    antennas.
-4. Fill again. The fill stage fills only the holes, by the same rules, and
-   keeps every other fill shape where it was, so the other masks of the
-   fill layers change only near the change.
+4. Fill again. The fill stage fills only the cleared boxes, by the same
+   rules, with the clock wires' clearance around the changed nets, and
+   keeps every other fill shape where it was. ``make fill-round`` runs this
+   round on a trial edit and checks that no fill changed outside the boxes.
 5. Extract, time and sign off the result with the kit's density rules on.
 
 The LEF carries antenna data for the chip router: the gate area on 108
@@ -252,4 +260,7 @@ layout in the same outline and pins again; its registers are release
 Release 1.6 is release 1.5's function in a new layout of the same outline
 and pins, with two multiplier lanes in place of three. Its ports, register
 map and outputs are release 1.5's, bit for bit, so keep the software and
-time the chip again with its views.
+time the chip again with its views. Release 1.7 is release 1.6's layout
+with decap fillers and metal fill. Its LEF is release 1.6's, and its
+Liberty models and SPEF carry the fill, so time the chip again with its
+views and take the fill section above for the chip's own fill.

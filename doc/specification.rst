@@ -1102,8 +1102,9 @@ buffers. Up to release 1.5 a sg13g2_buf_16 headed each tree; from release
 the head cell also heads the tree behind each clock gate. The tree builder
 holds its own estimate of the skew to 150 ps. The sign-off reads the
 spread of the registers' clock arrivals on the routed wires, which is about
-twice that at the slow corner (0.287 ns in release 1.6, about 0.17 ns at
-the typical corner), and holds the port registers to their own bars. Almost
+twice that at the slow corner (0.287 ns in release 1.6 and 0.275 ns in
+release 1.7, about 0.16 ns at the typical corner), and holds the port
+registers to their own bars. Almost
 every register group has its own clock gate, and the CIC and the filter
 engine each take their clock through one more gate near the root, open in
 pass cycles 0 to 31 and 0 to 135, so their branches stop for the rest of

@@ -92,3 +92,24 @@ ran the 862 rules in 1,288 s beside those runs and found no marker::
    PASS  drc          3 of 3 items passed, 1288 s
 
 The memories stay black boxes, and density was not checked.
+
+Release 1.7
+-----------
+
+The same run on the filled GDS of release 1.7 in the working copy
+(SHA-256 cbb78a4eb4c5..., the same in the fresh-clone run of 81613b6),
+with ``extra_rules = true`` and ``density = false`` in the copy, since the
+whole sign-off runs the density rules::
+
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/extra17
+
+ran the 862 rules in 1,729 s beside the release runs and found no marker
+on the fill or elsewhere (``drc_violations`` 0, the items ``deck``,
+``gds/wires`` and ``gds/cells`` passed). The check itself read FAIL, for
+one item only: the pending row of TM2.c had nothing under it, because
+that copy left the density rules out::
+
+   FAIL  drc          3 of 4 items passed, 1729 s
+           fail pending/rule/TM2.c: nothing fails under the pending row zapateado_dec:drc:rule/TM2.c: remove the row
+
+The memories stay black boxes.

@@ -101,3 +101,6 @@ r16_buf16_heads,2,signoff,slow,,,2436.96,1617.84,,1.783,0.000,0.073,0.000,0,,rel
 r16_buf8_heads,2,signoff,slow,44012,779689,2436.96,1617.84,61.9,1.468,0.000,0.057,0.000,0,0,release_1_6.rst
 release_1_6,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000,0.064,0.000,0,0,release_1_6.rst
 release_1_6_confirm,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000,0.064,0.000,0,0,release_1_6.rst
+r17_fill_clock_own_layer,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.623,0.000,0.085,0.000,0,1,release_1_7.rst
+r17_fill_clock_cleared,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,,release_1_7.rst
+release_1_7,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,1,release_1_7.rst
