@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill metal_fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check density-report $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check fault-fill-round-port density-report $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -218,7 +218,8 @@ fill-round: $(FLOW_DIR)/final.gds
 	@$(MAKE) --no-print-directory fill-round-check
 fill-round-check:
 	python3 scripts/fill_round_check.py --before $(FLOW_DIR)/final.def --after $(FILL_ROUND_DIR)/final.def \
-	    --areas $(FILL_ROUND_DIR)/eco_fill_areas.txt --eco-log $(FILL_ROUND_DIR)/eco.log
+	    --areas $(FILL_ROUND_DIR)/eco_fill_areas.txt --eco-log $(FILL_ROUND_DIR)/eco.log \
+	    --nets $(FILL_ROUND_DIR)/eco_nets.txt --min-ports 1
 
 # The same check told of one cleared box less, which must fail
 fault-fill-round-check:
@@ -231,6 +232,27 @@ fault-fill-round-check:
 	grep -E "outside the cleared boxes|FAIL" build/checks/faults/fill_round.log | tail -3; \
 	grep -q -E "[1-9][0-9]* outside the cleared boxes" build/checks/faults/fill_round.log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
 	echo "$@: the check failed as it must"
+
+# The same check told of boxes that stop 1 um inside the west edge, where the trial's port fe_bits[8]
+# lies, which must fail on that port; and told of the touched nets without fe_bits[8], which must fail
+# for want of a port
+fault-fill-round-port:
+	@mkdir -p build/checks/faults
+	awk '{ if ($$1 < 1000) $$1 = 1000; print }' $(FILL_ROUND_DIR)/eco_fill_areas.txt > build/checks/faults/fill_areas_port.txt
+	@if python3 scripts/fill_round_check.py --before $(FLOW_DIR)/final.def --after $(FILL_ROUND_DIR)/final.def \
+	    --areas build/checks/faults/fill_areas_port.txt --eco-log $(FILL_ROUND_DIR)/eco.log \
+	    --nets $(FILL_ROUND_DIR)/eco_nets.txt --min-ports 1 > build/checks/faults/fill_round_port.log 2>&1; then \
+	    cat build/checks/faults/fill_round_port.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep -E "port .* outside the cleared boxes" build/checks/faults/fill_round_port.log || { cat build/checks/faults/fill_round_port.log; echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	grep -v -F "fe_bits[8]" $(FILL_ROUND_DIR)/eco_nets.txt > build/checks/faults/fill_nets_no_port.txt; \
+	if python3 scripts/fill_round_check.py --before $(FLOW_DIR)/final.def --after $(FILL_ROUND_DIR)/final.def \
+	    --areas $(FILL_ROUND_DIR)/eco_fill_areas.txt --eco-log $(FILL_ROUND_DIR)/eco.log \
+	    --nets build/checks/faults/fill_nets_no_port.txt --min-ports 1 > build/checks/faults/fill_round_no_port.log 2>&1; then \
+	    cat build/checks/faults/fill_round_no_port.log; echo "$@: FAIL the check passed a round with no port"; exit 1; \
+	fi; \
+	grep -E "touched 0 block ports" build/checks/faults/fill_round_no_port.log || { cat build/checks/faults/fill_round_no_port.log; echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed as it must, on the port outside the boxes and on a round with no port"
 
 # The shipped layout
 LAYOUT_DIR := $(FLOW_DIR)
@@ -293,6 +315,7 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory check-idle-pins || status=1; \
 	$(MAKE) --no-print-directory fill-round || status=1; \
 	$(MAKE) --no-print-directory fault-fill-round-check || status=1; \
+	$(MAKE) --no-print-directory fault-fill-round-port || status=1; \
 	$(MAKE) --no-print-directory stage-compare STAGE_SIGNOFF=build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory fault-stage-compare || status=1; \
 	$(MAKE) --no-print-directory clock-figures || status=1; \

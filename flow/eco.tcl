@@ -73,7 +73,11 @@ proc eco_spare_in {pin source} {
     lappend ::eco_nets [$tie getName] [$net getName]
     $tie setDoNotTouch 0
     $iterm disconnect
+    # A net kept from repair, such as a port's, takes the spare and keeps its mark
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $iterm connect $net
+    $net setDoNotTouch $kept
     $tie setDoNotTouch 1
 }
 
