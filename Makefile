@@ -300,13 +300,17 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
-# Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, the sign-off command,
-# then the rebuilt release 1.3 (the start of the frozen check) against its record, the project's own checks on the bench logs, the
-# power breakdown of the sign-off's table, and the workload power with the macros priced from their
-# joint pin states, which the sign-off's engine takes as independent.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, and the sign-off command
+# on the block variant, whose verdict is the block's; beside it the density variant runs the kit's density
+# rules alone (--only drc), and a failure there fails this target too. Then the rebuilt release 1.6 (the
+# start of the frozen check) against its record, the project's own checks on the bench logs and the
+# routed netlist, the metal-only change round on the filled layout, the stage comparison, the power
+# breakdown of the sign-off's table, and the workload power with the macros priced from their joint pin
+# states, which the sign-off's engine takes as independent.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the block variant's figures.
 signoff: synth gds views $(BASE_FLOW)/final.gds
-	@status=0; \
+	@status=0; mkdir -p build/signoff; \
+	signoff run $(CONFIG) -D variant=density --only drc --out build/signoff/density > build/signoff/density.txt 2>&1 & density=$$!; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
@@ -324,6 +328,12 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory macro-energy ENERGY_SIGNOFF=build/signoff/full/power/instances.tsv \
 	    ENERGY_REPORT=build/signoff/full/report.json ENERGY_LIMIT=15.5 || status=1; \
 	$(MAKE) --no-print-directory fault-macro-energy || status=1; \
+	wait $$density || { status=1; echo "signoff: the density variant's run failed"; }; \
+	echo "=== density variant, --only drc"; cat build/signoff/density.txt; \
+	echo "=== the density deck's figures"; \
+	if grep -q "Density % =" build/signoff/density/drc/density.log; then \
+	    grep -h "Density % =" build/signoff/density/drc/density.log | sed 's/^.*) : //'; \
+	else echo "no density figures in the deck's log"; fi; \
 	exit $$status
 
 # Equivalence of the placed netlist with the RTL

@@ -169,6 +169,30 @@ block needs no keep-out for it. Keep your own Metal1 to TopMetal1 fill
 out of the block's outline, since the block is full to the kit's figures
 there already.
 
+Run the kit's density rules on the die with the block in it. The block's
+own sign-off leaves them out, because they are rules of a whole die, and
+its density variant passes every rule but TM2.c, which only your
+TopMetal2 fill can meet. Windows of 800 um that cross the block's edge
+hold your layout too and were not checked. The block's GDS measures as
+follows (``make density-report``, global figures and its 800 um windows
+stepped by 400 um).
+
+==========  ========  ===========  ===========  =====================
+Layer       Global    Window min   Window max   Kit's rules
+==========  ========  ===========  ===========  =====================
+Activ       35.74 %   31.67 %      42.14 %      35 to 55 %, windows
+                                                25 to 65 %
+GatPoly     23.84 %   17.83 %      31.94 %      15 % or more
+Metal1      38.21 %   33.72 %      42.63 %      35 to 60 %, windows
+                                                25 to 75 %
+Metal2      42.11 %   30.92 %      54.41 %      the same
+Metal3      40.57 %   26.12 %      49.30 %      the same
+Metal4      44.05 %   27.17 %      50.53 %      the same
+Metal5      54.04 %   27.20 %      62.28 %      the same
+TopMetal1   39.99 %   28.88 %      43.88 %      25 to 70 %
+TopMetal2   0.00 %    0.00 %       0.00 %       25 to 70 %, yours
+==========  ========  ===========  ===========  =====================
+
 A metal-only change on the filled block goes as one scripted round
 (``flow/eco.tcl``, then ``flow/metal_fill.tcl`` and ``flow/final.tcl``):
 
@@ -185,7 +209,8 @@ A metal-only change on the filled block goes as one scripted round
    rules, with the clock wires' clearance around the changed nets, and
    keeps every other fill shape where it was. ``make fill-round`` runs this
    round on a trial edit and checks that no fill changed outside the boxes.
-5. Extract, time and sign off the result with the kit's density rules on.
+5. Extract, time and sign off the result: the block variant for the
+   block, and the density variant for the kit's density rules.
 
 The LEF carries antenna data for the chip router: the gate area on 108
 input pins, and the diffusion area on every output and on the inputs that
@@ -263,4 +288,6 @@ map and outputs are release 1.5's, bit for bit, so keep the software and
 time the chip again with its views. Release 1.7 is release 1.6's layout
 with decap fillers and metal fill. Its LEF is release 1.6's, and its
 Liberty models and SPEF carry the fill, so time the chip again with its
-views and take the fill section above for the chip's own fill.
+views and take the fill section above for the chip's own fill. Release
+1.8 is release 1.7's layout and views, bit for bit; only the block's
+sign-off changed, so nothing changes for the chip.

@@ -1122,8 +1122,9 @@ Fill
 The block is handed over filled. Metal fill stands inside the outline on
 Metal2 to Metal5 and TopMetal1, and the rows' gaps hold decap fillers,
 whose diffusion, poly and Metal1 bring those layers to the kit's density.
-The sign-off runs the kit's density rules on the filled GDS. TopMetal2
-is the chip's and carries nothing of the block.
+TopMetal2 is the chip's and carries nothing of the block. The kit's
+density rules are rules of a whole die, so the block's sign-off leaves
+them out, and a variant of it of their own runs them on the filled GDS.
 
 Densities
 ~~~~~~~~~
@@ -1281,8 +1282,11 @@ TopMetal2
 
 The block draws nothing on TopMetal2 (requirements, Layers), so the
 kit's TM2.c (at least 25 % globally) reads 0 % on the block alone and
-fails at block level. This is the layer plan's, not the layout's, and the
-row stands open in signoff/pending. TM2.d (at most 70 %) passes. The chip
+fails at block level. This is the layer plan's, not the layout's. The
+density rules therefore run in the sign-off's variant ``density``, where
+TM2.c stands open in signoff/pending with a row narrowed to that variant,
+and the block's own variant ``block`` leaves them out. TM2.d (at most
+70 %) passes. The chip
 meets TM2.c by filling TopMetal2 over the whole die, the block's outline
 included, with squares of 5 to 10 um at 3 um (TM2Fil.a, TM2Fil.a1,
 TM2Fil.b) that keep 3 um from its own TopMetal2 (TM2Fil.c). No block pin
@@ -1317,7 +1321,7 @@ TopMetal1   39.99 %   28.88 %      43.88 %      14.99 (TM1.c)
 TopMetal2   0.00 %    0.00 %       0.00 %       open (TM2.c)
 ==========  ========  ===========  ===========  ==============
 
-Against release 1.6 on the same cells and wires, the sign-off's
+Against release 1.6 on the same logic cells and wires, the sign-off's
 extraction gives the nets 7.2 % more capacitance at the typical corner
 (502.1 to 538.2 pF), the signal nets 7.4 % and the clock nets 1.8 %.
 The decap fillers add 0.076 mW of leakage and the wires 0.07 mW of

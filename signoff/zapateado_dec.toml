@@ -1,8 +1,20 @@
-include = "signoff/zapateado_dec.limits.toml"
+# Two variants of one configuration, chosen by -D variant=NAME:
+#   block    the hard macro as delivered, and the default: every check, with the kit's main DRC rules
+#   density  the same with the kit's density rules, which make signoff runs with --only drc
+# The density rules are rules of a whole die. The block meets every one of them on the layers it draws,
+# but TM2.c (TopMetal2 at least 25 %) can be met only by the chip's TopMetal2 fill, since the
+# requirements' Layers line gives TopMetal2 to the chip. In the block's own configuration that rule
+# would hold its verdict open for good, so the density rules run in a variant of their own, with the
+# pending row narrowed to it (specification, section Fill).
+include = ["signoff/zapateado_dec.limits.toml", "signoff/decks/$variant.toml"]
+name = "zapateado_dec-$variant"
 design = "design.json"
 
 # The die is about 4 mm2, so every tool gets twice its usual time
 patience = 2
+
+[vars]
+variant = "block"
 
 # The synthesis of the RTL and its layout
 [files]
@@ -15,12 +27,6 @@ gds = "build/flow/lanes2/final.gds"
 [frozen]
 start = "build/release_1_6/tree/build/flow/lanes2/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-
-# A release of over 10,000 cells runs the main rules alone, so the extra rules, which run on one core, are left out here too.
-# The kit's density rules run on the filled layout.
-[decks]
-extra_rules = false
-density = true
 
 [[mode]]
 name = "func"
