@@ -22,7 +22,7 @@ STAGES := floorplan scan_swap power_grid spares global_place scan_stitch place
 ROUTE_STAGES := clock_tree clock_repair shift_hold global_route antennas detail_route route_repair shift_repair fill metal_fill final
 COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check fault-fill-round-port density-report $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
+.PHONY: all synth flow route gds picture views signoff base check-base fault-check-base spare-trial spare-trial-timing fill-round fill-round-check fault-fill-round-check fault-fill-round-port density-report check-topmetal2 fault-check-topmetal2 signoff-density $(STAGES) $(ROUTE_STAGES) equiv early check-floorplan signoff-design model-checks ci trials clean FORCE
 all: flow
 
 # Content stamps: a stamp is rewritten only when the sum of its inputs changes, so a touched file
@@ -278,6 +278,26 @@ doc/fill.png: $(LAYOUT_DIR)/final.odb scripts/fill_picture.py
 density-report: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) scripts/density_report.py $(LAYOUT_DIR)/final.gds --jobs 8 --tsv $(LAYOUT_DIR)/density.tsv
 
+# TopMetal2 is the chip's, and the density variant's pending row on TM2.c rests on the block leaving it
+# empty; the fault adds one box to a copy of the GDS, which must fail
+check-topmetal2: $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_layer_empty.py $(LAYOUT_DIR)/final.gds --layer TopMetal2
+fault-check-topmetal2: $(LAYOUT_DIR)/final.gds
+	@mkdir -p build/checks/faults
+	$(PYTHON_EXE) scripts/check_layer_empty.py $(LAYOUT_DIR)/final.gds --add-box --out build/checks/faults/topmetal2.gds
+	@if $(PYTHON_EXE) scripts/check_layer_empty.py build/checks/faults/topmetal2.gds --layer TopMetal2 > build/checks/faults/topmetal2.log 2>&1; then \
+	    cat build/checks/faults/topmetal2.log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	grep -E "FAIL 1 shapes on TopMetal2" build/checks/faults/topmetal2.log || { cat build/checks/faults/topmetal2.log; echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	rm -f build/checks/faults/topmetal2.gds; \
+	echo "$@: the check failed as it must"
+
+# The kit's density rules, which the density variant adds to the drc check's main rules; the block
+# variant leaves them out
+DENSITY_RUN := signoff run $(CONFIG) -D variant=density --only drc --out build/signoff/density
+signoff-density: $(LAYOUT_DIR)/final.gds
+	$(DENSITY_RUN)
+
 # Hand-off views, each corner's timing model in a session of its own, checked once written
 VIEWS_DIR := build/views
 VIEW_CORNERS := slow fast
@@ -301,16 +321,17 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN).spef
 
 # Whole sign-off from the sources: the synthesis of the RTL, the shipped layout, and the sign-off command
-# on the block variant, whose verdict is the block's; beside it the density variant runs the kit's density
-# rules alone (--only drc), and a failure there fails this target too. Then the rebuilt release 1.6 (the
-# start of the frozen check) against its record, the project's own checks on the bench logs and the
-# routed netlist, the metal-only change round on the filled layout, the stage comparison, the power
-# breakdown of the sign-off's table, and the workload power with the macros priced from their joint pin
-# states, which the sign-off's engine takes as independent.
+# on the block variant, whose verdict is the block's. Beside it the density variant runs the drc check
+# with the kit's density rules added (--only drc), and a failure there fails this target too, since the
+# block variant's verdict leaves the density rules out. Then the rebuilt release 1.6 (the start of the
+# frozen check) against its record, the project's own checks on the bench logs and the routed netlist,
+# the metal-only change round on the filled layout, the stage comparison, the power breakdown of the
+# sign-off's table, the workload power with the macros priced from their joint pin states, which the
+# sign-off's engine takes as independent, and the empty TopMetal2.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the block variant's figures.
 signoff: synth gds views $(BASE_FLOW)/final.gds
 	@status=0; mkdir -p build/signoff; \
-	signoff run $(CONFIG) -D variant=density --only drc --out build/signoff/density > build/signoff/density.txt 2>&1 & density=$$!; \
+	$(DENSITY_RUN) > build/signoff/density.txt 2>&1 & density=$$!; \
 	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-base || status=1; \
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
@@ -328,6 +349,8 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory macro-energy ENERGY_SIGNOFF=build/signoff/full/power/instances.tsv \
 	    ENERGY_REPORT=build/signoff/full/report.json ENERGY_LIMIT=15.5 || status=1; \
 	$(MAKE) --no-print-directory fault-macro-energy || status=1; \
+	$(MAKE) --no-print-directory check-topmetal2 || status=1; \
+	$(MAKE) --no-print-directory fault-check-topmetal2 || status=1; \
 	wait $$density || { status=1; echo "signoff: the density variant's run failed"; }; \
 	echo "=== density variant, --only drc"; cat build/signoff/density.txt; \
 	echo "=== the density deck's figures"; \

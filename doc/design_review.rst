@@ -405,9 +405,10 @@ stage.
 ID            Failing case                                     Severity    Fix or reason for none                               Covered by
 ============  ===============================================  ==========  ===================================================  ==========================
 R69           With the density rules on, TM2.c (global         serious     Kept: the configuration runs the density rules,      make signoff (drc
-              TopMetal2 at least 25 %) fails on the block                  and TM2.c stands in signoff/pending with the layer   rule/TM2.c, pending row)
-              for good, since TopMetal2 is the chip's.                     plan's reason. The integration notes tell the chip
-                                                                           how to fill TopMetal2.
+              TopMetal2 at least 25 %) fails on the block                  and TM2.c stands in signoff/pending with the layer   rule/TM2.c, pending row;
+              for good, since TopMetal2 is the chip's.                     plan's reason. The integration notes tell the chip   since release 1.8 the
+                                                                           how to fill TopMetal2. Release 1.8 runs the density  density variant)
+                                                                           rules in a variant of their own.
 R70           Power rises by more than the decaps' leakage:    moderate    The clock wires are cleared on the layers above and  release run (power_mw);
               the first filled layout drew 8.526 mW against                below too, which leaves 8.392 mW (leakage +0.076,    make macro-energy
               8.246, switching on the added wire capacitance               switching +0.070 mW). The record is renewed and the
@@ -420,8 +421,10 @@ R72           A change that puts a spare's RESET_B on the      moderate    None 
               reset net clears the fill over that net's whole              such a change clears the fill of the whole box, and
               box, nearly the die.                                         that RESET_B high through a group inverter keeps
                                                                            it local.
-R73           The box around a touched net left out its        moderate    The box takes the net's ports too.                   flow/eco.tcl (not
-              ports.                                                                                                            exercised by the trial)
+R73           The box around a touched net left out its        moderate    The box takes the net's ports too. Since release     make fill-round (port
+              ports.                                                       1.8 the trial takes the input port fe_bits[8], and   fe_bits[8] in box 3);
+                                                                           the round's check requires every port of a touched   make
+                                                                           net inside a cleared box.                            fault-fill-round-port
 R74           A route that leaves the box meets fill at the    moderate    None. The fill is drawn metal, which the kit's deck  make fill-round (no
               drawn spacing of 0.21 um, not the filler                     holds to the drawn spacing, and the 10 um widening   router marker, no
               spacing of 0.42 um.                                          keeps the usual detour inside the box.               change outside the boxes)
@@ -435,9 +438,49 @@ R76           The integration notes still said the block has   moderate    Rewri
               no fill, and gave no size cap for the chip's                 own Metal1 to TopMetal1 fill out of the outline and
               TopMetal2 fill.                                              fills TopMetal2 with squares of 5 to 10 um.
 R77           flow/fill.tcl still said that decap cells break  minor       Comment corrected. The plan states the margin and    make signoff (drc,
-              M1.b, and the Activ margin (0.74 points) was                 the fallback (Activ fill outside the rows, about     density)
+              M1.b, and the Activ margin (0.74 points) was                 the fallback (Activ fill outside the rows, about     density variant)
               not stated.                                                  one point).
 R78           The plan gave no upper density limits, and its   minor       The plan's measurement table gives every layer's     make density-report
               window figures were a trial's.                               global and window figures of release 1.7 and the
                                                                            tightest margin.
+============  ===============================================  ==========  ===================================================  ==========================
+
+The split of the sign-off into the block as delivered and the kit's
+density rules (release 1.8) was reviewed once from the requirements, the
+specification's section Fill, signoff/, the Makefile's sign-off targets,
+the sign-off's help and the README draft, with the reports of trial runs
+of both variants on release 1.7's layout. The review looked for checks
+other than the density rules that left the block's verdict, pending rows
+wider than they must be, and README claims that no run supports. R79 to
+R84 are its findings. R80 added a check, and the others changed the
+documents and the release runs.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R79           The block variant's verdict, its --release and   serious     make signoff runs the density variant beside the     make signoff (density
+              --record runs and the chip's levels check leave              block run and fails if it fails; make                variant);
+              out all 37 density rules, though 34 of them                  signoff-density runs it alone. The documents say     runs/release_1_8.rst
+              measure the block's own layers, which the chip               the rules are written for a whole die and that any
+              cannot mend.                                                 rule but TM2.c fails the run. The README and the
+                                                                           release record give both verdicts, and the README
+                                                                           lists that a bare --release run does not judge
+                                                                           density.
+R80           The TM2.c row covers any TopMetal2 density       minor       make check-topmetal2 counts every shape on layer     make signoff
+              under 25 %, and nothing checked that the block               134 under the top cell, memories included, and       (check-topmetal2 and its
+              draws nothing on TopMetal2, which its reason                 fault-check-topmetal2 shows it failing on a copy     fault)
+              states.                                                      with one box added.
+R81           The README's SIGNOFF PASS rested on a            moderate    Fresh-clone --record and --release runs of the       runs/release_1_8.rst;
+              working-copy trial whose record check read a                 release commit, cited in the README. The rows of     runs/signoff.csv
+              runs/signoff.csv renamed by hand. A --record                 the old name zapateado_dec are taken out of
+              run keeps rows of other names.                               runs/signoff.csv.
+R82           The README's status read as signed off while     moderate    The status says that the block variant passes the    README
+              the project's own misses stand in                            sign-off command and that the design is not signed
+              signoff/pending.                                             off, and names the open rows.
+R83           The README said the density variant runs the     minor       Reworded in the README, the Makefile and the decks   release 1.8 density run
+              density rules alone, but --only drc runs the                 file.                                                (deck item)
+              590 main rules again beside them.
+R84           The new make signoff recipe had never run, and   minor       The release ran make signoff from a fresh clone.     runs/release_1_8.rst
+              the project's own figures were not taken again
+              for the split.
 ============  ===============================================  ==========  ===================================================  ==========================

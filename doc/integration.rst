@@ -170,9 +170,10 @@ out of the block's outline, since the block is full to the kit's figures
 there already.
 
 Run the kit's density rules on the die with the block in it. The block's
-own sign-off leaves them out, because they are rules of a whole die, and
-its density variant passes every rule but TM2.c, which only your
-TopMetal2 fill can meet. Windows of 800 um that cross the block's edge
+own sign-off leaves them out, because they are written for a whole die
+and TM2.c can be met only by your TopMetal2 fill. A variant of the
+block's sign-off runs them on the block alone and passes every rule but
+TM2.c. Windows of 800 um that cross the block's edge
 hold your layout too and were not checked. The block's GDS measures as
 follows (``make density-report``, global figures and its 800 um windows
 stepped by 400 um).

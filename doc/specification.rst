@@ -1123,8 +1123,10 @@ The block is handed over filled. Metal fill stands inside the outline on
 Metal2 to Metal5 and TopMetal1, and the rows' gaps hold decap fillers,
 whose diffusion, poly and Metal1 bring those layers to the kit's density.
 TopMetal2 is the chip's and carries nothing of the block. The kit's
-density rules are rules of a whole die, so the block's sign-off leaves
-them out, and a variant of it of their own runs them on the filled GDS.
+density rules are written for a whole die, and TM2.c can be met only by
+the chip. The block's own sign-off therefore leaves them out, and a
+variant of it runs them on the filled GDS, with every rule of the layers
+that the block draws held to pass.
 
 Densities
 ~~~~~~~~~
@@ -1285,8 +1287,10 @@ kit's TM2.c (at least 25 % globally) reads 0 % on the block alone and
 fails at block level. This is the layer plan's, not the layout's. The
 density rules therefore run in the sign-off's variant ``density``, where
 TM2.c stands open in signoff/pending with a row narrowed to that variant,
-and the block's own variant ``block`` leaves them out. TM2.d (at most
-70 %) passes. The chip
+and the block's own variant ``block`` leaves them out. Any other density
+rule that fails fails the density run, and with it ``make signoff``.
+TM2.d (at most 70 %) passes, and ``make check-topmetal2`` holds the GDS to
+no TopMetal2 shape. The chip
 meets TM2.c by filling TopMetal2 over the whole die, the block's outline
 included, with squares of 5 to 10 um at 3 um (TM2Fil.a, TM2Fil.a1,
 TM2Fil.b) that keep 3 um from its own TopMetal2 (TM2Fil.c). No block pin

@@ -1,11 +1,11 @@
 # Two variants of one configuration, chosen by -D variant=NAME:
 #   block    the hard macro as delivered, and the default: every check, with the kit's main DRC rules
-#   density  the same with the kit's density rules, which make signoff runs with --only drc
-# The density rules are rules of a whole die. The block meets every one of them on the layers it draws,
-# but TM2.c (TopMetal2 at least 25 %) can be met only by the chip's TopMetal2 fill, since the
+#   density  the drc check with the kit's density rules added, which make signoff runs with --only drc
+# The kit's density rules are written for a whole die. The block meets every one of them on the layers
+# it draws, but TM2.c (TopMetal2 at least 25 %) can be met only by the chip's TopMetal2 fill, since the
 # requirements' Layers line gives TopMetal2 to the chip. In the block's own configuration that rule
 # would hold its verdict open for good, so the density rules run in a variant of their own, with the
-# pending row narrowed to it (specification, section Fill).
+# pending row narrowed to it, and make signoff fails if that variant fails (specification, section Fill).
 include = ["signoff/zapateado_dec.limits.toml", "signoff/decks/$variant.toml"]
 name = "zapateado_dec-$variant"
 design = "design.json"
