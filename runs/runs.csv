@@ -104,3 +104,4 @@ release_1_6_confirm,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.661,0.000
 r17_fill_clock_own_layer,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.623,0.000,0.085,0.000,0,1,release_1_7.rst
 r17_fill_clock_cleared,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,,release_1_7.rst
 release_1_7,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,1,release_1_7.rst
+release_1_8,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,0,release_1_8.rst
