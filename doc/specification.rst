@@ -1325,6 +1325,12 @@ TopMetal1   39.99 %   28.88 %      43.88 %      14.99 (TM1.c)
 TopMetal2   0.00 %    0.00 %       0.00 %       open (TM2.c)
 ==========  ========  ===========  ===========  ==============
 
+The picture shows the fill of Metal2 to TopMetal1 in the shipped GDS, a
+panel a layer, brighter where denser (``make picture``).
+
+.. image:: fill.png
+   :width: 600
+
 Against release 1.6 on the same logic cells and wires, the sign-off's
 extraction gives the nets 7.2 % more capacitance at the typical corner
 (502.1 to 538.2 pF), the signal nets 7.4 % and the clock nets 1.8 %.
