@@ -474,9 +474,13 @@ R81           The README's SIGNOFF PASS rested on a            moderate    Fresh
               working-copy trial whose record check read a                 release commit, cited in the README. The rows of     runs/signoff.csv
               runs/signoff.csv renamed by hand. A --record                 the old name zapateado_dec are taken out of
               run keeps rows of other names.                               runs/signoff.csv.
-R82           The README's status read as signed off while     moderate    The status says that the block variant passes the    README
-              the project's own misses stand in                            sign-off command and that the design is not signed
-              signoff/pending.                                             off, and names the open rows.
+R82           The README's status read as signed off while     moderate    The status says that release 1.8 is signed off at    README; make
+              the project's own misses stand in                            every target of the requirements by the block        check-doc-refs (pending
+              signoff/pending. Release 1.8's README then                   variant's SIGNOFF PASS in the release run, with the  rows in the README exist)
+              opened with "SIGNOFF PASS, and the design is                 density variant open on TM2.c, and names in the
+              not signed off", against the sign-off's rule                 same paragraph each missed figure of the
+              that a pending key without a colon is the                    specification with its pending row and figure
+              project's own and holds no verdict.                          (correlated_eog, clock_skew).
 R83           The README said the density variant runs the     minor       Reworded in the README, the Makefile and the decks   release 1.8 density run
               density rules alone, but --only drc runs the                 file.                                                (deck item)
               590 main rules again beside them.
