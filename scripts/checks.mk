@@ -34,6 +34,7 @@ KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 .PHONY: own-checks scan-sim xcheck targets check-outline check-latency stage-table stage-compare fault-stage-compare spare-reach scan-chains spare-list
 .PHONY: check-faults fault-scan-sim fault-xcheck fault-outline fault-check-floorplan fault-latency fault-stage-table
 .PHONY: fault-scan-chains-spare fault-spare-list
+.PHONY: check-doc-refs fault-check-doc-refs
 
 # run_steps NAME,STEPS: run every step and count the results
 define run_steps
@@ -139,7 +140,21 @@ spare-list:
 
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-bench-halfscale fault-bench-pmax fault-proof-cic-block fault-macro-energy fault-macro-access fault-check-idle-pins)
+	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-bench-halfscale fault-bench-pmax fault-proof-cic-block fault-macro-energy fault-macro-access fault-check-idle-pins fault-check-doc-refs)
+
+# File names, make targets and rows that the README and its documents name
+DOC_REFS ?= README.rst doc/usage.rst doc/releases.rst doc/open_items.rst
+check-doc-refs:
+	python3 scripts/check_doc_refs.py $(DOC_REFS)
+
+# Copies of the README that name a missing target and a missing file
+fault-check-doc-refs:
+	@mkdir -p $(FAULT_DIR)
+	@{ cat README.rst; echo; echo 'Run ``make no-such-target`` first.'; } > $(FAULT_DIR)/readme_target.rst
+	$(call expect_failure,check-doc-refs DOC_REFS=$(FAULT_DIR)/readme_target.rst=README.rst,missing make target no-such-target)
+	@sed 's|runs/release_1_8.rst|runs/release_9_9.rst|' README.rst > $(FAULT_DIR)/readme_file.rst
+	@! cmp -s README.rst $(FAULT_DIR)/readme_file.rst || { echo "$@: FAIL the README names no runs/release_1_8.rst to change"; exit 1; }
+	$(call expect_failure,check-doc-refs DOC_REFS=$(FAULT_DIR)/readme_file.rst=README.rst,missing file runs/release_9_9.rst)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
 define expect_failure
