@@ -17,14 +17,35 @@ TOP_FILES = {"Makefile", "README.rst", "design.json"}
 PATH_CHARS = r"[\w.*<>\[\]/-]"
 
 
-def make_targets():
-    """Every target with a rule in make's database"""
+def make_database():
     result = subprocess.run(["make", "-qp", "-f", "Makefile", "FORCE"], capture_output=True, text=True)
     if "# Make data base" not in result.stdout:
         sys.exit("doc refs: FAIL make printed no database\n" + result.stderr)
+    return result.stdout
+
+
+def make_variables(database):
+    """Simple variables of make's database, by name"""
+    variables = {}
+    for line in database.splitlines():
+        match = re.match(r"^([A-Za-z_][\w]*) :?= (.*)$", line)
+        if match:
+            variables[match.group(1)] = match.group(2)
+    return variables
+
+
+def expand(text, variables):
+    """The make files' text with plain $(NAME) references replaced"""
+    for _ in range(4):
+        text = re.sub(r"\$\((\w+)\)", lambda match: variables.get(match.group(1), match.group(0)), text)
+    return text
+
+
+def make_targets(database):
+    """Every target with a rule in make's database"""
     targets = set()
     not_target = False
-    for line in result.stdout.splitlines():
+    for line in database.splitlines():
         if line.startswith("# Not a target"):
             not_target = True
             continue
@@ -85,8 +106,10 @@ def main():
 
     # Read make's targets and the make files' text
     os.chdir(args.root)
-    targets = make_targets()
+    database = make_database()
+    targets = make_targets(database)
     make_text = "".join(open(name).read() for name in MAKE_FILES if os.path.exists(name))
+    make_text = expand(make_text, make_variables(database))
     tops = {entry for entry in os.listdir(".") if os.path.isdir(entry)} | {"build"}
     path_pattern = re.compile(r"(?<![\w./-])((?:" + "|".join(re.escape(top) for top in sorted(tops))
                               + r")/" + PATH_CHARS + r"*)")
