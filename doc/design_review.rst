@@ -281,7 +281,7 @@ R44           With P_MAX at 3072 both diagonals of a           serious     x1 re
               (18,220 updates against 1,309 at m = 10).
 R45           At m = 6 a slow EOG is nearly collinear with     moderate    None in release 1.4. A level regressor taken about   model/correlated_study.py
               the steady level x3; the reference's EOG                     a slow mean would remove the collinearity but needs  (m = 6)
-              diagonals grow to 1e5 to 1e6 while the                       state per channel. Open in the README.
+              diagonals grow to 1e5 to 1e6 while the                       state per channel. Open (doc/open_items.rst).
               canceller's are held at P_MAX, and the artifact
               left is 5 to 15 dB above the reference's.
 R46           The rounding of the scaling term costs the       serious     The paragraph gives the bound in terms of x3 and m.  model/correlated_study.py
@@ -474,17 +474,82 @@ R81           The README's SIGNOFF PASS rested on a            moderate    Fresh
               working-copy trial whose record check read a                 release commit, cited in the README. The rows of     runs/signoff.csv
               runs/signoff.csv renamed by hand. A --record                 the old name zapateado_dec are taken out of
               run keeps rows of other names.                               runs/signoff.csv.
-R82           The README's status read as signed off while     moderate    The status says that release 1.8 is signed off at    README; make
-              the project's own misses stand in                            every target of the requirements by the block        check-doc-refs (pending
-              signoff/pending. Release 1.8's README then                   variant's SIGNOFF PASS in the release run, with the  rows in the README exist)
-              opened with "SIGNOFF PASS, and the design is                 density variant open on TM2.c, and names in the
-              not signed off", against the sign-off's rule                 same paragraph each missed figure of the
-              that a pending key without a colon is the                    specification with its pending row and figure
-              project's own and holds no verdict.                          (correlated_eog, clock_skew).
+R82           The README's status read as signed off while     moderate    The status said that the block variant passes the    README; make
+              the project's own misses stand in                            sign-off command and that the design is not signed   check-doc-refs (pending
+              signoff/pending.                                             off. That went against the sign-off's rule that a    rows exist)
+                                                                           pending key without a colon is the project's own
+                                                                           and holds no verdict. It now says that release 1.8
+                                                                           is signed off at every target of the requirements
+                                                                           by the block variant's SIGNOFF PASS in the release
+                                                                           run, with the density variant open on TM2.c, and
+                                                                           names in the same paragraph each missed target with
+                                                                           its pending row and figure.
 R83           The README said the density variant runs the     minor       Reworded in the README, the Makefile and the decks   release 1.8 density run
               density rules alone, but --only drc runs the                 file.                                                (deck item)
               590 main rules again beside them.
 R84           The new make signoff recipe had never run, and   minor       The release ran make signoff from a fresh clone.     runs/release_1_8.rst
               the project's own figures were not taken again
               for the split.
+============  ===============================================  ==========  ===================================================  ==========================
+
+The README of release 1.8 was cut to a short page, and the command
+table, the release history and the open items moved to documents of
+their own. One review read the new README as a new user would, from a
+clean checkout, with only the README and the documents that it points
+to, and compared it with the README of 5364135. It found no lost figure
+or open item. R85 to R97 are its findings, all fixed in the documents.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R85           The README called the register clock skew of     moderate    The status and the targets table call it release     README
+              0.248 ns a figure of the specification. The                  1.6's target, and the status says that both missed
+              specification gives only the tree builder's 150              targets lie beyond the requirements.
+              ps, and 0.248 ns is release 1.4's skew, which
+              release 1.6 took as its target.
+R86           The Run column named CI for the scan and spare   moderate    A legend names each run. Scan and the joint-state    README; make
+              figures, a run with no record, and gave the                  power come from make signoff, and the spare reach    check-floorplan
+              joint-state power to the release run, though                 from make check-floorplan on the placed layout of
+              make signoff measured it. The line above the                 the fresh clone of 9e9f8ec.
+              table said that every figure came from release
+              1.8's two runs.
+R87           The 448 logic cells up to 330 um from a spare    moderate    make check-floorplan on the fresh clone of 9e9f8ec   make check-floorplan
+              group had no run behind them. Only release                   read 448 cells, the farthest 330.0 um, and 191.9 um
+              1.3's record gives such a figure (475 cells,                 outside the channels. The open items name that run.
+              332 um).
+R88           The README said that the correlated-EOG study    moderate    The legend says that the study ran in the reference  README
+              ran on the same RTL. It ran in the reference                 model, which the RTL matches bit for bit in the
+              model, one channel and one seed a case.                      bench.
+R89           The usage guide said that make stage-table       moderate    Corrected, and doc/stage_table.rst is named as a     make check-doc-refs
+              writes doc/stage_table.rst. It writes                        copy of it from the shipped layout.                  (output path)
+              build/checks/stage_table.rst.
+R90           The integration notes cited the README's Status  moderate    The notes cite runs/release_1_7.rst, and R45 points  reading
+              for the release 1.7 run, and R45 said it stays               to the open items.
+              open in the README. Neither holds after the
+              move.
+R91           The README's open items and the new documents    moderate    The README's open items name the sections of the     reading
+              cited other documents by file name.                          open items document, and the new documents cite the
+                                                                           design review, the release history and the
+                                                                           specification's section Spare cells by title. Paths
+                                                                           stay in the README's list of documents and for run
+                                                                           records.
+R92           The usage guide's table left out                 minor       Added.                                               make check-doc-refs
+              check-idle-pins from make ci, the views and the
+              faults from make signoff, and the targets
+              bench-steps-lanes2-gates, clock-figures, equiv
+              and early.
+R93           The README's open items were a selection and     minor       A sentence says that the open items document has     README
+              did not say so. The density windows across the               the full list and what went unchecked, and one line
+              block's edge and the grounded fill were                      names both points.
+              missing.
+R94           The README did not say which pending rows hold   minor       The status says that only the TM2.c row does.        README
+              the verdict.
+R95           The layout picture had no colour key.            minor       The caption gives the colours of the units.          README
+R96           R82's failing case was rewritten with a case     minor       The case is restored, and the later case and change  this table
+              that its review did not find.                                stand in its fix column.
+R97           Style. The README and the open items did not     minor       Reworded, and the README's tables are at most 99     reading
+              address the reader, the open items began with                characters wide. Release 1.8's full table of
+              an outline, the release history had a sentence               targets stays in the release history as the former
+              fragment, tables were up to 122 characters                   README gave it, so that nothing that left the
+              wide, and release 1.8's figures stand twice.                 README is lost.
 ============  ===============================================  ==========  ===================================================  ==========================

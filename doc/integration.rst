@@ -106,7 +106,7 @@ fast    pclk   0.644 / 0.667 / 0.662               none                        1
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
 were measured by ``make clock-figures`` on the routed and filled block of
-the release 1.7 run (README, Status), with the routed wires at the sign-off's
+the release 1.7 run (runs/release_1_7.rst), with the routed wires at the sign-off's
 scale of the capacitance for each corner. The trees of releases 1.2 and
 later are about 0.5 ns later at the slow corner than those of releases 1.0
 and 1.1, because they use smaller buffers and the CIC and the filter engine

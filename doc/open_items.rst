@@ -1,20 +1,23 @@
 zapateado_dec open items
 ========================
 
-zapateado_dec release 1.8 reads ``SIGNOFF PASS`` in the sign-off's block
-variant, and the project's own checks pass in ``make signoff``. This
-document lists what stays open beside that verdict and the weaknesses
-that runs, probes and reviews found. Each item names its row in
-``signoff/pending`` or in the review table (doc/design_review.rst) and the
-run record that holds the detail. The figures come from release 1.8's
-runs on a fresh clone of 9e9f8ec (runs/release_1_8.rst) unless an item
-names another run.
+zapateado_dec is a hard macro, and release 1.8 (4834983) is its current
+release. The sign-off command's block variant reads ``SIGNOFF PASS`` on
+it, and the project's own checks pass in ``make signoff``. Beside that
+verdict, you will find here the rows that stay open in signoff/pending,
+the weaknesses that runs, probes and reviews found, and what went
+unchecked. Each item names its row in signoff/pending or in the review
+table of the design review, and the run record that holds the detail. The
+figures come from release 1.8's runs on a fresh clone of 9e9f8ec
+(runs/release_1_8.rst) unless an item names another run.
 
 Pending rows
 ------------
 
 ``signoff/pending`` holds four rows. A row whose key holds no colon is the
-project's own and does not hold the sign-off's verdict.
+project's own and does not hold the sign-off's verdict, so only the TM2.c
+row does. The reason of the ``mutants`` row starts with 'tool:', because
+the sign-off's own analysis cannot finish on the design.
 
 =========================================  ============================================
 Row                                        Figure
@@ -23,8 +26,8 @@ Row                                        Figure
                                            missed in 2 of 120 runs by 1.05 and 1.23 dB
 ``clock_skew``                             register clock skew 0.275 ns against
                                            release 1.4's 0.248 ns
-``mutants``                                'tool:' row, the sign-off's draw reads 29
-                                           of 30 mutants caught
+``mutants``                                the sign-off's draw reads 29 of 30
+                                           mutants caught, a fault of the tool
 ``zapateado_dec-density:drc:rule/TM2.c``   TopMetal2 global density 0 % against the
                                            kit's 25 %, in the density variant
 =========================================  ============================================
@@ -44,8 +47,8 @@ not traced further (review rows R44 and R56). Releases up to 1.4 reset P
 about once a minute at m = 10 with a word above 11,585 (integration
 notes, section Start-up).
 
-Register clock skew
-~~~~~~~~~~~~~~~~~~~
+Clock skew
+~~~~~~~~~~
 
 The register clock skew is 0.275 ns at the slow corner, under release
 1.6's 0.287 ns but over release 1.4's 0.248 ns, the target that release
@@ -81,8 +84,8 @@ fault-check-idle-pins`` shows the check failing on a mutant that raises
 an unread write-mask bit of DL0. It runs in CI and in ``make signoff``.
 It covers those cases only, not every input, and the RTL only.
 
-Density and TopMetal2
-~~~~~~~~~~~~~~~~~~~~~
+Density
+~~~~~~~
 
 The block is filled. Its own sign-off, the block variant, leaves the
 kit's density rules out because they are written for a whole die, so its
@@ -98,7 +101,8 @@ holds the GDS to that. The chip's own TopMetal2 fill must meet the rule,
 and the chip must run the density rules on the die with the block in it
 (integration notes, section Metal fill and antennas).
 
-No failure of a density rule other than TM2.c was planted. That such a
+The chip's density windows that straddle the block's edge were not
+checked. No failure of a density rule other than TM2.c was planted. That such a
 failure fails the density run is read from the sign-off's rules for
 pending rows, not seen. The density variant runs the kit's main rules
 again beside the density rules, so ``make signoff`` spends about 15
@@ -153,15 +157,17 @@ Layout
   a change's new wires are filled around with the clock wires' clearance
   and taken at 1.10 times the kit's capacitance, so a fix at 200 um costs
   about 1.1 ns at the slow corner and at release 1.7's worst path
-  (+1.629 ns) leaves about 0.53 ns, over the plan's 0.5 ns for the
-  change's own routing (``make spare-reach``: 205 um). The 448 logic cells
-  by the narrow macro channels lie up to 330 um from a group (review rows
-  R35 and R36).
+  (+1.629 ns) leaves about 0.53 ns, over the 0.5 ns that the
+  specification keeps for the change's own routing (section Spare cells,
+  ``make spare-reach``: 205 um). ``make check-floorplan`` on the placed
+  layout of a fresh clone of 9e9f8ec read 57 spare groups, with the
+  farthest logic cell outside the macro channels 191.9 um from a group,
+  and 448 logic cells in the narrow macro channels, the farthest 330.0 um
+  from a group (review rows R35 and R36).
 - The round that takes the fill out and fills again ran on a trial edit
   (``make fill-round``), whose box around the input port ``fe_bits[8]``
   takes the port and 10 um beyond the die edge, not on a signed-off
-  change. The chip's density windows that straddle the block's edge were
-  not checked.
+  change.
 - The global route uses release 1.4's reserves again with no edge over
   capacity, but small changes of placement or of the clock tree moved
   single edges one track over in the trials (the canceller's centre, the
@@ -172,8 +178,8 @@ Layout
   engine's fit was measured on the layouts of releases 1.5 to 1.7 only,
   and the scale on release 1.7's.
 
-Sign-off coverage
------------------
+Sign-off
+--------
 
 - The extraction takes the floating fill as grounded, which overstates
   its capacitance (specification, section Fill).

@@ -119,8 +119,8 @@ states, every one equal to release 1.7's record. The release run gives
 32,394 cells in synthesis and 43,489 placed, release 1.6's cells. To
 build the release, check out 4834983 and run ``make signoff THREADS=8``.
 
-The full table of targets of release 1.8, as the README gave it at
-5364135. The figures come from the runs above, but for the correlated-EOG
+The table below is release 1.8's full table of targets, as the README
+gave it at 5364135. The figures come from the runs above, but for the correlated-EOG
 figures (runs/p_update_study.rst, on the same RTL), the spare cells
 (``make check-floorplan`` and the specification, section Spare cells) and
 the kit's extra DRC rules (runs/drc_extra_rules.rst, on release 1.7's
