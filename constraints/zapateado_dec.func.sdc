@@ -72,11 +72,11 @@ set first_stages [get_pins {u_apb.u_sync_*.stage1_q*/D}]
 # The APB request, its acknowledge and the ready flag cross in two-flop synchronizers, so only the skew between the launching flop and the first stage matters.
 set_max_delay 9.765625 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
-# The held address, direction and write data stay still from the request until the acknowledge has crossed back, so they need only arrive within one clk period.
+# The held address, direction and write data load only at a launch and stay still until the acknowledge has crossed back, and no reset changes them, so they need only arrive within one clk period.
 set held_request [get_cells {u_apb.hold_addr* u_apb.hold_wdata* u_apb.hold_write*}]
 set_max_delay 9.765625 -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
-# The held read data and the drop flag stay still from the acknowledge until the next request.
+# The held read data and the drop flag change only where ack rises, never by a reset, and the pclk side reads them only while the synchronized ack is high.
 set held_read [get_cells {u_apb.read_data* u_apb.drop*}]
 set_max_delay 9.765625 -ignore_clock_latency -from $held_read -to [get_clocks pclk]
 set_false_path -hold -from $held_read -to [get_clocks pclk]

@@ -78,41 +78,59 @@ module apb_bridge (
 
     // Judge the transfer. A mapped transfer waits while the acknowledge
     // of the previous one is still high.
-    logic pending;
-    logic mapped;
-    logic reject;
-    logic launch;
-    logic complete;
-    logic withdraw;
+    //
+    // A request is withdrawn only on a ready flag sampled at or after its
+    // launch edge, because a flag sampled earlier can be stale by a whole
+    // rst_n pulse when pclk was stopped. After a withdraw the next launch
+    // waits three cycles, so that an acknowledge the clk side raised for the
+    // withdrawn request has fallen before ack is sampled for the next one.
+    logic       pending;
+    logic       mapped;
+    logic       reject;
+    logic       launch;
+    logic       complete;
+    logic       withdraw;
+    logic       launched;
+    logic [1:0] cooldown;
 
     assign pending  = psel & ~pready & ~req & settled;
     assign mapped   = (paddr[11:2] <= LAST_MAPPED);
     assign reject   = pending & (~mapped | ~ready_seen);
-    assign launch   = pending & mapped & ready_seen & ~ack_seen;
+    assign launch   = pending & mapped & ready_seen & ~ack_seen & (cooldown == 2'd0);
     assign complete = req & ack_seen;
-    assign withdraw = req & ~ack_seen & ~ready_seen;
+    assign withdraw = req & ~launched & ~ack_seen & ~ready_seen;
 
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
-            req     <= 1'b0;
-            pready  <= 1'b0;
-            pslverr <= 1'b0;
+            req      <= 1'b0;
+            launched <= 1'b0;
+            cooldown <= '0;
+            pready   <= 1'b0;
+            pslverr  <= 1'b0;
         end else begin
             if (launch) begin
                 req <= 1'b1;
             end else if (complete | withdraw) begin
                 req <= 1'b0;
             end
+            launched <= launch;
+            if (withdraw) begin
+                cooldown <= 2'd3;
+            end else if (cooldown != 2'd0) begin
+                cooldown <= cooldown - 2'd1;
+            end
             pready  <= reject | complete | withdraw;
             pslverr <= reject | withdraw | (complete & drop);
         end
     end
 
-    // Load the holding registers. They take no reset and change only while
-    // req and ack are both low, to avoid a mixed write after presetn.
+    // Load the holding registers. They take no reset and load only at a
+    // launch, while req and ack are both low, so a presetn never mixes a write.
     logic gclk_hold;
 
-    clock_gate u_cg_hold (
+    clock_gate #(
+        .OPEN_IN_RESET (1'b0)
+    ) u_cg_hold (
         .clk     (pclk),
         .rst_n   (prst_n),
         .enable  (launch),
@@ -149,27 +167,33 @@ module apb_bridge (
         end
     end
 
-    // Act on a rising request only once req has been seen low since reset.
-    // A request that arrives while the clk side is not ready is dropped.
-    // One still up once the clk side is ready (pclk was stopped across an
-    // rst_n pulse, so the pclk side never saw the ready flag fall) is
-    // acknowledged with drop set, and the pclk side ends it with PSLVERR.
-    logic armed;
-    logic strobe;
-    logic stale;
+    // Act on a request only once the clk side has been ready for eight
+    // cycles and has seen req low since then. A request launched on a stale
+    // ready flag rises too early to be armed for, so it is never carried out
+    // while the pclk side withdraws it. A request that is up and not armed
+    // for is acknowledged with drop set and carried out nowhere.
+    logic [2:0] ready_count;
+    logic       ready_long;
+    logic       armed;
+    logic       strobe;
+    logic       stale;
 
-    assign strobe = armed & req_seen & clk_ready;
-    assign stale  = ~armed & req_seen & clk_ready & ~ack;
+    assign ready_long = (ready_count == 3'd7);
+    assign strobe     = armed & req_seen;
+    assign stale      = ~armed & req_seen & clk_ready & ~ack;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            armed <= 1'b0;
-            ack   <= 1'b0;
-            drop  <= 1'b0;
+            ready_count <= '0;
+            armed       <= 1'b0;
+            ack         <= 1'b0;
         end else begin
-            if (!req_seen) begin
+            if (clk_ready && !ready_long) begin
+                ready_count <= ready_count + 3'd1;
+            end
+            if (!req_seen && ready_long) begin
                 armed <= 1'b1;
-            end else if (strobe | ~clk_ready) begin
+            end else if (strobe) begin
                 armed <= 1'b0;
             end
             if (strobe | stale) begin
@@ -177,9 +201,14 @@ module apb_bridge (
             end else if (!req_seen) begin
                 ack <= 1'b0;
             end
-            if (strobe | stale) begin
-                drop <= stale;
-            end
+        end
+    end
+
+    // Set drop where ack rises. It takes no reset, because the pclk side may
+    // still read it while rst_n falls.
+    always_ff @(posedge clk) begin
+        if (strobe | stale) begin
+            drop <= stale;
         end
     end
 
@@ -192,9 +221,12 @@ module apb_bridge (
     //
     // Above bit 22 the register map has only the ID's bits 30, 28, 27 and 25,
     // which are equal, so bit 23 holds one copy of them.
+    // The gate stays shut during rst_n, so the word changes only at a strobe.
     logic gclk_read;
 
-    clock_gate u_cg_read (
+    clock_gate #(
+        .OPEN_IN_RESET (1'b0)
+    ) u_cg_read (
         .clk     (clk),
         .rst_n   (rst_n),
         .enable  (reg_read),

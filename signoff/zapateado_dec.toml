@@ -76,7 +76,7 @@ reason = "four-phase request and acknowledge of the APB handshake, and the ready
 scheme = "qualified"
 from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write", "u_apb.read_data", "u_apb.drop"]
 modes = ["func"]
-reason = "held address, direction, write data, read data and the drop flag, stable from the request (drop: from the acknowledge) until the acknowledge has crossed back"
+reason = "held address, direction and write data load only at a launch and stay still until the acknowledge has crossed back; the read data and the drop flag change only where ack rises and are read only while the synchronized ack is high; no reset changes any of them"
 
 [[allow]]
 what = "latch"
