@@ -154,23 +154,29 @@ Output queue full                                 The newest sample is dropped a
                                                   ready flag fall, withdraws an open request and
                                                   ends accesses with PSLVERR until
                                                   initialization has ended and the flag has
-                                                  crossed.
+                                                  crossed. A read that the clk side answered
+                                                  before ``rst_n`` fell ends with the value read
+                                                  or with PSLVERR.
 ``presetn`` alone in mid-traffic                  The pclk side returns to idle with ``pready``
                                                   and ``pslverr`` low. A write whose request the
                                                   clk side has seen completes in full with the
                                                   held values; otherwise it is left out. Never a
                                                   partial or mixed write. The clk domain runs
                                                   on unaffected.
-pclk stopped across an ``rst_n`` pulse with a     When pclk runs again after initialization has
-transfer open (the pclk side never sees the       ended, the transfer ends with PSLVERR and no
-ready flag fall)                                  effect; ``pready`` is 1 by the fourth pclk
-                                                  rising edge after pclk restarts. A write that
-                                                  the clk side carried out before the pulse is
-                                                  lost with the reset. If pclk restarts before
-                                                  initialization has ended, the ready flag's
-                                                  fall ends the transfer with PSLVERR, as fast.
+pclk stopped across an ``rst_n`` pulse with a     When pclk runs again, the transfer ends with
+transfer open (the pclk side never sees the       PSLVERR and no effect. The master samples
+ready flag fall)                                  ``pready`` = 1 at the fourth pclk rising edge
+                                                  after the restart, or at the fifth if pclk
+                                                  restarts within one clk cycle after edge
+                                                  T_INIT. A write that the clk side carried out
+                                                  before the pulse is lost with the reset.
 APB access in the first pclk cycle after pclk     Judged as any other: completes normally once
-restarts, no transfer open                        the clk domain is ready, else PSLVERR.
+restarts, no transfer open                        the clk domain is ready, else PSLVERR and no
+                                                  effect. After an ``rst_n`` pulse that pclk
+                                                  missed, the ready flag seen in the first two
+                                                  pclk cycles can be stale, so an access near
+                                                  edge T_INIT ends either normally or with
+                                                  PSLVERR and no effect.
 APB access in the first pclk cycle after          Waits three pclk cycles for the synchronizers,
 ``presetn`` ends                                  then completes normally.
 APB access in the first pclk cycle after          Ends with PSLVERR, no effect (clk domain still

@@ -842,23 +842,39 @@ reset or initializing, ``fe_imp_ready`` and ``m_axis_tvalid`` are low and
 beats are ignored.
 
 A ready flag, cleared by ``rst_n`` and set when initialization ends,
-crosses to pclk through a ``sync_2ff``. While it is low, ``u_apb``
-withdraws any open request and ends every access with PSLVERR, without
-effect. The APB handshake to clk is four-phase on a level request
-(``req`` from pclk, ``ack`` from clk, each through a ``sync_2ff``). The
-holding registers for address, write data and direction take no reset and
-change only while both ``req`` and ``ack`` are low, so a ``presetn`` in
-mid-handshake either completes the write in full with the held values or
-leaves it out. The clk side acts on a rising ``req`` only after it has
-seen ``req`` low since its own reset ended, so a request that was open
-when ``rst_n`` fell is never carried out late. If such a request is still
-up once initialization has ended (pclk stopped across the ``rst_n`` pulse,
-so the pclk side never saw the ready flag fall), the clk side raises
-``ack`` with a ``drop`` flag set and carries nothing out. ``drop`` changes
-only where ``ack`` rises and is read on the pclk side only while the
-synchronized ``ack`` is high; the pclk side then ends the transfer with
-PSLVERR and leaves ``prdata`` unchanged. Without this the transfer would
-never end (review row R15).
+crosses to pclk through a ``sync_2ff``. While it is low, ``u_apb`` ends
+every new access with PSLVERR, without effect. The APB handshake to clk is
+four-phase on a level request (``req`` from pclk, ``ack`` from clk, each
+through a ``sync_2ff``), and only one side decides what becomes of a
+request.
+
+The clk side carries out a request only if it has seen ``req`` low after
+being ready for 8 cycles, so from edge T_INIT + 8 on. A request that is up
+and was not seen low in that time is acknowledged with a ``drop`` flag set
+and carried out nowhere. This ends a request that was open when ``rst_n``
+fell while pclk was stopped, so that the pclk side never saw the ready flag
+fall (review row R15).
+
+The pclk side withdraws an open request and ends the access with PSLVERR
+when the ready flag is low, but only on a flag sampled at or after the
+request's launch edge. A flag sampled earlier may be stale by a whole
+``rst_n`` pulse if pclk was stopped. A low flag sampled after the launch
+means that the clk side became ready after the request rose, so it never
+carries out the request (review row R98). After a withdraw the pclk side
+waits three pclk cycles before the next launch, so that an ``ack`` that
+the clk side raised for the withdrawn request has fallen before ``ack`` is
+sampled for the next one. This needs two pclk periods to exceed five clk
+periods, which holds at 40 ns.
+
+The holding registers for address, write data and direction take no reset
+and load only at a launch, while ``req`` and ``ack`` are both low, so a
+``presetn`` in mid-handshake either completes the write in full with the
+held values or leaves it out. The read data and ``drop`` take no reset and
+change only where ``ack`` rises, and the pclk side reads them only while
+the synchronized ``ack`` is high. A read answered before ``rst_n`` falls
+therefore ends with the value read, or with PSLVERR (review row R99). A
+transfer acknowledged with ``drop`` ends with PSLVERR and leaves ``prdata``
+unchanged.
 
 Modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en``
 are 1 and both clock ports run at 20 MHz (50 ns). ``test_mode`` bypasses
@@ -867,7 +883,9 @@ scan has 8 chains, balanced within one flip-flop and stitched by placement;
 the pclk flip-flops form one segment behind a lockup latch
 (sg13g2_dllrq_1). Clock gates (``clock_gate``, a wrapper of
 sg13g2_slgcp_1) are instantiated for every register group with an enable,
-with ``scan_en`` on their test input.
+with ``scan_en`` on their test input. Each gate opens while its domain's
+reset is asserted, except those of the APB bridge's holding registers and
+read data, which another domain reads and which must not change then.
 
 Floorplan
 ---------
