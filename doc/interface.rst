@@ -89,8 +89,9 @@ Offset    Name           Type  Fields (reset value)
 ========  =============  ====  =======================================================
 0x000     ID             RO    31:0 0x5A7D_0001
 0x004     CTRL           RW    0 ENABLE (0); 1 RESTART, write 1 to request, reads 1
-                               until applied (0); 2 CHIP_ID (0); 3 DIFF, regress half
-                               the difference of the SEL1 and SEL0 channels (0)
+                               until applied, not cleared by a write of 0 (0);
+                               2 CHIP_ID (0); 3 DIFF, regress half the difference
+                               of the SEL1 and SEL0 channels (0)
 0x008     EOG_SEL        RW    6:0 SEL0 (0); 14:8 SEL1 (1); 22:16 SEL2 (2)
 0x00C     LAMBDA_M       RW    3:0 M, legal 6..15 (10)
 0x010     STATUS         W1C   0 BEAT_ERR; 1 EARLY_VEC; 2 VEC_DROP; 3 SAMPLE_DROP;
@@ -105,6 +106,13 @@ Offset    Name           Type  Fields (reset value)
 RW registers read back the staged value, not the frame setting in force.
 RC counters are cleared by any write. SEL_PENDING is 1 while the staged,
 following and active EOG selections are not all equal.
+
+An APB access reads or writes at one clk edge inside its transfer, and a
+write sets CFG_ERR or SEL_DUP at that edge. BEAT_ERR, EARLY_VEC, VEC_DROP
+and BEAT_ERRORS change at edge E + 2 for the beat sampled at edge E,
+SAMPLE_DROP and SAMPLE_DROPS at S + 132 and SAMPLE_HELD at S + 133 of the
+sample's pass, and P_RESET and P_RESETS at S + 318, the start of slot cycle
+190 of the channel's slot.
 
 Where requests meet
 -------------------

@@ -57,7 +57,8 @@ initialization has ended. The block expects beat 0, 1, 2 and 3 in order.
 An expected beat is stored in the assembly buffer. An unexpected beat is a
 *beat error*: STATUS.BEAT_ERR is set, BEAT_ERRORS counts it and the partial
 vector is discarded. If the unexpected beat has index 0 it starts a new
-vector, otherwise the block waits for the next beat 0.
+vector, otherwise the block waits for the next beat 0. Beats 1 to 3 sampled
+while it waits are beat errors too.
 
 Pass start
 ~~~~~~~~~~
@@ -66,9 +67,11 @@ Let beat 3 of a vector be sampled at edge ``E`` and let the previous pass
 have started at edge ``S_prev``. The new pass starts at edge
 ``S = max(E + 1, S_prev + 200)``. A vector that has to wait
 (``E + 1 < S_prev + 200``) is *early*: it sets STATUS.EARLY_VEC and waits in
-the vector buffer. A vector completed while another one waits is dropped
-and sets STATUS.VEC_DROP. The first pass after initialization starts at
-``E + 1``.
+the vector buffer until the edge ``S`` at which its pass starts. A vector
+completed while another one waits is dropped and sets only STATUS.VEC_DROP.
+A vector completed at the edge at which the waiting one's pass starts is
+therefore early, and one completed at the edge before is dropped. The first
+pass after initialization starts at ``E + 1``.
 
 Pass cycle ``t`` of a pass is cycle ``S + t``, t = 0 to 199. A pass that
 finds no new vector at t = 199 leaves the block idle until the next one.
@@ -231,8 +234,8 @@ HB2, 15 taps, at 16 kS/s::
          19988, 0, -4674, 0, 1292, 0, -222]
    y2 = sat21( rnd( sum_{k=0..14} h2[k] * y1[n-k], 16 ) )
 
-FIR, 28 taps, at 8 kS/s in, 4 kS/s out, correcting the CIC droop to within
-0.1 dB up to 1 kHz::
+FIR, 28 taps, at 8 kS/s in, 4 kS/s out, correcting the CIC droop so that
+the whole chain stays within 0.12 dB of its DC gain up to 1 kHz::
 
    h3 = [172, 542, 578, -369, -1674, -1255, 1739, 4164, 1257, -6242,
          -9039, 2684, 26659, 46684, 46684, 26659, 2684, -9039, -6242,
@@ -792,7 +795,9 @@ Impedance words
 ``fe_imp_ready`` are 1, into a 4-entry FIFO. In every cycle in which the
 FIFO is not empty and the canceller does not hold the WZ port (slot cycles
 2 to 5, 7 and 190 to 192), the oldest word is written into its channel's
-``newest`` field at the end of that cycle.
+``newest`` field at the end of that cycle. The canceller holds the port in
+those cycles in every slot, whether the channel is updated, bypassed or has
+its P reset.
 
 ``fe_imp_ready`` is a register. It is 1 in a cycle when initialization has
 ended, the cycle is not in pass cycles 120 to 133, and at most 2 FIFO
