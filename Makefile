@@ -337,6 +337,7 @@ signoff: synth gds views $(BASE_FLOW)/final.gds
 	$(MAKE) --no-print-directory own-checks BENCH_DIR=build/signoff/full/bench || status=1; \
 	$(MAKE) --no-print-directory bench-halfscale-gates || status=1; \
 	$(MAKE) --no-print-directory bench-steps-lanes2-gates || status=1; \
+	$(MAKE) --no-print-directory bench-apbresets-gates || status=1; \
 	$(MAKE) --no-print-directory check-idle-pins || status=1; \
 	$(MAKE) --no-print-directory fill-round || status=1; \
 	$(MAKE) --no-print-directory fault-fill-round-check || status=1; \
@@ -387,7 +388,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := check-doc-refs model-checks proof-cic-block macro-energy signoff-design check-idle-pins unit-rls probe-events bench-halfscale bench-steps-lanes2 flow route bench-halfscale-gates equiv early check-floorplan own-checks check-faults
+CI_STEPS := check-doc-refs model-checks proof-cic-block macro-energy signoff-design check-idle-pins unit-rls probe-events bench-halfscale bench-steps-lanes2 bench-apbresets flow route bench-halfscale-gates bench-apbresets-gates equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

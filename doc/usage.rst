@@ -51,9 +51,10 @@ Command                             What it does
                                     proof, the memory accesses, testbench, coverage
                                     and mutants, the canceller's unit
                                     testbench, the probes of internal events, the
-                                    halfscale and steps_lanes2 bench runs, layout
-                                    through routing,
-                                    the halfscale run on the routed netlist,
+                                    halfscale, steps_lanes2 and apbresets bench
+                                    runs, layout through routing,
+                                    the halfscale and apbresets runs on the routed
+                                    netlist,
                                     equivalence, early sign-off, floorplan check,
                                     the idle-pin check, the own checks and their
                                     bad inputs, and the check of the documents'
@@ -72,8 +73,9 @@ Command                             What it does
                                     density variant's DRC beside it, the check of
                                     the rebuilt release 1.6, the project's own
                                     checks, the
-                                    halfscale and steps_lanes2 runs on the routed
-                                    netlist, the idle-pin check, the fill round,
+                                    halfscale, steps_lanes2 and apbresets runs on
+                                    the routed netlist, the idle-pin check, the
+                                    fill round,
                                     the stage comparison with the sign-off, the clock
                                     figures, the power breakdown and the power with
                                     the memories at their joint states, and the
@@ -132,6 +134,9 @@ Command                             What it does
                                     of the two-lane canceller
 ``make bench-steps-lanes2-gates``
                                     the same run on the routed netlist
+``make bench-apbresets``            the bench run of APB transfers that meet an
+                                    rst_n pulse, outside the sign-off's twelve runs
+``make bench-apbresets-gates``      the same run on the routed netlist
 ``make equiv``                      equivalence of the placed netlist with the RTL
 ``make early``                      the sign-off's early check of the constraints
                                     and taps on the placed layout

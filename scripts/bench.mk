@@ -24,7 +24,7 @@ BENCH_FILES   := $(BENCH_MODELS) $(BENCH_RTL) tb/zapateado_tb.sv
 BENCH_BUILD   := $(BENCH_RUN_DIR)/two_state
 BENCH_PROGRAM := $(call verilated,$(BENCH_BUILD),zapateado_tb)
 
-.PHONY: bench-halfscale bench-steps-lanes2 bench-halfscale-gates bench-steps-lanes2-gates fault-bench-halfscale fault-bench-pmax
+.PHONY: bench-halfscale bench-steps-lanes2 bench-apbresets bench-halfscale-gates bench-steps-lanes2-gates bench-apbresets-gates fault-bench-halfscale fault-bench-pmax
 
 # Build the bench once for every long run
 $(BENCH_PROGRAM): $(BENCH_FILES)
@@ -61,6 +61,10 @@ bench-halfscale: $(BENCH_PROGRAM)
 bench-steps-lanes2: $(BENCH_PROGRAM)
 	$(call bench_run,steps_lanes2)
 
+# APB writes as pclk restarts before initialization ends and reads cut by rst_n, about 52,000 cycles
+bench-apbresets: $(BENCH_PROGRAM)
+	$(call bench_run,apbresets)
+
 # Runs on the routed netlist, in four states with the kit's cell and memory models
 BENCH_NETLIST  ?= $(LAYOUT_DIR)/final.v
 BENCH_GATE_DIR ?= $(BENCH_RUN_DIR)/gates
@@ -92,6 +96,10 @@ bench-halfscale-gates:
 # The two-lane steps run, whose rst_n pulse on entry 14 only the routed netlist's reset tree carries
 bench-steps-lanes2-gates:
 	$(call bench_gates,steps_lanes2)
+
+# The APB transfers across rst_n, where the bridge's registers without a reset start unknown
+bench-apbresets-gates:
+	$(call bench_gates,apbresets)
 
 # bench_expect_failure SETTINGS,PATTERN: the halfscale run fails with these settings, and its output holds the pattern
 define bench_expect_failure
