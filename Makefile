@@ -388,7 +388,7 @@ trials:
 	for lanes in 1 2 3; do echo "lanes $$lanes"; cat build/flow/lanes$$lanes/synth/counts.txt; done
 
 # Every CI step runs, and the last line counts them
-CI_STEPS := check-doc-refs model-checks proof-cic-block macro-energy signoff-design check-idle-pins unit-rls probe-events bench-halfscale bench-steps-lanes2 bench-apbresets flow route bench-halfscale-gates bench-apbresets-gates equiv early check-floorplan own-checks check-faults
+CI_STEPS := check-doc-refs model-checks proof-cic-block macro-energy signoff-design check-idle-pins unit-rls unit-apb probe-events bench-halfscale bench-steps-lanes2 bench-apbresets flow route bench-halfscale-gates bench-apbresets-gates equiv early check-floorplan own-checks check-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

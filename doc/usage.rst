@@ -49,13 +49,12 @@ Command                             What it does
 ==================================  ===================================================
 ``make ci``                         the CI steps: model self-tests, the CIC block
                                     proof, the memory accesses, testbench, coverage
-                                    and mutants, the canceller's unit
-                                    testbench, the probes of internal events, the
-                                    halfscale, steps_lanes2 and apbresets bench
-                                    runs, layout through routing,
-                                    the halfscale and apbresets runs on the routed
-                                    netlist,
-                                    equivalence, early sign-off, floorplan check,
+                                    and mutants, the canceller's and the APB
+                                    bridge's unit testbenches, the probes of
+                                    internal events, the halfscale, steps_lanes2
+                                    and apbresets bench runs, layout through
+                                    routing, the halfscale and apbresets runs on
+                                    the routed netlist, equivalence, early sign-off, floorplan check,
                                     the idle-pin check, the own checks and their
                                     bad inputs, and the check of the documents'
                                     file names and targets
@@ -134,6 +133,11 @@ Command                             What it does
                                     of the two-lane canceller
 ``make bench-steps-lanes2-gates``
                                     the same run on the routed netlist
+``make unit-apb``                   the APB bridge's unit testbench: random
+                                    transfers, resets and pclk stops in both
+                                    simulators; ``make fault-unit-apb`` shows it
+                                    failing on the bridge of release 1.8 and on
+                                    a patched one
 ``make bench-apbresets``            the bench run of APB transfers that meet an
                                     rst_n pulse, outside the sign-off's twelve runs
 ``make bench-apbresets-gates``      the same run on the routed netlist

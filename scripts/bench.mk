@@ -24,7 +24,7 @@ BENCH_FILES   := $(BENCH_MODELS) $(BENCH_RTL) tb/zapateado_tb.sv
 BENCH_BUILD   := $(BENCH_RUN_DIR)/two_state
 BENCH_PROGRAM := $(call verilated,$(BENCH_BUILD),zapateado_tb)
 
-.PHONY: bench-halfscale bench-steps-lanes2 bench-apbresets bench-halfscale-gates bench-steps-lanes2-gates bench-apbresets-gates fault-bench-halfscale fault-bench-pmax
+.PHONY: bench-halfscale bench-steps-lanes2 bench-apbresets bench-halfscale-gates bench-steps-lanes2-gates bench-apbresets-gates fault-bench-halfscale fault-bench-pmax fault-bench-apbresets
 
 # Build the bench once for every long run
 $(BENCH_PROGRAM): $(BENCH_FILES)
@@ -125,6 +125,22 @@ fault-bench-pmax:
 	@mkdir -p $(BENCH_PMAX_DIR)/rtl
 	python3 scripts/apply_fault.py tests/faults/unit_pmax_ignored.fault rtl/rls_canceller.sv $(BENCH_PMAX_DIR)/rtl/rls_canceller.sv
 	$(call bench_expect_failure,BENCH_CASES=$(BENCH_CASES) BENCH_RUN_DIR=$(BENCH_PMAX_DIR) BENCH_RTL="$(patsubst rtl/rls_canceller.sv,$(BENCH_PMAX_DIR)/rtl/rls_canceller.sv,$(BENCH_RTL))",BENCH FAIL cycle [0-9]+ m_axis_tdata expected)
+
+# The apbresets run on the bridge of release 1.8, which must fail at the first read-back
+BENCH_APB_DIR := $(BENCH_FAULT_DIR)/apb_release
+
+fault-bench-apbresets:
+	@rm -rf $(BENCH_APB_DIR) && mkdir -p $(BENCH_APB_DIR)/rtl
+	cp rtl/apb_bridge.sv rtl/clock_gate.sv $(BENCH_APB_DIR)/rtl/
+	cd $(BENCH_APB_DIR) && git apply $(abspath tests/faults/apb_release_1_8_bridge.patch)
+	@log=$(BENCH_APB_DIR)/run.log; \
+	if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bench-apbresets BENCH_RUN_DIR=$(BENCH_APB_DIR) \
+	    BENCH_RTL="$(patsubst rtl/%,$(BENCH_APB_DIR)/rtl/%,$(filter rtl/apb_bridge.sv rtl/clock_gate.sv,$(BENCH_RTL))) $(filter-out rtl/apb_bridge.sv rtl/clock_gate.sv,$(BENCH_RTL))" > $$log 2>&1; then \
+	    cat $$log; echo "$@: FAIL the check passed a bad input"; exit 1; \
+	fi; \
+	cat $$log; \
+	grep -q -E "BENCH FAIL .*read 0x00c. prdata expected 0x0000000a actual 0x00000008" $$log || { echo "$@: FAIL the check failed for another reason"; exit 1; }; \
+	echo "$@: the check failed as it must"
 
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(bench_previous_goal)

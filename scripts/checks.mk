@@ -140,7 +140,7 @@ spare-list:
 
 # Each check on its bad input from tests/faults, where it must fail
 check-faults:
-	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-probe-events fault-bench-halfscale fault-bench-pmax fault-proof-cic-block fault-macro-energy fault-macro-access fault-check-idle-pins fault-check-doc-refs)
+	$(call run_steps,check-faults,fault-scan-sim fault-scan-chains-spare fault-xcheck fault-outline fault-check-floorplan fault-spare-list fault-latency fault-stage-table fault-unit-rls mutant-unit-rls fault-unit-pmax fault-unit-apb fault-probe-events fault-bench-halfscale fault-bench-pmax fault-bench-apbresets fault-proof-cic-block fault-macro-energy fault-macro-access fault-check-idle-pins fault-check-doc-refs)
 
 # File names, make targets and rows that the README and its documents name
 DOC_REFS ?= README.rst doc/usage.rst doc/releases.rst doc/open_items.rst

@@ -97,5 +97,73 @@ fault-unit-pmax:
 	python3 scripts/apply_fault.py tests/faults/unit_pmax_ignored.fault rtl/rls_canceller.sv $(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv
 	$(call unit_expect_failure,unit-rls RLS_CASES="pmax_m6 pmax_m10" RLS_STATES=four RLS_FILES="$(patsubst rtl/rls_canceller.sv,$(UNIT_FAULT_DIR)/pmax_ignored/rls_canceller.sv,$(RLS_FILES))" UNIT_DIR=$(UNIT_FAULT_DIR)/pmax_ignored,slot 53 channel 9 cycle [0-9]+: P11 moved from 0c0c49d4 to [0-9a-f]+ after reaching P_MAX,slot 1 channel 9 cycle [0-9]+: P11 moved from 3e8f1222 to [0-9a-f]+ in its first write)
 
+# Inputs of the APB bridge's bench, each of which can be given on the command line
+APB_FILES     ?= rtl/sync_2ff.sv rtl/clock_gate.sv rtl/apb_bridge.sv
+APB_SEED      ?= 1
+APB_TRANSFERS ?= 50000
+APB_STATES    ?= two four
+
+APB_SOURCES := $(abspath $(UNIT_CELLS) $(APB_FILES) tests/unit/apb_bridge_tb.sv)
+APB_RUN_DIR  = $(UNIT_DIR)/apb
+APB_OPTIONS  = +seed=$(APB_SEED) +transfers=$(APB_TRANSFERS)
+
+.PHONY: unit-apb fault-unit-apb fault-unit-apb-release fault-unit-apb-patch
+
+# Random transfers, resets and pclk stops against the bridge alone
+unit-apb:
+	@mkdir -p $(APB_RUN_DIR)
+ifneq ($(filter two,$(APB_STATES)),)
+	@echo "unit-apb: building the two-state bench"
+	@cd $(APB_RUN_DIR) && \
+	$(UNIT_TIMEOUT) $(call verilate,apb_bridge_tb,$(APB_SOURCES)) > build.log 2>&1 || \
+	{ tail -20 build.log; echo "unit-apb: FAIL two-state build (log $(APB_RUN_DIR)/build.log)"; exit 1; }
+endif
+	@failed=0; \
+	for states in $(APB_STATES); do \
+	    log=$(APB_RUN_DIR)/$$states-state.log; \
+	    echo "unit-apb: $$states-state run of $(APB_TRANSFERS) transfers with seed $(APB_SEED)"; \
+	    if [ $$states = four ]; then \
+	        (cd $(APB_RUN_DIR) && \
+	         $(UNIT_TIMEOUT) $(call simulate,apb_bridge_tb,$(APB_SOURCES) $(APB_OPTIONS))) > $$log 2>&1; \
+	    else \
+	        (cd $(APB_RUN_DIR) && \
+	         $(UNIT_TIMEOUT) $(call verilated,$(abspath $(APB_RUN_DIR)),apb_bridge_tb) $(APB_OPTIONS)) > $$log 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    grep -E "^apb_unit:|ERROR|FATAL" $$log; \
+	    if [ $$status -ne 0 ] || grep -q FAIL $$log || ! grep -q "^apb_unit: PASS" $$log; then \
+	        echo "unit-apb: FAIL in $$states states (exit $$status, log $$log)"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "unit-apb: FAIL $$failed runs"; exit 1; fi
+	@echo "unit-apb: PASS"
+
+# Bad bridges, each of which the bench must fail at the committed seed
+APB_FAULT_SEED   ?= 1
+APB_RELEASE_PATCH := tests/faults/apb_release_1_8_bridge.patch
+APB_FAULT_PATCH  := tests/faults/apb_withdraw_after_launch.patch
+APB_RELEASE_DIR  := $(UNIT_FAULT_DIR)/apb_release
+APB_PATCH_DIR    := $(UNIT_FAULT_DIR)/apb_patch
+APB_WRITE_FAIL   := apb_unit: FAIL .* ended with PSLVERR at edge [0-9]+$(comma) but its write of [0-9a-f]+ was carried out
+APB_READ_FAIL    := apb_unit: FAIL .* returned [0-9a-f]+$(comma) but the register held [0-9a-f]+ at the strobe
+
+fault-unit-apb: fault-unit-apb-release fault-unit-apb-patch
+
+# The bridge of release 1.8: a write that ends with PSLVERR after a pclk
+# restart, and a read answered before rst_n that returns the reset value
+fault-unit-apb-release:
+	@rm -rf $(APB_RELEASE_DIR) && mkdir -p $(APB_RELEASE_DIR)/rtl
+	cp rtl/apb_bridge.sv rtl/clock_gate.sv $(APB_RELEASE_DIR)/rtl/
+	cd $(APB_RELEASE_DIR) && git apply $(abspath $(APB_RELEASE_PATCH))
+	$(call unit_expect_failure,unit-apb APB_STATES=two APB_SEED=$(APB_FAULT_SEED) UNIT_DIR=$(APB_RELEASE_DIR) APB_FILES="rtl/sync_2ff.sv $(APB_RELEASE_DIR)/rtl/clock_gate.sv $(APB_RELEASE_DIR)/rtl/apb_bridge.sv",$(APB_WRITE_FAIL),$(APB_READ_FAIL))
+
+# The present bridge with the withdraw allowed in the cycle after the launch
+fault-unit-apb-patch:
+	@rm -rf $(APB_PATCH_DIR) && mkdir -p $(APB_PATCH_DIR)/rtl
+	cp rtl/apb_bridge.sv $(APB_PATCH_DIR)/rtl/
+	cd $(APB_PATCH_DIR) && git apply $(abspath $(APB_FAULT_PATCH))
+	$(call unit_expect_failure,unit-apb APB_STATES=two APB_SEED=$(APB_FAULT_SEED) UNIT_DIR=$(APB_PATCH_DIR) APB_FILES="rtl/sync_2ff.sv rtl/clock_gate.sv $(APB_PATCH_DIR)/rtl/apb_bridge.sv",$(APB_WRITE_FAIL))
+
 # Leave the including makefile's default goal as it was.
 .DEFAULT_GOAL := $(unit_previous_goal)
