@@ -62,13 +62,14 @@ Configuration bus
 A transfer to a mapped register completes in 4 to 12 pclk cycles while the
 clk domain is ready, and ends at once with PSLVERR while it is not (reset
 or initialization). If pclk stops with a transfer open and ``rst_n`` pulses
-while it is stopped, the transfer ends with PSLVERR and no effect once pclk
-runs again. You sample ``pready`` = 1 at the fourth pclk rising edge after
-the restart, or at the fifth if pclk restarts within one clk cycle after
-the end of initialization (edge T_INIT). A write that
-the block carried out before the pulse is lost with the reset, so rewrite
-the settings after any ``rst_n`` pulse. The next access may start in the
-first pclk cycle after pclk restarts.
+while it is stopped, the transfer ends once pclk runs again, with PSLVERR
+and no effect, or normally if the block answered it before the pulse. You
+sample ``pready`` = 1 at the fourth pclk rising edge after the restart, or
+at the fifth if pclk restarts within one clk cycle after the end of
+initialization (edge T_INIT). A write that the block carried out before the
+pulse is lost with the reset, so rewrite the settings after any ``rst_n``
+pulse. The next access may start in the first pclk cycle after pclk
+restarts.
 
 Timing budgets
 --------------

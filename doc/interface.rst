@@ -171,13 +171,16 @@ Output queue full                                 The newest sample is dropped a
                                                   held values; otherwise it is left out. Never a
                                                   partial or mixed write. The clk domain runs
                                                   on unaffected.
-pclk stopped across an ``rst_n`` pulse with a     When pclk runs again, the transfer ends with
-transfer open (the pclk side never sees the       PSLVERR and no effect. The master samples
-ready flag fall)                                  ``pready`` = 1 at the fourth pclk rising edge
-                                                  after the restart, or at the fifth if pclk
-                                                  restarts within one clk cycle after edge
-                                                  T_INIT. A write that the clk side carried out
-                                                  before the pulse is lost with the reset.
+pclk stopped across an ``rst_n`` pulse with a     When pclk runs again, a transfer whose request
+transfer open (the pclk side never sees the       was up ends with PSLVERR and no effect, or
+ready flag fall)                                  normally if the clk side answered it before
+                                                  the pulse, and a write is then lost with the
+                                                  reset. The master samples ``pready`` = 1 at
+                                                  the fourth pclk rising edge after the restart,
+                                                  or at the fifth if pclk restarts within one
+                                                  clk cycle after edge T_INIT. A transfer whose
+                                                  request was not yet up is judged at the
+                                                  restart as a new one.
 APB access in the first pclk cycle after pclk     Judged as any other: completes normally once
 restarts, no transfer open                        the clk domain is ready, else PSLVERR and no
                                                   effect. After an ``rst_n`` pulse that pclk
