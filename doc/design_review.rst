@@ -553,3 +553,36 @@ R97           Style. The README and the open items did not     minor       Rewor
               fragment, tables were up to 122 characters                   README gave it, so that nothing that left the
               wide, and release 1.8's figures stand twice.                 README is lost.
 ============  ===============================================  ==========  ===================================================  ==========================
+
+Release 1.9 APB bridge
+----------------------
+
+Two faults of the APB bridge under resets of one domain alone were found
+after release 1.8 by reasoning from the interface's rules, and each was
+shown in simulation. R98 and R99 are the faults and R100 a third effect of
+R99's cause.
+
+============  ===============================================  ==========  ===================================================  ==========================
+ID            Failing case                                     Severity    Fix or reason for none                               Covered by
+============  ===============================================  ==========  ===================================================  ==========================
+R98           pclk stops with no transfer open, rst_n pulses,  serious     The pclk side withdraws only on a ready flag         bench ``apbresets``;
+              and pclk restarts 1 to 6 clk cycles before                   sampled at or after the launch edge, and the clk     ``make unit-apb``
+              edge T_INIT. A write in the first pclk cycle                 side arms only after 8 ready cycles with req seen
+              is launched on a ready flag that is stale by                 low since. After a withdraw the next launch waits
+              the whole pulse, withdrawn with PSLVERR when                 three pclk cycles (specification, Clocks, resets
+              the flag's fall crosses, and carried out by                  and modes).
+              the clk side all the same.
+R99           rst_n falls just after the clk side answered a   serious     The read data's clock gate stays shut during         bench ``apbresets``;
+              read. The gate of the read data opened in                    rst_n, and ``drop`` takes no reset, so both change   ``make unit-apb``
+              reset and reloaded the word from the register                only where ``ack`` rises.
+              file in reset under the pclk capture, whose
+              path has no hold check, and ``drop`` was
+              cleared while the pclk side read it. The read
+              ended with the reset value.
+R100          The holding registers reloaded from the bus at   minor       The holding registers' clock gate stays shut         ``make unit-apb``
+              every pclk edge while presetn was low, against               during presetn too.
+              the rule that they change only while req and
+              ack are low. At the rated clocks the clk side
+              had taken them first, so no wrong write
+              followed.
+============  ===============================================  ==========  ===================================================  ==========================
