@@ -100,23 +100,26 @@ register mean, which is also the reference of the port budgets above.
 ======  =====  ==================================  ==========================  ============
 Corner  Clock  Registers: min / max / mean (ns)    Memories: min / max (ns)    Port (fF)
 ======  =====  ==================================  ==========================  ============
-slow    clk    2.253 / 2.491 / 2.364               1.523 / 1.630               13.4
-slow    pclk   1.509 / 1.555 / 1.545               none                        20.4
-fast    clk    0.927 / 1.033 / 0.976               0.630 / 0.672               13.5
-fast    pclk   0.644 / 0.667 / 0.662               none                        19.0
+slow    clk    2.229 / 2.453 / 2.328               1.377 / 1.518               28.4
+slow    pclk   1.859 / 1.904 / 1.892               none                        27.9
+fast    clk    0.917 / 1.011 / 0.959               0.602 / 0.650               25.3
+fast    pclk   0.786 / 0.808 / 0.803               none                        24.8
 ======  =====  ==================================  ==========================  ============
 
 The port capacitance is the wire to the first buffer plus that buffer's
 input pin; it equals the pin capacitance in the Liberty models. The figures
 were measured by ``make clock-figures`` on the routed and filled block of
-the release 1.7 run (runs/release_1_7.rst), with the routed wires at the sign-off's
-scale of the capacitance for each corner. The trees of releases 1.2 and
-later are about 0.5 ns later at the slow corner than those of releases 1.0
-and 1.1, because they use smaller buffers and the CIC and the filter engine
-sit behind one more clock gate. From release 1.6 each tree is headed by
-sg13g2_buf_8, and the registers' arrivals spread over 0.238 ns at the slow
-corner. The fill added about 10 ps to the insertion delay, because it
-keeps 2 um from the clock wires on their layer and the layers next to it.
+the release 1.9 run (runs/release_1_9.rst), with the routed wires at the
+sign-off's scale of the capacitance for each corner. The trees of releases
+1.2 and later are about 0.5 ns later at the slow corner than those of
+releases 1.0 and 1.1, because they use smaller buffers and the CIC and the
+filter engine sit behind one more clock gate. From release 1.6 each tree is
+headed by sg13g2_buf_8. In release 1.9 the registers' arrivals spread over
+0.224 ns at the slow corner. Its port capacitance at the slow corner is
+28.4 fF on clk and 27.9 fF on pclk, of which 20.3 and 19.7 fF are the wire
+to the first buffer (13.4 and 20.4 fF in all in release 1.7). The fill adds
+about 10 ps to the insertion delay, because it keeps 2 um from the clock
+wires on their layer and the layers next to it.
 
 Power
 -----
@@ -124,20 +127,20 @@ Power
 The grid is fed on the TopMetal1 straps, which are the block's VDD and VSS
 pins. Connect each strap from TopMetal2 or at the strap ends. The
 specification allows 3% of static IR drop per rail. Inside the block the
-sign-off measured 0.063 % (0.75 mV) at 8.39 mW in release 1.7 with the
+sign-off measured 0.099 % (1.18 mV) at 8.61 mW in release 1.9 with the
 grid fed over all its TopMetal1 straps, so nearly the whole 3% is left to
 the chip's grid down to the straps.
 
-For the chip's power budget, take 13.99 mW for the block in the workload
-(typical corner, 1.20 V, 25 C), not the sign-off's 8.39 mW. The sign-off's
+For the chip's power budget, take 14.21 mW for the block in the workload
+(typical corner, 1.20 V, 25 C), not the sign-off's 8.61 mW. The sign-off's
 power engine prices each memory's enables as if they were independent,
 which undercounts the memories' accesses (review row R33); ``make
 macro-energy`` prices them from their joint enable states in the same run.
-At 13.99 mW the static drop inside the block scales to about 0.11 %
-(1.3 mV), an estimate from the sign-off's figure of 0.063 % at 8.39 mW,
-since the drop was not analysed at that power. Release 1.7 draws 0.15 mW
-more than release 1.6: the decap fillers' leakage and the fill's
-capacitance.
+At 14.21 mW the static drop inside the block scales to about 0.16 %
+(2.0 mV), an estimate from the sign-off's figure of 0.099 % at 8.61 mW,
+since the drop was not analysed at that power. Release 1.9 draws 0.22 mW
+more than release 1.8 in the sign-off's workload, from its new placement
+and clock trees.
 
 Test
 ----
@@ -294,4 +297,8 @@ with decap fillers and metal fill. Its LEF is release 1.6's, and its
 Liberty models and SPEF carry the fill, so time the chip again with its
 views and take the fill section above for the chip's own fill. Release
 1.8 is release 1.7's layout and views, bit for bit; only the block's
-sign-off changed, so nothing changes for the chip.
+sign-off changed, so nothing changes for the chip. Release 1.9 mends the
+APB bridge's behaviour when ``rst_n`` meets a transfer or a pclk stop
+(section Configuration bus) and is a new layout in the same outline and
+pins, so time the chip again with its views. Its register map and its
+outputs in normal operation are release 1.8's, so keep the software.

@@ -1,20 +1,19 @@
 zapateado_dec open items
 ========================
 
-zapateado_dec is a hard macro, and release 1.8 (4834983) is its current
-release. The sign-off command's block variant reads ``SIGNOFF PASS`` on
+zapateado_dec is a hard macro, and release 1.9 is its current release. The sign-off command's block variant reads ``SIGNOFF PASS`` on
 it, and the project's own checks pass in ``make signoff``. Beside that
 verdict, you will find here the rows that stay open in signoff/pending,
 the weaknesses that runs, probes and reviews found, and what went
 unchecked. Each item names its row in signoff/pending or in the review
 table of the design review, and the run record that holds the detail. The
-figures come from release 1.8's runs on a fresh clone of 9e9f8ec
-(runs/release_1_8.rst) unless an item names another run.
+figures come from release 1.9's runs on a fresh clone of a8a8e41
+(runs/release_1_9.rst) unless an item names another run.
 
 Pending rows
 ------------
 
-``signoff/pending`` holds four rows. A row whose key holds no colon is the
+``signoff/pending`` holds three rows. A row whose key holds no colon is the
 project's own and does not hold the sign-off's verdict, so only the TM2.c
 row does. The reason of the ``mutants`` row starts with 'tool:', because
 the sign-off's own analysis cannot finish on the design.
@@ -24,8 +23,6 @@ Row                                        Figure
 =========================================  ============================================
 ``correlated_eog``                         the specification's correlated-EOG figures,
                                            missed in 2 of 120 runs by 1.05 and 1.23 dB
-``clock_skew``                             register clock skew 0.275 ns against
-                                           release 1.4's 0.248 ns
 ``mutants``                                the sign-off's draw reads 29 of 30
                                            mutants caught, a fault of the tool
 ``zapateado_dec-density:drc:rule/TM2.c``   TopMetal2 global density 0 % against the
@@ -47,23 +44,6 @@ not traced further (review rows R44 and R56). Releases up to 1.4 reset P
 about once a minute at m = 10 with a word above 11,585 (integration
 notes, section Start-up).
 
-Clock skew
-~~~~~~~~~~
-
-The register clock skew is 0.275 ns at the slow corner, under release
-1.6's 0.287 ns but over release 1.4's 0.248 ns, the target that release
-1.6 set, and over the specification's 150 ps, which the tree builder
-holds for its own estimate (pending row ``clock_skew``,
-runs/release_1_6.rst). The lockup latch is the earliest sink and sets it.
-Without it the spread is 0.231 ns. Trees headed by sg13g2_buf_16 met
-0.248 ns in release 1.6 (0.230 ns) but drew 0.33 mW more. Tighter skew
-bounds for the tree builder (0.08 ns and 0), the router's tree repair and
-the lockup latch on its leading flop's leaf did not reach it. A fill that
-left the clock wires' neighbouring layers filled read 0.241 ns, with the
-whole tree about 0.15 ns slower and 0.13 mW more power. It was not kept
-(runs/release_1_7.rst), and the fill that was kept leaves the trees' load
-within 2 %.
-
 Mutants
 ~~~~~~~
 
@@ -74,8 +54,8 @@ the filter engine's operand clock gate held closed during reset, was set
 aside in release 1.5 by the sign-off's rule for idle memory pins. That
 analysis runs out of its 15 s CPU bound on the two-lane netlist, so the
 figure reads 29 of 30 where release 1.5 read 30 of 30 (pending row
-``mutants``, a 'tool:' row). It was tried again on release 1.7's RTL and
-in release 1.8's runs with the same result. The project's own ``make
+``mutants``, a 'tool:' row). It was tried again on release 1.7's RTL, in
+release 1.8's runs and on release 1.9's RTL with the same result. The project's own ``make
 check-idle-pins`` stands in for that analysis. On the errors and resets
 cases from four start states each, mutant 1 changes only A_DIN of the
 three delay-line memories in cycles where they do not write (985,260 idle
@@ -83,6 +63,34 @@ pin-cycles, no used one, in 141,044 cycles), and ``make
 fault-check-idle-pins`` shows the check failing on a mutant that raises
 an unread write-mask bit of DL0. It runs in CI and in ``make signoff``.
 It covers those cases only, not every input, and the RTL only.
+
+APB bridge
+~~~~~~~~~~
+
+- The sign-off's bench has its twelve locked runs, so the run apbresets
+  (pclk restarts just before edge T_INIT, reads cut by ``rst_n``) runs as
+  the project's own, on the RTL and on the routed netlist, in CI and in
+  ``make signoff``. The locked bench has no line that ties a read-back to
+  the outcome of the transfer before it, so the case holds each transfer
+  to the bridge's own outcome where the interface allows two, and a write
+  that ended normally without effect would pass its first part. The
+  bridge's unit testbench (``make unit-apb``) checks that tie on random
+  traffic, against a register file and reset synchronizers of its own and
+  an initialization of 40 cycles.
+- Four guards of the bridge change no port in the unit testbench at the
+  rated clocks: the wait for the previous acknowledge before a launch, the
+  three cycles after a withdraw, the holding registers' gate that stays
+  shut during ``presetn``, and arming 8 cycles after edge T_INIT rather
+  than 2. The simulation has no wire delay, and the clk side answers
+  within three clk cycles. Their need rests on the constraints, which let
+  each crossing path take up to one clk period, and no test shows it.
+- The interface's fifth pclk edge after a restart within one clk cycle
+  after edge T_INIT comes from a sweep of 48 restarts around T_INIT with a
+  copy of the bench whose bound was relaxed, which was run here and is not
+  committed. Six transfers ended at the fifth edge, each restarted 0.8 to
+  9.4 ns after T_INIT, and the other 42 at the fourth. The committed
+  checks hold the fourth edge outside that window (run resets) and a
+  looser bound everywhere (``make unit-apb``).
 
 Density
 ~~~~~~~
@@ -144,8 +152,8 @@ Power
 The sign-off's power engine prices a memory's enables as independent, so
 its macro figures fall with the square of the enable duty (review row
 R33). With the memories priced from their joint states the workload power
-of release 1.7's layout is 13.99 mW, also within the goal of 15.5 mW.
-``make signoff`` prints and holds it (13.994 mW in release 1.8's run).
+of release 1.9's layout is 14.21 mW, also within the goal of 15.5 mW.
+``make signoff`` prints and holds it (14.213 mW in release 1.9's run).
 
 Layout
 ------
@@ -156,13 +164,13 @@ Layout
   7 ns to spare. The reach of 200 um is a planning figure. With the fill,
   a change's new wires are filled around with the clock wires' clearance
   and taken at 1.10 times the kit's capacitance, so a fix at 200 um costs
-  about 1.1 ns at the slow corner and at release 1.7's worst path
-  (+1.629 ns) leaves about 0.53 ns, over the 0.5 ns that the
-  specification keeps for the change's own routing (section Spare cells,
-  ``make spare-reach``: 205 um). ``make check-floorplan`` on the placed
-  layout of a fresh clone of 9e9f8ec read 57 spare groups, with the
-  farthest logic cell outside the macro channels 191.9 um from a group,
-  and 448 logic cells in the narrow macro channels, the farthest 330.0 um
+  about 1.1 ns at the slow corner. At release 1.9's worst path
+  (+1.541 ns) the reach is 185 um (``make spare-reach``), so a fix at
+  200 um there leaves a little under the 0.5 ns that the specification
+  keeps for the change's own routing (section Spare cells). ``make
+  check-floorplan`` on the placed layout read 57 spare groups, with the
+  farthest logic cell outside the macro channels 192.0 um from a group,
+  and 449 logic cells in the narrow macro channels, the farthest 332.2 um
   from a group (review rows R35 and R36).
 - The round that takes the fill out and fills again ran on a trial edit
   (``make fill-round``), whose box around the input port ``fe_bits[8]``
@@ -172,7 +180,7 @@ Layout
   capacity, but small changes of placement or of the clock tree moved
   single edges one track over in the trials (the canceller's centre, the
   west edge and u_wz_mem's north-west corner, runs/release_1_6.rst).
-- The flow's routed timing lies within 0.086 ns of the sign-off's at
+- The flow's routed timing lies within 0.062 ns of the sign-off's at
   every canceller stage, with the router's earlier extraction engine and,
   on the filled layout, its total scaled by 0.9846 to the sign-off's. The
   engine's fit was measured on the layouts of releases 1.5 to 1.7 only,
@@ -188,5 +196,5 @@ Sign-off
   special wiring. Activ's global margin is 0.74 points.
 - The SRAMs are black boxes in DRC and LVS.
 - The whole sign-off leaves the kit's extra DRC rules out above 10,000
-  cells. They were run on their own on the filled GDS of release 1.7, with
+  cells. They were run on their own on the filled GDS of release 1.9, with
   no marker (runs/drc_extra_rules.rst).

@@ -906,8 +906,9 @@ was frozen with the RTL and is given to the floorplan as it stands, so a
 later netlist changes only the starting utilization: 56.1% after the APB
 fix of review row R15 (548,023 um2), 57.6% with the CIC bit banks of
 release 1.2 (609,432 um2 of cells, 36,492 cells with buffers), 58.7% in
-release 1.5 (653,256 um2 at three lanes), and 56.3% from release 1.6
-(558,155 um2 at two lanes, section Products and lanes). The outline
+release 1.5 (653,256 um2 at three lanes), 56.3% in release 1.6
+(558,155 um2 at two lanes, section Products and lanes), and 56.4% in
+release 1.9 (561,429 um2). The outline
 check (``make check-outline``) holds the die to the frozen outline and the
 start between 55% and 60%.
 
@@ -1090,7 +1091,9 @@ path and 220 to 505 um by stage, and its spare gates and flip-flops
 filled around with the clock wires' clearance (section Fill), so the rule
 takes a wire at 1.10 times the kit's capacitance. With release 1.7's
 smallest setup slack, 1.629 ns, it gives 205 um at the worst path and 200
-to 435 um by stage.
+to 435 um by stage. Release 1.9's new layout has 1.541 ns, which gives 185
+um at the worst path and 175 to 490 um by stage, so a fix at 200 um on
+that path may have to take a closer group or a stronger cell.
 
 The groups follow the rows, not the units, because the placer decides
 where each unit lies. The spare list names, for each group, the unit of
@@ -1125,8 +1128,9 @@ buffers. Up to release 1.5 a sg13g2_buf_16 headed each tree; from release
 the head cell also heads the tree behind each clock gate. The tree builder
 holds its own estimate of the skew to 150 ps. The sign-off reads the
 spread of the registers' clock arrivals on the routed wires, which is about
-twice that at the slow corner (0.287 ns in release 1.6 and 0.275 ns in
-release 1.7, about 0.16 ns at the typical corner), and holds the port
+twice that at the slow corner (0.287 ns in release 1.6, 0.275 ns in
+release 1.7 and 0.221 ns in release 1.9, about 0.16 ns at the typical
+corner), and holds the port
 registers to their own bars. Almost
 every register group has its own clock gate, and the CIC and the filter
 engine each take their clock through one more gate near the root, open in

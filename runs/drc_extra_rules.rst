@@ -113,3 +113,22 @@ that copy left the density rules out::
            fail pending/rule/TM2.c: nothing fails under the pending row zapateado_dec:drc:rule/TM2.c: remove the row
 
 The memories stay black boxes.
+
+Release 1.9
+-----------
+
+The same run on the filled GDS of release 1.9 in the working copy
+(SHA-256 f1196bba45c4..., the same in the fresh-clone run of a8a8e41),
+with a copy of the configuration whose only deck file sets
+``extra_rules = true`` (the block variant's decks with the extra rules)::
+
+   signoff run build/extra/zapateado_dec.toml --only drc --out build/signoff/drc_extra19
+
+ran the 862 rules in 1,475 s beside the release runs and found no marker
+(``drc_violations`` 0, the items ``deck``, ``gds/wires`` and ``gds/cells``
+passed)::
+
+   PASS  drc          3 of 3 items passed, 1475 s
+           note: density was not checked
+
+The memories stay black boxes.

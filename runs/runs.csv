@@ -105,3 +105,4 @@ r17_fill_clock_own_layer,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.623,
 r17_fill_clock_cleared,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,,release_1_7.rst
 release_1_7,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,1,release_1_7.rst
 release_1_8,2,signoff,slow,43489,772867,2436.96,1617.84,61.8,1.629,0.000,0.079,0.000,0,0,release_1_8.rst
+release_1_9,2,signoff,slow,44527,783322,2436.96,1617.84,62.0,1.541,0.000,0.078,0.000,0,0,release_1_9.rst

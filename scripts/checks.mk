@@ -229,8 +229,8 @@ fault-spare-list:
 	$(call expect_failure,spare-list SPARE_DEF=$(FAULT_DIR)/spare_list/group_short.def SPARE_LIST=$(FAULT_DIR)/spare_list/group_short.txt,FAIL groups differ in their cells: 2 different mixes)
 
 # Distance to a spare group against the delay a fix may add at the slow corner, from the release's slacks
-# (release 1.6: +1.661 ns; release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)
-SPARE_WORST_SLACK ?= 1.629
+# (release 1.9: +1.541 ns; release 1.7: +1.629 ns; release 1.6: +1.661 ns; release 1.3: +1.452 ns; the plan was made at release 1.2's +1.585 ns)
+SPARE_WORST_SLACK ?= 1.541
 # A metal-only change's wires are filled around with the clock wires' clearance. Cleared so, release 1.7's clock
 # nets of 5 fF and more carry up to 1.10 times their unfilled capacitance (99th percentile, runs/release_1_7.rst).
 SPARE_WIRE_SCALE ?= 1.10
