@@ -4,10 +4,10 @@ Releases
 zapateado_dec is the 128-channel sigma-delta decimator and EOG/motion
 artifact canceller of a high-density EEG amplifier chip, an IHP SG13G2 hard
 macro at 102.4 MHz on a frozen outline of 2457.12 x 1640.52 um. Its
-releases are numbered 1.0 to 1.8. A release is the commit that adds the
+releases are numbered 1.0 to 1.9. A release is the commit that adds the
 records of a fresh-clone sign-off run to the code that was signed off, and a
 later commit marks it in the README. Each release has a run record,
-``runs/release_1_0.rst`` to ``runs/release_1_8.rst``, and every figure
+``runs/release_1_0.rst`` to ``runs/release_1_9.rst``, and every figure
 below comes from the record of its own release.
 
 To build a release, check out its commit and run ``make signoff
@@ -28,6 +28,8 @@ typical corner (1.20 V, 25 C).
 Release  Commit   Record                Setup      Hold       Power     Register      Verdict
                                         slack      slack                clock skew
 =======  =======  ====================  =========  =========  ========  ============  ============================
+1.9      ddc0cf8  runs/release_1_9.rst  +1.541 ns  +0.078 ns  8.611 mW  0.221 ns      block SIGNOFF PASS,
+                                                                                      density open on TM2.c
 1.8      4834983  runs/release_1_8.rst  +1.629 ns  +0.079 ns  8.392 mW  0.275 ns      block SIGNOFF PASS,
                                                                                       density open on TM2.c
 1.7      833de7c  runs/release_1_7.rst  +1.629 ns  +0.079 ns  8.392 mW  0.275 ns      SIGNOFF OPEN, SIGNOFF FAIL
@@ -59,8 +61,8 @@ rebuilt DEF, netlist, SPEF and GDS digests and the flow's final figures
 with the release's record in ``eco/``. ``BASE_RELEASE`` selects the
 release and defaults to ``1_6``, the start of the ``frozen`` check.
 Releases up to 1.5 are laid out with three multiplier lanes, release 1.6
-with two. Releases 1.1, 1.2, 1.7 and 1.8 have no such record, and you
-build them from their commits only.
+with two. Releases 1.1, 1.2, 1.7, 1.8 and 1.9 have no such record, and
+you build them from their commits only.
 
 =======  ========  ================  =========================
 Release  Commit    ``BASE_RELEASE``  Record
@@ -71,6 +73,42 @@ Release  Commit    ``BASE_RELEASE``  Record
 1.3      39de269   ``1_3``           ``eco/release_1_3.txt``
 1.0      b5035a1   ``1_0``           ``eco/release_1_0.txt``
 =======  ========  ================  =========================
+
+Release 1.9
+-----------
+
+Release 1.9 is commit ddc0cf8, the code of a8a8e41 with the records of its
+sign-off run, and the commit after it marks it in the README. It mends two
+faults of the APB bridge under resets of one domain alone (review rows R98
+to R100). A write in the first pclk cycle after pclk restarted just before
+edge T_INIT, after an ``rst_n`` pulse that pclk missed, could end with
+PSLVERR and still take effect, and a read that the clk side had answered
+just before ``rst_n`` fell returned the reset value. The bridge now leaves
+each request to one side's decision, and the registers that cross between
+the domains keep still through resets (specification, section Clocks,
+resets and modes). The new RTL is laid out again from synthesis in release
+1.6's outline and pins. No ECO script or patch of an earlier release is
+part of the build. The trial metal-only change round (``make fill-round``)
+takes a cell of the new netlist, and the P_MAX trial on spare cells stays
+on release 1.3's rebuilt layout (``make spare-trial``).
+
+The run apbresets and the bridge's unit testbench (``make unit-apb``) fail
+on the bridge of release 1.8 and pass on the mended one. Both run in CI
+and in ``make signoff``, apbresets on the RTL and on the routed netlist.
+The register clock skew of the new layout is 0.221 ns, under the 0.248 ns
+that release 1.6 set as its target, so its project row in signoff/pending is
+closed.
+
+On a fresh clone of a8a8e41, ``make -j2 signoff THREADS=8
+SIGNOFF_FLAGS=--record`` exited 0, with the block variant at ``SIGNOFF
+PASS`` and the density variant open on ``rule/TM2.c`` alone. ``signoff run
+signoff/zapateado_dec.toml --release`` on the same clone read ``SIGNOFF
+PASS`` (32 checks, the record 18 of 18). Release 1.9 is signed off at
+every target of the requirements by that verdict and the project's own
+checks. The record gives setup +1.541 ns, hold +0.078 ns, 8.611 mW, a
+static IR drop of 0.099 % and 14.213 mW with the memories at their joint
+enable states. To build the release, check out ddc0cf8 and run ``make
+signoff THREADS=8``.
 
 Release 1.8
 -----------
