@@ -152,8 +152,8 @@ fault-check-doc-refs:
 	@mkdir -p $(FAULT_DIR)
 	@{ cat README.rst; echo; echo 'Run ``make no-such-target`` first.'; } > $(FAULT_DIR)/readme_target.rst
 	$(call expect_failure,check-doc-refs DOC_REFS=$(FAULT_DIR)/readme_target.rst=README.rst,missing make target no-such-target)
-	@sed 's|runs/release_1_8.rst|runs/release_9_9.rst|' README.rst > $(FAULT_DIR)/readme_file.rst
-	@! cmp -s README.rst $(FAULT_DIR)/readme_file.rst || { echo "$@: FAIL the README names no runs/release_1_8.rst to change"; exit 1; }
+	@sed 's|runs/release_[0-9]_[0-9]*\.rst|runs/release_9_9.rst|' README.rst > $(FAULT_DIR)/readme_file.rst
+	@! cmp -s README.rst $(FAULT_DIR)/readme_file.rst || { echo "$@: FAIL the README names no run record of a release to change"; exit 1; }
 	$(call expect_failure,check-doc-refs DOC_REFS=$(FAULT_DIR)/readme_file.rst=README.rst,missing file runs/release_9_9.rst)
 
 # expect_failure CHECK,PATTERN: the check fails, and its output holds the pattern
